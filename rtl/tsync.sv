@@ -163,7 +163,6 @@ module tsync #(
     logic             pass_slot;
     logic [1:0]       pass_buf;
     logic [2:0]       pass_num;
-    logic             pass_final;
     logic [8:0]       pass_len;
     logic             pass_mod;
     logic [1:0]       pass_pilot_sym;
@@ -206,7 +205,6 @@ module tsync #(
         .pass_slot        (pass_slot),
         .pass_buf         (pass_buf),
         .pass_num         (pass_num),
-        .pass_final       (pass_final),
         .pass_len         (pass_len),
         .pass_mod         (pass_mod),
         .pass_pilot_sym   (pass_pilot_sym),
@@ -371,7 +369,6 @@ module tsync #(
         .pass_ack      (pass_ack),
         .pass_slot     (pass_slot),
         .pass_num      (pass_num),
-        .pass_final    (pass_final),
         .pass_len      (pass_len),
         .pass_mod      (pass_mod),
         .slot_load     (slot_load),
@@ -442,7 +439,6 @@ module tsync #(
         .slot_gain_phase  (slot_gain_phase),
         .pass_ack         (pass_ack),
         .pass_slot        (pass_slot),
-        .pass_final       (pass_final),
         .llr_done         (llr_done),
         .est_src          (est_src),
         .est_buf          (est_buf),

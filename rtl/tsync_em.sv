@@ -17,7 +17,6 @@ module tsync_em #(
     // pass start and LLR completion
     input  logic              pass_ack,
     input  logic              pass_slot,
-    input  logic              pass_final,
     input  logic [1:0]        llr_done,
 
     // soft symbols

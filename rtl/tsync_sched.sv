@@ -26,7 +26,6 @@ module tsync_sched (
     output logic              pass_slot,
     output logic [1:0]        pass_buf,
     output logic [2:0]        pass_num,
-    output logic              pass_final,
     output logic [8:0]        pass_len,
     output logic              pass_mod,
     output logic [1:0]        pass_pilot_sym,
@@ -307,7 +306,6 @@ module tsync_sched (
             pass_slot_q <= 1'b0;
             pass_buf <= 2'd0;
             pass_num <= 3'd0;
-            pass_final <= 1'b0;
             pass_len <= 9'd0;
             pass_mod <= 1'b0;
             pass_pilot_sym <= 2'd0;
@@ -318,7 +316,6 @@ module tsync_sched (
             pass_slot_q <= issue_slot;
             pass_buf <= issue_buf;
             pass_num <= slot_issued_q[issue_slot][2:0];
-            pass_final <= slot_issued_q[issue_slot] + 4'd1 == info_global[issue_buf][3:0];
             pass_len <= info_length[issue_buf];
             pass_mod <= info_settings[issue_buf][0];
             pass_pilot_sym <= info_settings[issue_buf][2:1];

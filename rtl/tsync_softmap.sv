@@ -13,7 +13,6 @@ module tsync_softmap (
     input  logic              pass_ack,
     input  logic              pass_slot,
     input  logic [2:0]        pass_num,
-    input  logic              pass_final,
     input  logic [8:0]        pass_len,
     input  logic              pass_mod,
     input  logic              slot_load,
@@ -97,7 +96,7 @@ module tsync_softmap (
     // Each slot has at most a final pass and the next burst's first pass
     // outstanding, so four entries suffice.
     logic [1:0]  generation;
-    logic [13:0] pass_entry [0:PASSES-1];
+    logic [12:0] pass_entry [0:PASSES-1];
     logic [1:0]  pass_head;
     logic [1:0]  pass_tail;
     logic [2:0]  pass_count;
@@ -105,7 +104,7 @@ module tsync_softmap (
 
     always_ff @(posedge core_clk) begin
         if (pass_ack) begin
-            pass_entry[pass_tail] <= {generation[pass_slot], pass_mod, pass_len, pass_final,
+            pass_entry[pass_tail] <= {generation[pass_slot], pass_mod, pass_len,
                                       pass_num[0], pass_slot};
         end
     end
@@ -136,10 +135,9 @@ module tsync_softmap (
 
     // MAPPING
 
-    logic [13:0]        cur_pass;
+    logic [12:0]        cur_pass;
     logic               cur_slot;
     logic               cur_parity;
-    logic               cur_final;
     logic [8:0]         cur_len;
     logic               cur_mod;
     logic               cur_generation;
@@ -154,7 +152,7 @@ module tsync_softmap (
     logic signed [7:0]  soft_q;
 
     assign cur_pass = pass_entry[pass_head];
-    assign {cur_generation, cur_mod, cur_len, cur_final, cur_parity, cur_slot} = cur_pass;
+    assign {cur_generation, cur_mod, cur_len, cur_parity, cur_slot} = cur_pass;
     assign {cur_last, cur_beat} = beat[beat_head];
     assign beat_pop = (beat_count != 4'd0);
     assign pass_pop = beat_pop & cur_last & (pass_count != 3'd0);
