@@ -1,0 +1,179 @@
+// Turbo decoder stand-in: takes symbols, returns one LLR beat per symbol against credits.
+`timescale 1ns/1ps
+
+module tsync_tb_decoder #(
+  parameter real HOLD_NS = 1.0
+) (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        enable,            // low until the bench has applied a reset
+
+  input  logic [31:0] sym_data,
+  input  logic        sym_last,
+  input  logic        sym_valid,
+  output logic        sym_ready,
+
+  output logic [31:0] llr_data,
+  output logic        llr_last,
+  output logic        llr_valid,
+  input  logic        llr_credit,
+
+  input  int          turnaround,        // core_clk cycles from sym_last taken to the first beat
+  input  int          ready_mode,        // 0 always, 1 after sym_valid, 2 random stalls
+  input  int          stall_percent,
+
+  output int          credits,
+  output int          beats_sent,
+  output int          passes_taken,
+  output int          passes_returned,
+  output int          credit_wait_cycles,
+  output int          beats_held
+);
+
+  localparam int BEAT_DEPTH = 8192;
+  localparam int PASS_DEPTH = 64;
+
+  // SYMBOL TO LLR
+  function automatic logic [7:0] saturate(input int value);
+    if (value > 127)
+      return 8'sd127;
+    if (value < -127)
+      return -8'sd127;
+    return value[7:0];
+  endfunction
+
+  function automatic logic [31:0] llr_beat(input logic [31:0] symbol);
+    int in_phase;
+    int quadrature;
+    logic [31:0] beat;
+    in_phase = int'($signed(symbol[11:0]));
+    quadrature = int'($signed(symbol[23:12]));
+    beat = '0;
+    if (symbol[25]) begin
+      beat[7:0] = saturate(in_phase >>> 2);
+      beat[15:8] = saturate(((in_phase < 0 ? -in_phase : in_phase) - 340) >>> 2);
+      beat[23:16] = saturate(quadrature >>> 2);
+      beat[31:24] = saturate(((quadrature < 0 ? -quadrature : quadrature) - 340) >>> 2);
+    end else begin
+      beat[7:0] = saturate(in_phase >>> 2);
+      beat[15:8] = saturate(quadrature >>> 2);
+    end
+    return beat;
+  endfunction
+
+  // STATE
+  logic [31:0] beat_data [BEAT_DEPTH];
+  logic        beat_last [BEAT_DEPTH];
+  int          beat_head;
+  int          beat_tail;
+  longint      pass_end [PASS_DEPTH];
+  int          pass_head;
+  int          pass_tail;
+  longint      cycle;
+
+  logic        ready_reg;
+  logic        valid_reg;
+  logic        last_reg;
+  logic [31:0] data_reg;
+
+  // Inputs of the block change one hold time after the edge, so that registers on gated clocks
+  // sample the old value.
+  assign #(HOLD_NS) sym_ready = ready_reg;
+  assign #(HOLD_NS) llr_valid = valid_reg;
+  assign #(HOLD_NS) llr_last = last_reg;
+  assign #(HOLD_NS) llr_data = data_reg;
+
+  // Everything the decoder holds is reset with core_rst_n, at the port.
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n || !enable) begin
+      ready_reg <= 1'b0;
+      valid_reg <= 1'b0;
+      last_reg <= 1'b0;
+      data_reg <= '0;
+      beat_head <= 0;
+      beat_tail <= 0;
+      pass_head <= 0;
+      pass_tail <= 0;
+      credits <= 0;
+      cycle <= 0;
+    end else begin
+      int credits_next;
+      int beat_tail_next;
+      int pass_tail_next;
+      int beat_head_next;
+      int pass_head_next;
+      bit send;
+
+      cycle <= cycle + 1;
+      credits_next = credits;
+      beat_tail_next = beat_tail;
+      pass_tail_next = pass_tail;
+      beat_head_next = beat_head;
+      pass_head_next = pass_head;
+
+      // credits returned by the block
+      if (llr_credit)
+        credits_next = credits_next + 1;
+
+      // symbol intake
+      if (sym_valid && sym_ready) begin
+        beat_data[beat_tail % BEAT_DEPTH] = llr_beat(sym_data);
+        beat_last[beat_tail % BEAT_DEPTH] = sym_last;
+        beat_tail_next = beat_tail + 1;
+        if (sym_last) begin
+          pass_end[pass_tail % PASS_DEPTH] = cycle;
+          pass_tail_next = pass_tail + 1;
+          passes_taken <= passes_taken + 1;
+        end
+      end
+
+      // beat for the next cycle
+      send = 1'b0;
+      if (beat_head != beat_tail_next && pass_head != pass_tail_next)
+        if (cycle + 1 >= pass_end[pass_head % PASS_DEPTH] + longint'(turnaround)) begin
+          if (credits_next > 0)
+            send = 1'b1;
+          else
+            credit_wait_cycles <= credit_wait_cycles + 1;
+        end
+      if (send) begin
+        data_reg <= beat_data[beat_head % BEAT_DEPTH];
+        last_reg <= beat_last[beat_head % BEAT_DEPTH];
+        valid_reg <= 1'b1;
+        credits_next = credits_next - 1;
+        beats_sent <= beats_sent + 1;
+        if (beat_last[beat_head % BEAT_DEPTH]) begin
+          pass_head_next = pass_head + 1;
+          passes_returned <= passes_returned + 1;
+        end
+        beat_head_next = beat_head + 1;
+      end else begin
+        valid_reg <= 1'b0;
+        last_reg <= 1'b0;
+      end
+
+      credits <= credits_next;
+      beat_tail <= beat_tail_next;
+      pass_tail <= pass_tail_next;
+      beat_head <= beat_head_next;
+      pass_head <= pass_head_next;
+
+      // symbol port readiness
+      case (ready_mode)
+        1: ready_reg <= sym_valid && !(sym_valid && sym_ready);
+        2: ready_reg <= ($urandom % 100) >= stall_percent;
+        default: ready_reg <= 1'b1;
+      endcase
+    end
+  end
+
+  assign beats_held = beat_tail - beat_head;
+
+  initial begin
+    beats_sent = 0;
+    passes_taken = 0;
+    passes_returned = 0;
+    credit_wait_cycles = 0;
+  end
+
+endmodule
