@@ -1,0 +1,107 @@
+REVISION ?= base
+THREADS  ?= 8
+
+BUILD_ROOT ?= build
+RUN_DIR     = $(BUILD_ROOT)/$(REVISION)
+RESULTS     = $(abspath $(RUN_DIR))/results
+LOGS        = $(abspath $(RUN_DIR))/logs
+REPORTS     = $(abspath $(RUN_DIR))/reports
+OBJECTS     = $(abspath $(RUN_DIR))/objects
+
+# NETLIST
+# The base revision places the synthesized netlist. The reduced revision
+# places the base revision's scan-inserted netlist and never stitches again.
+FLOW_SDC ?= constraints/tsync.sdc
+ifeq ($(REVISION),base)
+NETLIST      ?= build/synth/tsync.v
+SCAN_NETLIST ?= $(RUN_DIR)/results/tsync_scan.v
+else ifeq ($(REVISION),reduced)
+NETLIST      ?= $(BUILD_ROOT)/base/results/tsync_scan.v
+SCAN_NETLIST ?= $(NETLIST)
+else
+$(error REVISION must be base or reduced)
+endif
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_SCRIPTS     = flow/scan_stitch.tcl
+
+.PHONY: all synth floorplan global-place place report-place check check-floorplan check-selftest eqcheck-place early picture ci clean
+
+all: place
+
+# SYNTHESIS
+ifeq ($(wildcard tools/synth.mk),)
+synth:
+	@echo "tools/synth.mk is missing, so synthesis cannot run" >&2; exit 1
+else
+include tools/synth.mk
+endif
+
+include tools/flow.mk
+
+# LAYOUT STAGES
+floorplan: $(RESULTS)/2_floorplan.odb
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+place: $(RESULTS)/3_place.odb
+
+# CHECKS
+check: $(RESULTS)/3_3_place_gp.odb
+	$(call run_layout_checks,$(RESULTS)/3_3_place_gp.odb,$(REPORTS)/layout_checks.txt)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RESULTS)/3_3_place_gp.def
+
+CHECK_DEF ?= $(RESULTS)/3_place.def
+# The reduced revision keeps the base revision's chains and must keep its
+# west, south and east pins.
+ifeq ($(REVISION),reduced)
+BASE_PINS = --base-pins $(BUILD_ROOT)/base/results/tsync_pins.txt
+endif
+check-floorplan:
+	python3 flow/checks/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
+	  --revision $(REVISION) --chains $(BUILD_ROOT)/base/results/scan_chains.txt \
+	  --pins $(RESULTS)/tsync_pins.txt $(BASE_PINS) --report $(REPORTS)/floorplan_check.txt
+
+# Each check must be seen to fail: a sample pin moved into the north strip,
+# and a constraint that names a port the netlist lacks.
+check-selftest: $(RESULTS)/3_place.odb
+	python3 tests/cases/move_pin.py $(RESULTS)/3_place.def smp_valid 1200 > $(REPORTS)/pin_in_strip.def
+	if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(REPORTS)/pin_in_strip.def \
+	  > $(LOGS)/selftest_pins.log 2>&1; then echo "floorplan check passed a bad DEF" >&2; exit 1; fi
+	grep 'smp_valid' $(REPORTS)/floorplan_check.txt
+	cat $(FLOW_SDC) tests/cases/sdc_unmatched.sdc > $(REPORTS)/sdc_unmatched.sdc
+	if $(MAKE) --no-print-directory check CHECK_SDC=$(REPORTS)/sdc_unmatched.sdc \
+	  > $(LOGS)/selftest_sdc.log 2>&1; then echo "layout checks passed a bad SDC" >&2; exit 1; fi
+	grep 'smp_dat' $(LOGS)/selftest_sdc.log
+
+# Equivalence of the last placed netlist with the RTL, by the synthesis include.
+eqcheck-place: $(RESULTS)/3_3_place_gp.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(RESULTS)/3_3_place_gp.v
+
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/tsync.toml --early $(RESULTS)/3_3_place_gp.def
+
+# PLACEMENT REPORT
+report-place: $(RESULTS)/3_place.odb
+	REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=$(abspath $(FLOW_SDC)) $(ORFS_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+	grep -q '^PLACED setup' $(LOGS)/report_place.log
+
+# PICTURE
+# The picture is drawn by OpenROAD itself from the DEF.
+picture: $(RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  NUM_CORES=$(THREADS) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(OBJECTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
+	test -s $(REPORTS)/3_place.png
+
+# CI
+# The flow through global placement, its checks, equivalence and the early sign-off.
+ci: synth
+	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory eqcheck-place
+	$(MAKE) --no-print-directory early
+
+clean:
+	rm -rf $(RUN_DIR)
