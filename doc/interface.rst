@@ -134,7 +134,7 @@ Ports
      - in
      - 1
      - static
-     - test mode: reset bypass and clock gates open
+     - test mode: the reset bridges pass the reset ports straight through
    * - scan_in
      - in
      - 8

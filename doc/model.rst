@@ -64,9 +64,10 @@ The result depends only on the order within each queue and never on arrival
 times, because a head that has nothing to compare with waits. This is what
 lets one case file serve a bench with random stalls.
 
-A paired burst reports status 4 when the descriptor's length or carrier
-differs from the header's, and status 0 otherwise. Status 3 is never produced
-by the model because the stand-in always returns exactly one beat per symbol.
+A paired burst reports status 3 when the scenario gives the stand-in a fault
+in any of its passes, the final one included. Otherwise it reports status 4
+when the descriptor's length or carrier differs from the header's, and
+status 0 when both agree.
 
 .. list-table:: Estimate fields the model fills for drops
    :header-rows: 1
@@ -109,7 +110,11 @@ and sine are computed from that phase. Pass p then runs as follows:
 3. The update gives the new timing, phase, cosine, sine and correlation
    magnitude, using the gains of the burst's configuration copy.
 4. The stand-in turns the pass's symbol words into LLR beats, and the soft
-   mapper turns the beats into the soft symbols of pass p.
+   mapper turns the beats into the soft symbols of pass p. When the pass ends
+   early after m beats, only the first m soft symbols are written, and the
+   estimator of pass p + 1 reads zero from symbol m on (pilots excepted).
+   Extra beats after the pass's length are dropped and leave the soft symbols
+   as they are.
 
 After the last pass the slot's timing, phase and correlation magnitude form
 the estimate. The last pass's LLRs are computed but do not change the
@@ -147,6 +152,16 @@ arithmetic, so it rounds toward minus infinity, and sat() clamps to -127 to
 The turnaround and the credit use of the stand-in are free, because LLR timing
 never changes an estimate. At core_rst_n the stand-in drops every pass and
 beat it holds.
+
+A scenario can give a pass of a burst one decoder fault, listed in
+faults.hex:
+
+- early end: llr_last comes with beat m (counted from 1) of a pass of more
+  than m symbols, and the beats after it are not sent,
+- extra beats: llr_last is not set on the pass's last beat, and m more beats
+  follow, the last of them with llr_last.
+
+Either fault sets status 3 in the burst's estimate.
 
 Stimulus
 --------
@@ -203,15 +218,25 @@ of zeros and a count of 0 in the header.
      - errors
      - every kind of bad header and bad configuration packet, a truncated
        burst, a lost descriptor, a lost burst, two extra descriptors (one 128
-       tags away), mismatched descriptors, the tag wrap and a saturated
-       discarded count
+       tags away), mismatched descriptors, the tag wrap, a saturated
+       discarded count, sync words in place of a configuration packet's
+       global word and check word, a burst on carrier 15 set at the start of
+       the stream, and three decoder faults (an early end in a first pass,
+       extra beats in a final pass, and an early end on a mismatched
+       descriptor)
    * - limits
      - limits
      - pass counts 1 and 8, 32-symbol bursts, 448-symbol bursts at coarse
        timing 8191 and -8192, rate settings 127 and -128, pilot spacings 2
-       and 63, gains 0 and 15
+       and 63, gains 0 and 15, 70 extra beats after a 448-symbol pass and an
+       early end on the first beat of a pass
+   * - reset_fill
+     - reset_fill
+     - 24 resets right after the end of a burst, cycling through chan, core
+       and both, then three segments of four bursts that hold all four
+       buffers, each ended by a core reset, both resets and a chan reset
 
-Every folder holds these files:
+Every folder holds these eight files:
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +265,9 @@ Every folder holds these files:
    * - resets.hex
      - 48
      - reset mark
+   * - faults.hex
+     - 48
+     - decoder fault
 
 .. list-table:: header.hex
    :header-rows: 1
@@ -247,7 +275,7 @@ Every folder holds these files:
    * - Line
      - Content
    * - 0
-     - format version, 1
+     - format version, 2
    * - 1
      - stream words
    * - 2
@@ -266,7 +294,9 @@ Every folder holds these files:
      - FARROW_ORDER of the symbol words
    * - 9
      - seed
-   * - 10 to 15
+   * - 10
+     - decoder faults
+   * - 11 to 15
      - 0
 
 Bursts are numbered (their ordinal) in the order of their packets in the
@@ -312,13 +342,13 @@ their timing against the stream is free.
      - outcome: 0 estimated, 1 dropped as burst, 2 descriptor dropped, 3 no
        estimate
    * - 31:28
-     - removable: index, counted from 1, of the reset mark that removes the
-       estimate when it has not been taken completely before that reset,
-       0 for none
+     - 0
    * - 55:32
      - line in sym.hex of pass 1, symbol 0 (0 unless the outcome is 0)
    * - 63:56
-     - 0
+     - removable: index, counted from 1, of the reset mark that removes the
+       estimate when it has not been taken completely before that reset,
+       0 for none
 
 Record r has three estimate forms in est.hex, form f at lines 9r + 3f to
 9r + 3f + 2, in the order the words are sent.
@@ -350,6 +380,28 @@ Estimates may leave in another order than the records, because drops are
 reported at pairing time and the slots can finish out of order. The bench
 therefore matches each estimate by its tag and by how often that tag has been
 seen.
+
+Decoder faults
+--------------
+
+.. list-table:: faults.hex
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - m, the beat count of the fault
+   * - 23:16
+     - kind: 1 early end after beat m, 2 m extra beats
+   * - 31:24
+     - pass index, counted from 0
+   * - 47:32
+     - record
+
+Faults are listed only for records with outcome 0, at most one for each pass.
+The bench finds the record and pass of a pass from its first symbol, as for
+the symbol check, and hands the fault to the stand-in before the pass's last
+symbol arrives.
 
 Reset marks
 -----------
@@ -411,6 +463,8 @@ or raises.
   difference of exactly 128, and short queue sequences pair as expected.
 - Descriptor and estimate words pack as the interface specification gives.
 - Stand-in beats match hand-computed values.
+- A decoder fault sets status 3. Extra beats change nothing else, and an
+  early end changes the update after the next pass.
 - For each Farrow order the interpolator and its derivative match exact
   Lagrange interpolation of random taps within order / 2 LSB, the bound of
   the Horner rounding.
@@ -421,5 +475,6 @@ The faults were a CRC polynomial of 0x09, a tag window of 128, a changed cubic
 Farrow coefficient, a stand-in threshold of 341, a changed digit in a symbol
 file, a length limit of 449, a count that is not cleared at a burst header, a
 count that saturates at 256, a tag field one bit off, a chan reset that keeps
-the configuration table, a configuration packet that is never applied, and a
-status field one bit off.
+the configuration table, a configuration packet that is never applied, a
+status field one bit off, an early end that keeps every beat and a fault that
+leaves the status alone.

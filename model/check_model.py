@@ -249,6 +249,27 @@ def standin_beats():
         expect(beat == expected, f"stand-in beat of {sym_word:08X}: {beat:08X}, expected {expected:08X}")
 
 
+# DECODER FAULTS
+
+@check
+def decoder_faults():
+    import burst
+    import numpy as np
+    import stimulus
+    generator = np.random.default_rng(5)
+    payload, _ = stimulus.burst_payload(generator, 64, 0, 0, 8, 0, 0.3, 1.0)
+    descriptor = sched.Descriptor(1, 0, 64, 300, 160)
+    settings = (GlobalConfig(3, 2, 1), CarrierConfig(0, 0, 8, 0))
+    clean = burst.run_burst(payload, 64, descriptor, *settings)
+    extra = burst.run_burst(payload, 64, descriptor, *settings, llr_faults={0: ("extra", 9)})
+    early = burst.run_burst(payload, 64, descriptor, *settings, llr_faults={0: ("early", 10)})
+    expect(not clean.llr_error and extra.llr_error and early.llr_error, "a fault sets the LLR error")
+    expect(extra.history == clean.history and extra.passes == clean.passes, "extra beats change nothing else")
+    expect(early.passes[:2] == clean.passes[:2], "an early end changes nothing before its next update")
+    expect(early.history[1] != clean.history[1], "an early end leaves zero soft symbols for the next pass")
+    expect(sched.paired_status(None, descriptor, True) == sched.STATUS_LLR_ERROR, "status 3 comes first")
+
+
 # FARROW INTERPOLATOR
 
 def lagrange(values, offsets, point):

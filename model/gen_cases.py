@@ -18,7 +18,7 @@ import sched
 import stimulus
 from framing import CarrierConfig, GlobalConfig, SYNC_WORD
 
-FORMAT_VERSION = 1
+FORMAT_VERSION = 2
 FARROW_ORDER = 3
 NO_ORDINAL = 0xFFFF
 KIND_CHAN = 1
@@ -28,6 +28,7 @@ OUTCOME_ESTIMATED = 0
 OUTCOME_BURST_DROPPED = 1
 OUTCOME_DESC_DROPPED = 2
 OUTCOME_NONE = 3
+FAULT_KINDS = {"early": 1, "extra": 2}
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -46,6 +47,7 @@ class Record:
     passes: list = field(default_factory=list)
     pass_count: int = 0
     modulation: int = 0
+    llr_faults: dict = field(default_factory=dict)  # pass index: (kind, beats)
 
 
 # SCENARIO BUILDER
@@ -95,9 +97,10 @@ class Scenario:
     # or both reset drops the rest of the packet from the stream.
     def burst(self, tag, carrier, length, tau=None, theta=None, coarse=None, send=True,
               descriptor=True, desc_length=None, desc_carrier=None, header_error=False,
-              truncate=None, cut=None):
+              truncate=None, cut=None, llr_faults=None):
         ordinal = len(self.records)
         record = Record(ordinal, tag, carrier, length)
+        record.llr_faults = dict(llr_faults or {})
         self.records.append(record)
 
         if tau is None:
@@ -215,9 +218,10 @@ def evaluate(scenario):
             record.modulation = header.carrier_config.modulation
         if record.outcome == OUTCOME_ESTIMATED:
             result = burst.run_burst(header.payload, header.length, record.descriptor,
-                                     header.global_config, header.carrier_config, FARROW_ORDER)
+                                     header.global_config, header.carrier_config, FARROW_ORDER,
+                                     record.llr_faults)
             record.passes = result.passes
-            status = sched.paired_status(header, record.descriptor)
+            status = sched.paired_status(header, record.descriptor, result.llr_error)
             record.estimate = sched.estimate_words(
                 status, header.tag, header.carrier, header.discarded, record.pass_count,
                 result.timing, result.phase, result.corr)
@@ -256,21 +260,32 @@ def write_scenario(scenario, records, extras, folder):
                            | (record.pass_count << 21)
                            | (record.modulation << 25)
                            | (record.outcome << 26)
-                           | (record.removable << 28)
-                           | (offsets.get(record.ordinal, 0) << 32))
+                           | (offsets.get(record.ordinal, 0) << 32)
+                           | (record.removable << 56))
         dropped_burst = (sched.burst_dropped_estimate(record.header)
                          if record.header is not None else [0, 0, 0])
         dropped_desc = (sched.desc_dropped_estimate(record.descriptor)
                         if record.descriptor is not None else [0, 0, 0])
         est_lines.extend(record.estimate + dropped_burst + dropped_desc)
 
+    # The decoder stand-in applies these to the passes it returns.
+    fault_lines = []
+    for index, record in enumerate(all_records):
+        if record.outcome != OUTCOME_ESTIMATED:
+            continue
+        for pass_index, (kind, beats) in sorted(record.llr_faults.items()):
+            assert pass_index < record.pass_count, (scenario.name, record.ordinal, pass_index)
+            fault_lines.append((index << 32) | (pass_index << 24) | (FAULT_KINDS[kind] << 16) | beats)
+
     stream_lines = [(ordinal << 32) | word for ordinal, word in scenario.stream]
     desc_lines = [(ordinal << 48) | desc.word() for ordinal, desc in scenario.descs]
     mark_lines = [(kind << 40) | (desc_index << 24) | index
                   for kind, index, desc_index in scenario.marks]
+    assert len(mark_lines) < 256 and len(symbols) < 1 << 24, scenario.name
     expected = sum(1 for record in all_records if record.outcome != OUTCOME_NONE)
     header = [FORMAT_VERSION, len(stream_lines), len(records), len(extras), len(desc_lines),
-              len(symbols), len(mark_lines), expected, FARROW_ORDER, scenario.seed]
+              len(symbols), len(mark_lines), expected, FARROW_ORDER, scenario.seed,
+              len(fault_lines)]
     header += [0] * (16 - len(header))
 
     write_hex(folder / "header.hex", header, 8)
@@ -280,6 +295,7 @@ def write_scenario(scenario, records, extras, folder):
     write_hex(folder / "est.hex", est_lines, 8)
     write_hex(folder / "sym.hex", symbols, 8)
     write_hex(folder / "resets.hex", mark_lines, 12)
+    write_hex(folder / "faults.hex", fault_lines, 12)
     return header
 
 
@@ -393,6 +409,7 @@ def errors():
     short = GlobalConfig(2, 4, 1)
     qpsk = CarrierConfig(0, 0, 16, 0)
     qam = CarrierConfig(1, 3, 8, 20)
+    scenario.config(15, short, CarrierConfig(1, 1, 6, 33))
     scenario.config(0, short, qpsk)
     scenario.config(7, short, qam)
     scenario.burst(249, 0, 64)
@@ -444,6 +461,20 @@ def errors():
         scenario.raw([SYNC_WORD, framing.burst_header(93, 0, 64) ^ 0x02])
     scenario.burst(7, 0, 48)
     scenario.burst(8, 0, 32)
+
+    # Sync words in place of the global word and of the check word
+    moved = framing.config_packet(0, short, CarrierConfig(0, 2, 9, -5))
+    scenario.raw(moved[:2])
+    scenario.raw(moved[:4])
+
+    # Carrier 15 was set at the start and must keep its settings
+    scenario.burst(9, 15, 64)
+
+    # Decoder errors: early llr_last, extra beats in the final pass, and an
+    # error on a mismatched descriptor, where status 3 wins over status 4
+    scenario.burst(10, 0, 64, llr_faults={0: ("early", 20)})
+    scenario.burst(11, 7, 96, llr_faults={1: ("extra", 5)})
+    scenario.burst(12, 0, 64, desc_length=65, llr_faults={1: ("early", 63)})
     return scenario
 
 
@@ -454,17 +485,53 @@ def limits():
     scenario.burst(61, 3, 448)
 
     scenario.config(3, GlobalConfig(8, 0, 7), CarrierConfig(1, 2, 63, 127))
-    scenario.burst(62, 3, 448, tau=7.95, coarse=(8191, 1000))
+    scenario.burst(62, 3, 448, tau=7.95, coarse=(8191, 1000), llr_faults={2: ("extra", 70)})
     scenario.config(4, GlobalConfig(8, 15, 0), CarrierConfig(0, 1, 5, -128))
     scenario.burst(63, 4, 448, tau=-8.0, coarse=(-8192, 3000))
     scenario.burst(64, 4, 32, tau=-1.0)
     scenario.config(5, GlobalConfig(8, 4, 1), CarrierConfig(1, 3, 2, -128))
-    scenario.burst(65, 5, 448, tau=7.9, coarse=(8191, 4095))
+    scenario.burst(65, 5, 448, tau=7.9, coarse=(8191, 4095), llr_faults={4: ("early", 1)})
     scenario.burst(66, 3, 448, tau=-7.9, coarse=(-8192, 0))
     return scenario
 
 
-SCENARIOS = [workload, reset_chan, reset_core, reset_both, errors, limits]
+def reset_fill():
+    scenario = Scenario("reset_fill", 707, ["reset_fill"])
+    short = GlobalConfig(2, 4, 1)
+    qpsk = CarrierConfig(0, 1, 8, 12)
+    tag = 150
+
+    # Every kind against every chan_clk phase of the fill handshake: the
+    # marks follow the end of a burst, and the bench takes phase n mod 8 at
+    # the n-th of them. A block starts with four bursts, so that the bursts
+    # left by the chan resets before it have been estimated.
+    for kind in (KIND_CHAN, KIND_CORE, KIND_BOTH):
+        for number in range(8):
+            scenario.config(1, short, qpsk)
+            for _ in range(4 if number == 0 else 1 + number % 2):
+                scenario.burst(tag, 1, int(scenario.rng.choice([32, 48, 64])))
+                tag += 1
+            scenario.mark(kind)
+
+    # Four bursts hold all four buffers while their estimates wait, then a
+    # core reset, both resets and a chan reset. The first two find every fill
+    # toggle at 1. The chan reset comes last, because its held buffers are
+    # only released once the estimates are taken after it.
+    for kind in (KIND_CORE, KIND_BOTH, KIND_CHAN):
+        scenario.config(1, short, qpsk)
+        for _ in range(4):
+            scenario.burst(tag, 1, 48)
+            tag += 1
+        scenario.mark(kind)
+
+    scenario.config(1, short, qpsk)
+    for _ in range(3):
+        scenario.burst(tag, 1, 64)
+        tag += 1
+    return scenario
+
+
+SCENARIOS = [workload, reset_chan, reset_core, reset_both, errors, limits, reset_fill]
 
 OUTCOME_NAMES = {0: "estimated", 1: "burst dropped", 2: "descriptor dropped", 3: "none"}
 

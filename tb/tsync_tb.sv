@@ -8,6 +8,7 @@ module tsync_tb;
   localparam int RECORD_MAX = 1 << 9;
   localparam int SYM_MAX = 1 << 18;
   localparam int MARK_MAX = 1 << 6;
+  localparam int FAULT_MAX = 1 << 6;
   localparam int EST_LOG_MAX = 1 << 10;
 
   localparam logic [31:0] SYNC_WORD = 32'h1ACF_FC1D;
@@ -90,6 +91,8 @@ module tsync_tb;
   int    est_mode = 0;            // 0 always ready, 1 random with long holds
   int    desc_policy = 0;         // 0 with its burst, 1 as early as the queue takes it
   int    smp_gap_percent = 0;
+  int    credit_delay = 0;
+  bit    credit_hoard = 1'b0;
   bit    initial_reset = 1'b1;
   bit    settings_read = 1'b0;
   bit    decoder_enable = 1'b0;
@@ -113,6 +116,7 @@ module tsync_tb;
   logic [31:0] est_mem [0:9*RECORD_MAX-1];
   logic [31:0] sym_mem [0:SYM_MAX-1];
   logic [47:0] mark_mem [0:MARK_MAX-1];
+  logic [47:0] fault_mem [0:FAULT_MAX-1];
 
   int stream_count = 0;
   int burst_count = 0;
@@ -122,6 +126,7 @@ module tsync_tb;
   int sym_count = 0;
   int mark_count = 0;
   int expected_estimates = 0;
+  int fault_count = 0;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -133,8 +138,9 @@ module tsync_tb;
   endfunction
 
   task automatic load_cases();
-    string names [7];
-    names = '{"header.hex", "stream.hex", "desc.hex", "bursts.hex", "est.hex", "sym.hex", "resets.hex"};
+    string names [8];
+    names = '{"header.hex", "stream.hex", "desc.hex", "bursts.hex", "est.hex", "sym.hex", "resets.hex",
+              "faults.hex"};
     foreach (names[n])
       if (!file_exists({case_folder, "/", names[n]})) begin
         fail($sformatf("case file %s/%s cannot be read", case_folder, names[n]));
@@ -145,8 +151,8 @@ module tsync_tb;
     for (int n = 0; n < 16; n++)
       header[n] = 32'hFFFF_FFFF;
     $readmemh({case_folder, "/header.hex"}, header);
-    if (header[0] !== 32'd1) begin
-      fail($sformatf("case header format %h, expected 1", header[0]));
+    if (header[0] !== 32'd2) begin
+      fail($sformatf("case header format %h, expected 2", header[0]));
       finish_run();
       return;
     end
@@ -157,9 +163,10 @@ module tsync_tb;
     sym_count = header[5];
     mark_count = header[6];
     expected_estimates = header[7];
+    fault_count = header[10];
     record_count = burst_count + extra_count;
     if (stream_count > STREAM_MAX || desc_count > DESC_MAX || record_count > RECORD_MAX
-        || sym_count > SYM_MAX || mark_count > MARK_MAX) begin
+        || sym_count > SYM_MAX || mark_count > MARK_MAX || fault_count > FAULT_MAX) begin
       fail("case counts exceed the bench's arrays");
       finish_run();
       return;
@@ -171,6 +178,7 @@ module tsync_tb;
     $readmemh({case_folder, "/est.hex"}, est_mem);
     $readmemh({case_folder, "/sym.hex"}, sym_mem);
     $readmemh({case_folder, "/resets.hex"}, mark_mem);
+    $readmemh({case_folder, "/faults.hex"}, fault_mem);
 
     // a short file leaves X behind, which no case may hold
     if ($isunknown(stream_mem[stream_count > 0 ? stream_count - 1 : 0])
@@ -178,7 +186,8 @@ module tsync_tb;
         || $isunknown(record_mem[record_count > 0 ? record_count - 1 : 0])
         || $isunknown(est_mem[record_count > 0 ? 9 * record_count - 1 : 0])
         || $isunknown(sym_mem[sym_count > 0 ? sym_count - 1 : 0])
-        || $isunknown(mark_mem[mark_count > 0 ? mark_count - 1 : 0])) begin
+        || $isunknown(mark_mem[mark_count > 0 ? mark_count - 1 : 0])
+        || $isunknown(fault_mem[fault_count > 0 ? fault_count - 1 : 0])) begin
       fail($sformatf("case files in %s are shorter than their header says", case_folder));
       finish_run();
     end
@@ -202,7 +211,7 @@ module tsync_tb;
   endfunction
 
   function automatic int record_removable(input int r);
-    return int'(record_mem[r][31:28]);
+    return int'(record_mem[r][63:56]);
   endfunction
 
   function automatic int record_offset(input int r);
@@ -211,6 +220,17 @@ module tsync_tb;
 
   function automatic logic [31:0] form_word(input int r, input int form, input int word);
     return est_mem[9 * r + 3 * form + word];
+  endfunction
+
+  // decoder fault of one pass: kind 0 none, 1 early llr_last, 2 extra beats
+  function automatic int pass_fault(input int r, input int pass_index, output int beats);
+    beats = 0;
+    for (int n = 0; n < fault_count; n++)
+      if (int'(fault_mem[n][47:32]) == r && int'(fault_mem[n][31:24]) == pass_index) begin
+        beats = int'(fault_mem[n][15:0]);
+        return int'(fault_mem[n][23:16]);
+      end
+    return 0;
   endfunction
 
   // PLUSARGS
@@ -229,6 +249,7 @@ module tsync_tb;
       "reset_both": case_folder = "tests/cases/reset_both";
       "errors": case_folder = "tests/cases/errors";
       "limits": case_folder = "tests/cases/limits";
+      "reset_fill": case_folder = "tests/cases/reset_fill";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -242,7 +263,11 @@ module tsync_tb;
       est_mode = 1;
       desc_policy = 1;
       smp_gap_percent = 10;
+      credit_delay = 12;
+      credit_hoard = 1'b1;
     end
+    if (test_name == "errors")
+      smp_gap_percent = 15;
     if (test_name == "reset_both")
       initial_reset = 1'b0;
   endtask
@@ -254,6 +279,9 @@ module tsync_tb;
   int passes_returned;
   int credit_wait_cycles;
   int beats_held;
+  int faults_applied;
+  int pass_fault_kind = 0;
+  int pass_fault_beats = 0;
 
   tsync_tb_decoder #(.HOLD_NS(HOLD_NS)) decoder (
     .core_clk           (core_clk),
@@ -270,12 +298,17 @@ module tsync_tb;
     .turnaround         (turnaround),
     .ready_mode         (ready_mode),
     .stall_percent      (stall_percent),
+    .credit_delay       (credit_delay),
+    .hoard              (credit_hoard),
+    .fault_kind         (pass_fault_kind),
+    .fault_beats        (pass_fault_beats),
     .credits            (credits),
     .beats_sent         (beats_sent),
     .passes_taken       (passes_taken),
     .passes_returned    (passes_returned),
     .credit_wait_cycles (credit_wait_cycles),
-    .beats_held         (beats_held)
+    .beats_held         (beats_held),
+    .faults_applied     (faults_applied)
   );
 
   // RESET TRACKING
@@ -560,6 +593,7 @@ module tsync_tb;
       sym_slot = slot;
       sym_pass = pass_number;
       sym_index = 0;
+      pass_fault_kind = sym_record >= 0 ? pass_fault(sym_record, pass_number, pass_fault_beats) : 0;
     end else begin
       if (data[30])
         fail($sformatf("first-symbol bit inside a pass, symbol %0d of record %0d", sym_index, sym_record));
@@ -858,6 +892,36 @@ module tsync_tb;
   int hits_release = 0;
   int hits_mid_estimate = 0;
   int hits_llr = 0;
+  int hits_full = 0;
+  bit full_segment = 1'b0;
+
+  // Bursts that end between the previous mark and this one
+  function automatic int bursts_before_mark(input int m);
+    int count;
+    count = 0;
+    for (int index = m > 0 ? mark_stream(m - 1) : 0; index < mark_stream(m); index++)
+      if (burst_ending_at(index) >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // With est_ready held low, waits until no symbol has left for a while, so
+  // that every burst of the segment holds its buffer.
+  task automatic trigger_buffers_full(output bit hit);
+    int waited;
+    int quiet;
+    int symbols_before;
+    waited = 0;
+    quiet = 0;
+    symbols_before = symbols_checked;
+    while (!(quiet >= 1000 && est_valid === 1'b1) && waited < TRIGGER_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+      quiet = symbols_checked == symbols_before ? quiet + 1 : 0;
+      symbols_before = symbols_checked;
+    end
+    hit = waited < TRIGGER_TIMEOUT;
+  endtask
 
   task automatic run_trigger(input int m, input int kind, output int alt_record);
     int ended;
@@ -866,19 +930,31 @@ module tsync_tb;
     alt_record = -1;
     ended = burst_ending_at(mark_stream(m) - 1);
 
-    // k chan_clk edges after the last word of a burst
+    if (full_segment) begin
+      phase = other_phase;
+      other_phase++;
+      trigger_buffers_full(hit);
+      hits_full += int'(hit);
+      if (!hit)
+        phases_timed_out++;
+      #(0.3 + 1.7 * (phase % 4));
+      return;
+    end
+
+    // k chan_clk edges after the last word of a burst, from before the fill
+    // toggle flips until after the core has copied the sidecar
     if (ended >= 0 && test_name != "est_resync" && test_name != "llr_reset") begin
       phase = fill_phase;
       fill_phase++;
       while (stream_accept_edge < 0)
         @(posedge chan_clk);
-      while (chan_cycle < stream_accept_edge + (phase % 4))
+      while (chan_cycle < stream_accept_edge + (phase % 8))
         @(posedge chan_clk);
       // A chan reset within two edges of the burst's last word may cut the burst after all.
-      if (kind == 1 && phase % 4 <= 1)
+      if (kind == 1 && phase % 8 <= 1)
         alt_record = ended;
       hits_fill++;
-      #(0.4 + 2.3 * (phase % 4));
+      #(0.4 + 1.3 * (phase % 8));
       return;
     end
 
@@ -927,12 +1003,16 @@ module tsync_tb;
         if (hits_fill == 0 || hits_mid_pass == 0)
           fail($sformatf("reset_core reached %0d fill handshakes and %0d mid-pass resets", hits_fill, hits_mid_pass));
       "stalls":
-        if (sym_wait_cycles == 0 || est_wait_cycles == 0 || desc_wait_cycles == 0)
-          fail($sformatf("stalls saw %0d symbol, %0d estimate and %0d descriptor wait cycles",
-                         sym_wait_cycles, est_wait_cycles, desc_wait_cycles));
+        if (sym_wait_cycles == 0 || est_wait_cycles == 0 || desc_wait_cycles == 0 || credit_wait_cycles == 0)
+          fail($sformatf("stalls saw %0d symbol, %0d estimate, %0d descriptor and %0d LLR credit wait cycles",
+                         sym_wait_cycles, est_wait_cycles, desc_wait_cycles, credit_wait_cycles));
       "reset_both":
         if (marks_done < 2)
           fail("reset_both applied fewer than two resets");
+      "reset_fill":
+        if (hits_fill < 24 || hits_full < 3)
+          fail($sformatf("reset_fill reached %0d fill handshakes and %0d resets with every buffer held",
+                         hits_fill, hits_full));
       "est_resync":
         if (estimates_cut == 0)
           fail("est_resync cut no estimate short");
@@ -949,6 +1029,12 @@ module tsync_tb;
     int number;
     kind = mark_kind(m);
     number = m + 1;
+
+    // The last three marks of reset_fill end segments of four bursts. Estimates wait from the
+    // start of such a segment, so its bursts keep every buffer.
+    full_segment = test_name == "reset_fill" && m >= mark_count - 3 && bursts_before_mark(m) >= 4;
+    if (full_segment)
+      est_hold = 1'b1;
 
     stream_limit = mark_stream(m);
     if (kind != 1)
@@ -995,6 +1081,7 @@ module tsync_tb;
     end
     est_stop_after = 0;
     est_hold = 1'b0;
+    full_segment = 1'b0;
     decoder_enable = 1'b1;
 
     // continue to the next mark; the first word is offered before ready rises
@@ -1053,8 +1140,12 @@ module tsync_tb;
     $display("waits: %0d sym_ready, %0d est_ready, %0d desc_ready, %0d smp_ready, %0d for an LLR credit",
              sym_wait_cycles, est_wait_cycles, desc_wait_cycles, smp_wait_cycles, credit_wait_cycles);
     if (marks_done > 0)
-      $display("resets at %0d fill handshakes, %0d cut bursts, %0d mid-pass, %0d releases, %0d mid-estimate, %0d LLR passes, %0d timed out",
-               hits_fill, hits_mid_fill, hits_mid_pass, hits_release, hits_mid_estimate, hits_llr, phases_timed_out);
+      $display("resets at %0d fill handshakes, %0d cut bursts, %0d mid-pass, %0d releases, %0d mid-estimate, %0d LLR passes, %0d buffers held, %0d timed out",
+               hits_fill, hits_mid_fill, hits_mid_pass, hits_release, hits_mid_estimate, hits_llr, hits_full,
+               phases_timed_out);
+    $display("estimates by status: %0d, %0d, %0d, %0d, %0d; decoder faults %0d of %0d",
+             est_status_count[0], est_status_count[1], est_status_count[2], est_status_count[3],
+             est_status_count[4], faults_applied, fault_count);
     $display("SUMMARY test=%s records=%0d estimates=%0d matched=%0d alternative=%0d removed_by_reset=%0d cut=%0d symbols=%0d passes=%0d beats=%0d marks=%0d errors=%0d",
              test_name, record_count, estimates_received, estimates_matched, estimates_alternative, lost,
              estimates_cut, symbols_checked, passes_checked, beats_sent, marks_done,
@@ -1122,7 +1213,9 @@ module tsync_tb;
           stall_percent = 35;
 
           // Hold est_ready low until the block has stopped sending symbols, which it must once
-          // the estimate queue and both slots are full.
+          // the estimate queue and both slots are full. The stand-in stops hoarding its credits
+          // here, so that the time the block takes to stop does not rest on a slow decoder.
+          credit_hoard = 1'b0;
           est_hold = 1'b1;
           begin
             int quiet;
@@ -1156,6 +1249,8 @@ module tsync_tb;
       fail("a pass or a slot is still open at the end");
     if (first_pass_head != first_pass_tail)
       fail($sformatf("%0d bursts never sent a first pass", first_pass_tail - first_pass_head));
+    if (faults_applied != fault_count)
+      fail($sformatf("the stand-in applied %0d of %0d decoder faults", faults_applied, fault_count));
     if (test_name == "workload" || test_name == "slow_decoder")
       report_throughput();
     check_trigger_coverage();

@@ -21,17 +21,24 @@ module tsync_tb_decoder #(
   input  int          turnaround,        // core_clk cycles from sym_last taken to the first beat
   input  int          ready_mode,        // 0 always, 1 after sym_valid, 2 random stalls
   input  int          stall_percent,
+  input  int          credit_delay,      // core_clk cycles before a credit pulse counts
+  input  bit          hoard,             // wait for all eight credits, then send back to back
+  input  int          fault_kind,        // for the pass now arriving: 0 none, 1 early llr_last, 2 extra beats
+  input  int          fault_beats,
 
   output int          credits,
   output int          beats_sent,
   output int          passes_taken,
   output int          passes_returned,
   output int          credit_wait_cycles,
-  output int          beats_held
+  output int          beats_held,
+  output int          faults_applied
 );
 
   localparam int BEAT_DEPTH = 8192;
   localparam int PASS_DEPTH = 64;
+  localparam int CREDIT_LINE = 64;
+  localparam logic [31:0] EXTRA_BEAT = 32'h8181_8181;
 
   // SYMBOL TO LLR
   function automatic logic [7:0] saturate(input int value);
@@ -70,6 +77,9 @@ module tsync_tb_decoder #(
   int          pass_head;
   int          pass_tail;
   longint      cycle;
+  int          pass_first;                // beat index of the first symbol of the pass now arriving
+  logic [CREDIT_LINE-1:0] credit_line;
+  bit          bursting;
 
   logic        ready_reg;
   logic        valid_reg;
@@ -96,6 +106,8 @@ module tsync_tb_decoder #(
       pass_tail <= 0;
       credits <= 0;
       cycle <= 0;
+      credit_line <= '0;
+      bursting <= 1'b0;
     end else begin
       int credits_next;
       int beat_tail_next;
@@ -111,16 +123,33 @@ module tsync_tb_decoder #(
       beat_head_next = beat_head;
       pass_head_next = pass_head;
 
-      // credits returned by the block
-      if (llr_credit)
+      // credits returned by the block, seen late when a delay is set
+      credit_line <= {credit_line[CREDIT_LINE-2:0], llr_credit};
+      if (credit_delay == 0 ? llr_credit : credit_line[credit_delay-1])
         credits_next = credits_next + 1;
 
       // symbol intake
       if (sym_valid && sym_ready) begin
+        if (sym_data[30])
+          pass_first = beat_tail;
         beat_data[beat_tail % BEAT_DEPTH] = llr_beat(sym_data);
         beat_last[beat_tail % BEAT_DEPTH] = sym_last;
         beat_tail_next = beat_tail + 1;
         if (sym_last) begin
+          // A faulty pass ends early with llr_last, or runs past its length.
+          if (fault_kind == 1 && fault_beats > 0 && pass_first + fault_beats < beat_tail_next) begin
+            beat_tail_next = pass_first + fault_beats;
+            beat_last[(beat_tail_next - 1) % BEAT_DEPTH] = 1'b1;
+            faults_applied <= faults_applied + 1;
+          end else if (fault_kind == 2 && fault_beats > 0) begin
+            beat_last[(beat_tail_next - 1) % BEAT_DEPTH] = 1'b0;
+            for (int n = 0; n < fault_beats; n++) begin
+              beat_data[beat_tail_next % BEAT_DEPTH] = EXTRA_BEAT;
+              beat_last[beat_tail_next % BEAT_DEPTH] = n == fault_beats - 1;
+              beat_tail_next++;
+            end
+            faults_applied <= faults_applied + 1;
+          end
           pass_end[pass_tail % PASS_DEPTH] = cycle;
           pass_tail_next = pass_tail + 1;
           passes_taken <= passes_taken + 1;
@@ -131,11 +160,12 @@ module tsync_tb_decoder #(
       send = 1'b0;
       if (beat_head != beat_tail_next && pass_head != pass_tail_next)
         if (cycle + 1 >= pass_end[pass_head % PASS_DEPTH] + longint'(turnaround)) begin
-          if (credits_next > 0)
+          if (credits_next > 0 && (!hoard || bursting || credits_next >= 8))
             send = 1'b1;
-          else
+          else if (credits_next == 0)
             credit_wait_cycles <= credit_wait_cycles + 1;
         end
+      bursting <= send;
       if (send) begin
         data_reg <= beat_data[beat_head % BEAT_DEPTH];
         last_reg <= beat_last[beat_head % BEAT_DEPTH];
@@ -170,6 +200,7 @@ module tsync_tb_decoder #(
   assign beats_held = beat_tail - beat_head;
 
   initial begin
+    faults_applied = 0;
     beats_sent = 0;
     passes_taken = 0;
     passes_returned = 0;
