@@ -85,7 +85,7 @@ Taps are taken at offsets from n:
      - Scale
    * - 2
      - -1, 0, 1
-     - 2
+     - 6
    * - 3
      - -1, 0, 1, 2
      - 6
@@ -93,7 +93,8 @@ Taps are taken at offsets from n:
      - -2, -1, 0, 1, 2
      - 24
 
-The branch filters compute N! times the Lagrange polynomial coefficients,
+The branch filters compute N! times the Lagrange polynomial coefficients
+(6 times at order 2, so every order has the same gain at the decoder port),
 c_i = sum_j M[i][j] x_j, with the tap columns in the order of the offsets
 above. The matrices are exact integers:
 
@@ -106,16 +107,16 @@ above. The matrices are exact integers:
      - x(1)
    * - c0
      - 0
-     - 2
+     - 6
      - 0
    * - c1
-     - -1
+     - -3
      - 0
-     - 1
+     - 3
    * - c2
-     - 1
-     - -2
-     - 1
+     - 3
+     - -6
+     - 3
 
 .. list-table:: Order 3
    :header-rows: 1
@@ -203,8 +204,8 @@ the interpolator:
      - Coefficient width
      - Horner width (h and g)
    * - 2
-     - 12
-     - 14
+     - 13
+     - 16
    * - 3
      - 13
      - 16
@@ -231,8 +232,8 @@ an 8-bit sample at mu = 0 and phase 0 to I, are:
      - Shift s
      - Gain
    * - 2
-     - 16
-     - 8/3, so I is about 2.67 times the sample
+     - 17
+     - 4.000
    * - 3
      - 17
      - 4.000
@@ -240,7 +241,7 @@ an 8-bit sample at mu = 0 and phase 0 to I, are:
      - 19
      - 4.000
 
-With C = 21846 at phase 0 the order-3 gain is 6 * 4 * 21846 / 2^17 = 4.0001.
+With C = 21846 at phase 0 the gain at orders 2 and 3 is 6 * 4 * 21846 / 2^17 = 4.0001.
 y' is in the same units per sample of delay.
 
 Symbol word

@@ -9,7 +9,6 @@ import sys
 import tempfile
 import traceback
 from fractions import Fraction
-from math import factorial
 from pathlib import Path
 
 import datapath
@@ -301,7 +300,7 @@ def farrow_exact_on_polynomials():
     generator = random.Random(11)
     for order in (2, 3, 4):
         offsets = datapath.TAPS[order]
-        scale = 4 * factorial(order)
+        scale = 4 * datapath.COEFF_SCALE[order]
         bound = Fraction(order, 2)
         for _ in range(300):
             values = [generator.randint(-128, 127) for _ in offsets]

@@ -17,11 +17,12 @@ TAPS = {
     4: (-2, -1, 0, 1, 2),
 }
 
-# Rows are c0 .. cN, columns follow TAPS, scaled by N!.
+# Rows are c0 .. cN, columns follow TAPS, scaled by N! (by 3! at order 2,
+# so that every order has the same gain at the decoder port).
 COEFFS = {
-    2: ((0, 2, 0),
-        (-1, 0, 1),
-        (1, -2, 1)),
+    2: ((0, 6, 0),
+        (-3, 0, 3),
+        (3, -6, 3)),
     3: ((0, 6, 0, 0),
         (-2, -3, 6, -1),
         (3, -6, 3, 0),
@@ -33,8 +34,9 @@ COEFFS = {
         (1, -4, 6, -4, 1)),
 }
 
-HORNER_WIDTH = {2: 14, 3: 16, 4: 19}
-ROT_SHIFT = {2: 16, 3: 17, 4: 19}
+COEFF_SCALE = {2: 6, 3: 6, 4: 24}
+HORNER_WIDTH = {2: 16, 3: 16, 4: 19}
+ROT_SHIFT = {2: 17, 3: 17, 4: 19}
 
 CORDIC_ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1)
 CORDIC_X0 = 53063             # cosine amplitude times 4 over the CORDIC gain

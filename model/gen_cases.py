@@ -19,7 +19,7 @@ import stimulus
 from framing import CarrierConfig, GlobalConfig, SYNC_WORD
 
 FORMAT_VERSION = 2
-FARROW_ORDER = 3
+FARROW_ORDER = 2
 NO_ORDINAL = 0xFFFF
 KIND_CHAN = 1
 KIND_CORE = 2

@@ -1,6 +1,6 @@
 // Burst timing and phase estimator, top level.
 module tsync #(
-    parameter int FARROW_ORDER = 3
+    parameter int FARROW_ORDER = 2
 ) (
     input  logic        core_clk,
     input  logic        chan_clk,
@@ -35,7 +35,7 @@ module tsync #(
     output logic [7:0]  scan_out
 );
 
-    localparam int HORNER_W = (FARROW_ORDER == 2) ? 14 : (FARROW_ORDER == 3) ? 16 : 19;
+    localparam int HORNER_W = (FARROW_ORDER == 4) ? 19 : 16;
 
     // RESET BRIDGES
 

@@ -1,7 +1,7 @@
 // Derotator turning y and y' back by the phase estimate of their slot.
 module tsync_derot #(
-    parameter int FARROW_ORDER = 3,
-    localparam int HW = (FARROW_ORDER == 2) ? 14 : (FARROW_ORDER == 3) ? 16 : 19
+    parameter int FARROW_ORDER = 2,
+    localparam int HW = (FARROW_ORDER == 4) ? 19 : 16
 ) (
     input  logic                  core_clk,
     input  logic                  rst_n,
@@ -25,7 +25,7 @@ module tsync_derot #(
 );
 
     localparam int PW = HW + 16;
-    localparam int SHIFT = (FARROW_ORDER == 2) ? 16 : (FARROW_ORDER == 3) ? 17 : 19;
+    localparam int SHIFT = (FARROW_ORDER == 4) ? 19 : 17;
 
     // Round half up, then saturate to 12 bits.
     function automatic logic signed [11:0] round_sat(input logic signed [PW:0] sum);

@@ -1,6 +1,6 @@
 // EM estimator: soft-symbol correlation and the timing and phase update of each slot.
 module tsync_em #(
-    parameter int FARROW_ORDER = 3
+    parameter int FARROW_ORDER = 2
 ) (
     input  logic              core_clk,
     input  logic              rst_n,

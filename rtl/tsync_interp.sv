@@ -1,7 +1,7 @@
 // Farrow interpolator giving the sample and its derivative at each symbol.
 module tsync_interp #(
-    parameter int FARROW_ORDER = 3,
-    localparam int HW = (FARROW_ORDER == 2) ? 14 : (FARROW_ORDER == 3) ? 16 : 19
+    parameter int FARROW_ORDER = 2,
+    localparam int HW = (FARROW_ORDER == 4) ? 19 : 16
 ) (
     input  logic                   core_clk,
     input  logic                   rst_n,
@@ -21,7 +21,7 @@ module tsync_interp #(
 );
 
     localparam int N = FARROW_ORDER;
-    localparam int CW = (N == 2) ? 12 : (N == 3) ? 13 : 15;
+    localparam int CW = (N == 4) ? 15 : 13;
     localparam int TAP_BASE = (N == 4) ? 0 : 1;
 
     // One multiply-add of the Horner scheme. The coefficient enters above
@@ -76,10 +76,10 @@ module tsync_interp #(
                     a = (p == 0) ? CW'(tap_i[0]) : CW'(tap_q[0]);
                     b = (p == 0) ? CW'(tap_i[1]) : CW'(tap_q[1]);
                     c = (p == 0) ? CW'(tap_i[2]) : CW'(tap_q[2]);
-                    c0 = b <<< 1;
-                    c1 = c - a;
-                    c2 = a - (b <<< 1) + c;
-                    top = (a <<< 1) - (b <<< 2) + (c <<< 1);
+                    c0 = (b <<< 2) + (b <<< 1);
+                    c1 = c + (c <<< 1) - a - (a <<< 1);
+                    c2 = a + (a <<< 1) + c + (c <<< 1) - (b <<< 2) - (b <<< 1);
+                    top = (a <<< 2) + (a <<< 1) + (c <<< 2) + (c <<< 1) - (b <<< 3) - (b <<< 2);
                     if (p == 0) begin
                         branch_i[0] = c0;
                         branch_i[1] = c1;

@@ -2,7 +2,7 @@
 module tb_chain;
 
     parameter int FARROW_ORDER = 3;
-    localparam int HW = (FARROW_ORDER == 2) ? 14 : (FARROW_ORDER == 3) ? 16 : 19;
+    localparam int HW = (FARROW_ORDER == 4) ? 19 : 16;
     localparam logic [1:0] BUFFER = 2'd2;
 
     logic core_clk = 1'b0;
@@ -26,7 +26,6 @@ module tb_chain;
     logic             pass_ack;
     logic             pass_slot;
     logic [2:0]       pass_num;
-    logic             pass_final;
     logic [8:0]       pass_len;
     logic             pass_mod;
     logic [1:0]       pass_pilot_sym;
@@ -116,7 +115,7 @@ module tb_chain;
 
     tsync_softmap u_softmap (
         .core_clk, .rst_n, .llr_data, .llr_last, .llr_valid, .llr_credit,
-        .pass_ack, .pass_slot, .pass_num, .pass_final, .pass_len, .pass_mod,
+        .pass_ack, .pass_slot, .pass_num, .pass_len, .pass_mod,
         .slot_load, .slot_load_id(1'b0), .soft_ren, .soft_rbuf, .soft_raddr, .soft_fill,
         .softbuf_men, .softbuf_wen, .softbuf_addr, .softbuf_wdata, .llr_done, .slot_llr_err
     );
@@ -125,7 +124,7 @@ module tb_chain;
         .core_clk, .rst_n, .scan_en(1'b0),
         .slot_load, .slot_load_id(1'b0), .slot_init_timing(init_timing), .slot_init_phase(init_phase),
         .slot_gain_timing(gain_timing), .slot_gain_phase(gain_phase),
-        .pass_ack, .pass_slot, .pass_final, .llr_done,
+        .pass_ack, .pass_slot, .llr_done,
         .est_src, .est_buf, .est_pilot_sym, .softbuf_rdata,
         .rot_valid, .rot_meta, .rot_i, .rot_q, .rot_di, .rot_dq,
         .slot_ready, .slot_timing, .slot_phase, .slot_corr, .rot_cos, .rot_sin
@@ -205,7 +204,7 @@ module tb_chain;
         end
     endtask
 
-    task automatic run_pass(input int number, input logic final_pass);
+    task automatic run_pass(input int number);
         int length;
         length = int'(params[0]);
         received = 0;
@@ -213,7 +212,6 @@ module tb_chain;
         @(negedge core_clk);
         pass_req = 1'b1;
         pass_num = 3'(number);
-        pass_final = final_pass;
         do @(posedge core_clk); while (!pass_ack);
         ack_cycle = cycle;
         @(negedge core_clk);
@@ -277,7 +275,6 @@ module tb_chain;
         pass_req = 1'b0;
         pass_slot = 1'b0;
         pass_num = '0;
-        pass_final = 1'b0;
         pass_len = params[0][8:0];
         pass_rate = params[2][7:0];
         pass_mod = params[4][0];
@@ -302,12 +299,13 @@ module tb_chain;
         while (!slot_ready[0]) @(negedge core_clk);
         check_estimate(0);
 
-        run_pass(0, 1'b0);
+        run_pass(0);
         send_llrs();
         while (!slot_ready[0]) @(negedge core_clk);
         check_estimate(1);
 
-        run_pass(1, 1'b1);
+        run_pass(1);
+        send_llrs();
         while (!slot_ready[0]) @(negedge core_clk);
         check_estimate(2);
 
