@@ -119,7 +119,7 @@ and sine are computed from that phase. Pass p then runs as follows:
 After the last pass the slot's timing, phase and correlation magnitude form
 the estimate. The last pass's LLRs are computed but do not change the
 estimate. The arithmetic of every step is that of model/datapath.py, at
-FARROW_ORDER = 3 for the case files.
+FARROW_ORDER = 2 for the case files, the default of the RTL.
 
 Decoder stand-in
 ----------------
