@@ -1,0 +1,139 @@
+tsync design review
+===================
+
+The plan was reviewed by reading, against the requirements, for faults in
+normal operation, at limits, on errors and on mode changes, and against the
+area, timing, clock and power budgets. Each row gives the failing case, its
+severity, the change made and the test or run that covers it. Bench runs are
+named by their plusargs; the runs themselves are described in the
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The whole pipeline stalled on sym_ready. A decoder that raises
+       sym_ready only after it sees sym_valid deadlocks, because sym_valid
+       waited for sym_ready.
+     - high
+     - Free-running pipeline into a 16-entry queue with bypass; reads issued
+       against free entries.
+     - test=stalls (sym_ready low until sym_valid); bench assertion that
+       sym_valid never falls without a transfer
+   * - DR-2
+     - During a stall the SRAM capture register loads the next word and loses
+       the previous one, so the rest of the pass is one symbol late.
+     - high
+     - Reads never stall once issued.
+     - test=stalls, random sym_ready stalls in mid-pass, checked symbol by
+       symbol against the model
+   * - DR-3
+     - Throughput rests on the decoder turnaround D. A burst takes
+       3 x (913 + D) cycles, so D above about 111 misses 3,072.
+     - medium
+     - The interface bounds D at 64 cycles after sym_last, then one beat a
+       cycle.
+     - test=workload prints FIGURE burst_cycles (goal 3,072);
+       test=slow_decoder at D = 128 loses nothing
+   * - DR-4
+     - chan_rst_n alone reset both halves of the buffer handshake and dropped
+       bursts in mid-pass. The decoder kept a pass with no sym_last, granted
+       LLRs were thrown away and credits leaked until deadlock.
+     - high
+     - Buffer ownership belongs to core_rst_n, the chan half through a
+       synchronized copy. chan_rst_n alone abandons only the burst being
+       filled.
+     - test=reset_chan, test=reset_core, test=reset_both, each with an access
+       in the first cycle after the reset ends
+   * - DR-5
+     - A toggle handshake whose halves are reset apart sees a false fill or a
+       false release.
+     - high
+     - As DR-4; the minimum length of core_rst_n covers its copy into the
+       chan domain.
+     - test=reset_both from a random start state at the minimum lengths, in
+       several phases of the handshake
+   * - DR-6
+     - Bursts and descriptors paired strictly in order never recover from one
+       lost burst or descriptor.
+     - high
+     - Drop the older side by tag order modulo 256 (window 128), give an
+       error estimate, pair again.
+     - test=errors (lost descriptor, lost burst, extra descriptor, tag wrap
+       255 to 0)
+   * - DR-7
+     - Header hunting on a sync byte alone takes payload for a header, and a
+       false configuration packet overwrites the settings.
+     - medium
+     - 32-bit sync word, header CRC-8, configuration CRC-8; bad packets are
+       discarded and counted.
+     - test=errors (corrupted header, truncated burst, bad configuration CRC,
+       pass counts 0 and 9)
+   * - DR-8
+     - The Farrow window reads words outside the burst (word -1 and word
+       448), which hold another burst's data or X.
+     - medium
+     - The window substitutes zero outside the burst; the timing is clamped
+       to plus or minus 8 samples.
+     - test=limits (448 symbols at the largest positive and negative
+       offsets); four-state reset simulation
+   * - DR-9
+     - Scan stitched by location in each revision gives two scan-inserted
+       netlists, while the requirements keep one.
+     - medium
+     - Stitch once on the base revision; the reduced revision starts from
+       that netlist.
+     - reduced revision sign-off with a frozen netlist against the base's
+       scan-inserted netlist
+   * - DR-10
+     - With scan_out tied low in the RTL, equivalence of the stitched netlist
+       fails on scan_out and on every scan flop's next state.
+     - medium
+     - Prove with scan_en and test_mode at 0 and the scan outputs left out;
+       the scan shift simulation covers the chains.
+     - equivalence check in CI on the placed netlist
+   * - DR-11
+     - The SRAM VDD! pins are short Metal4 bands, and the stock strap pitch
+       misses them in one of the rows.
+     - medium
+     - Each macro gets Metal5 straps over its own supply shapes, found by
+       query.
+     - unconnected-supply check in CI; grid and LVS at sign-off
+   * - DR-12
+     - The first outline gave 54.5% in the reduced revision, with the reduced
+       height rounded apart from the strip.
+     - medium
+     - Outline derived by formula with a stated core margin; strip and macro
+       move are 0.1H on the grid.
+     - floorplan check in CI; utilization check on the reduced revision
+   * - DR-13
+     - An estimate has no start marker. A core reset after the hub controller
+       took its first word leaves the controller one word out of step for
+       every later estimate.
+     - high
+     - Bit 31 of est_data is 1 in the first word of an estimate alone; the
+       receiver restarts its word count there.
+     - test=est_resync, whose monitor does not restart at the reset
+   * - DR-14
+     - An asynchronously asserted chan_rst_n, or chan copy of core_rst_n,
+       changes the writer's outputs inside the setup window of registers that
+       the other reset leaves running, so a fill toggle can flip with a
+       partly cleared sidecar.
+     - high
+     - Both edges of every reset are synchronized into their domain; the
+       minimum lengths include the bridge.
+     - test=reset_chan and test=reset_both; recovery and removal checks at
+       sign-off
+   * - DR-15
+     - LLRs still in the decoder after a core reset are taken for the first
+       new pass, and every later pass uses the previous pass's LLRs.
+     - high
+     - The interface requires the decoder to drop every pass and beat that it
+       holds with core_rst_n; the minimum reset length covers it.
+     - test=llr_reset, with a decoder stand-in that follows that rule

@@ -1,0 +1,352 @@
+tsync implementation plan
+=========================
+
+tsync re-estimates symbol timing and carrier phase of buffered return-link
+bursts from the turbo decoder's soft output. A burst of up to 448 symbols is
+written into a sample buffer on chan_clk. The core then runs it through the
+interpolator, the derotator and the decoder several times (passes), and after
+each pass the EM estimator updates the burst's timing and phase from the
+decoder's LLRs. Two bursts are in flight at once, in slots A and B, so the
+decoder's turnaround is hidden behind the other slot's pass. The block is one
+flat hardened level in IHP SG13G2 with eight SRAMs, delivered in two outline
+revisions, ``base`` and ``reduced``.
+
+The ports and every format seen at them are in the interface specification.
+The fixed-point arithmetic of the data path is in the datapath arithmetic
+note. This note covers the units, the pipeline, the memories, clocks, resets,
+floorplan, clock tree, power grid and scan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Function
+   * - u_writer
+     - chan_clk
+     - sync hunting, header and configuration parsing with CRC-8, the
+       configuration table, buffer fill, sidecar registers, fill toggles
+   * - u_sbuf0..3
+     - write chan_clk, read core_clk
+     - sample buffers, RM_IHPSG13_2P_512x32_c2_bm_bist
+   * - u_reader
+     - core_clk
+     - read address and timing accumulator, per-buffer capture registers,
+       buffer select and the three-word sample window
+   * - u_interp
+     - core_clk
+     - Farrow branch filters and Horner steps, giving y and y' on I and Q
+   * - u_derot
+     - core_clk
+     - rotation of y and y' by the slot's phase
+   * - u_symq
+     - core_clk
+     - 16-entry symbol queue with bypass at the decoder port
+   * - u_softmap
+     - core_clk
+     - LLR queue and credits, LLR to soft symbol mean, soft-buffer writes
+   * - u_softbuf0..3
+     - core_clk
+     - soft-symbol buffers, RM_IHPSG13_1P_512x16_c2_bm_bist, two per slot
+       used by pass parity
+   * - u_em
+     - core_clk
+     - slot registers, correlators, phase and timing update, cosine and sine
+   * - u_sched
+     - core_clk
+     - full-buffer queue, descriptor queue, pairing and drops, pass order,
+       estimate queue and port, buffer release
+
+The Farrow order is the top parameter FARROW_ORDER (2 to 4). Each step of
+the order adds or removes one branch filter and one Horner stage for y and
+for y', on I and on Q, and does not change throughput. The symbol gain at
+the decoder port is the same at every order.
+
+Size
+----
+
+The order was set after the first synthesis of the full RTL, to the one whose
+cell count comes nearest the requirement's estimate of 31,000 cells. The runs
+are recorded in runs/synth_orders.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FARROW_ORDER
+     - Cells after synthesis
+     - Flops
+   * - 2
+     - 31,188
+     - 4,465
+   * - 3
+     - 34,062
+     - 4,640
+   * - 4
+     - 39,166
+     - 4,981
+
+FARROW_ORDER is therefore 2, the parabolic filter, which the requirements
+accept after trial synthesis. Each order step costs 3,000 to 5,000 cells,
+more than the plan's 2,000, because the Horner widths grow with the order
+and the derotator's products with them.
+
+Pipeline
+--------
+
+The symbol pipeline never stalls. The reader issues a sample read, and the
+soft-symbol read that goes with it, only while the free entries of u_symq
+exceed the symbols in flight, so every symbol that enters the pipeline has a
+place in the queue when it leaves. u_symq is bypassed when empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - read address at the sample buffer, read clock edge
+   * - 1
+     - read data captured in a register beside that buffer's pins
+   * - 2
+     - buffer select and sample window, zero outside the burst
+   * - 3
+     - Farrow branch filters, fixed coefficients, adds only
+   * - 4 to 3 + N
+     - Horner steps in mu, one multiply-add a cycle, y and y' in parallel
+   * - 4 + N
+     - derotator products
+   * - 5 + N
+     - derotator sums, rounding and saturation
+   * - 6 + N
+     - symbol output register, u_symq bypass
+
+With the parabolic filter that the design uses (N = 2) a symbol is at the
+port nine cycles after its sample-buffer read; the cubic filter takes ten
+and the quartic eleven. The decoder's input buffering fixes the limit at 13
+cycles, so at least two cycles stay free for a stage that does not fit
+8.333 ns at the slow corner. The cycle table as built is in the datapath
+arithmetic note.
+
+A pass takes the burst's length in symbol cycles, plus two or three priming
+reads and the occasional slip cycle of the timing accumulator, plus the
+pipeline depth. A slot's passes repeat about every 913 + D cycles, where D
+is the decoder turnaround (448 reads and priming, the pipeline, D, 448 LLR
+beats and the mapper), and the other slot's pass fits inside that interval.
+A burst of six passes therefore takes 3 x (913 + D) cycles, 2,931 at the
+interface's bound of D = 64 against the goal of 3,072.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - u_sbuf0..3
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - one burst each, port A written on chan_clk, port B read on core_clk
+   * - u_softbuf0..3
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.8 x 191.34
+     - soft symbols, buffer 2s + (p mod 2) for slot s and pass p
+
+The sample buffers rotate through free, filling, full, iterating and awaiting
+release. One fills, two iterate in slots A and B and one waits for its
+estimate to be accepted. The protocol never lets a buffer be read and written
+at once, and the mapper never writes the soft-symbol buffer that the
+estimator reads, because a slot's next pass starts only after its previous
+pass's LLRs are all written.
+
+Clock to read data is 6.56 ns (2P) and 6.25 ns (1P) at the slow corner.
+With 0.25 ns of uncertainty and a 5% late derate the capture register keeps
+about 1.0 ns for the wire from the pin and its own setup, so it sits at the
+pin edge with no logic before it. An SRAM clock that arrives early within
+the skew limit adds to that margin and to the SRAM input hold (0.85 ns slow,
+0.34 ns fast), which every timed SRAM input needs buffered.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Setup uncertainty
+     - Sinks
+   * - core_clk
+     - 8.333 ns
+     - 40 ns
+     - 0.25 ns
+     - core registers, SRAM read ports, soft-symbol buffers
+   * - chan_clk
+     - 10.416 ns
+     - 40 ns
+     - 0.3 ns
+     - writer, SRAM write ports, ownership registers
+
+The clocks are asynchronous. Hold uncertainty is 50 ps. In shift mode
+scan_en and test_mode are 1; in func mode both are 0.
+
+Clock domain crossings
+----------------------
+
+- Buffer full, chan to core: a toggle per buffer through a two-stage
+  synchronizer. The sidecar (tag, carrier, length, discarded count and the
+  configuration copy) is written before the toggle flips and read only after
+  the synchronized toggle has flipped, as qualified data.
+- Buffer release, core to chan: a toggle per buffer through a two-stage
+  synchronizer.
+- Sample data crosses inside the two-clock SRAM.
+- Resets enter each domain through a reset bridge that synchronizes both
+  edges.
+
+Every crossing path is bounded by set_max_delay with -ignore_clock_latency at
+one period of the faster clock and has no hold check, because the receiving
+side samples it only through a synchronizer or after one.
+
+Resets
+------
+
+core_rst_n and chan_rst_n are asserted asynchronously at the ports. Each
+enters its domain through a bridge that synchronizes both edges, so no
+register sees a reset edge that is not aligned to its own clock. A third
+bridge brings core_rst_n into the chan domain for the buffer ownership.
+
+- chan_rst_n alone resets the writer's parser, the configuration table and the
+  discarded count, and abandons the burst being filled. That buffer is free
+  again. Buffers handed to the core, the slots, the symbol stream, the credits
+  and the descriptor queue are untouched.
+- core_rst_n alone resets the core domain and, through its copy, the buffer
+  ownership in the chan domain (fill toggles and sidecars). Every burst not
+  yet estimated is dropped without an estimate, and every buffer not being
+  filled is free again. The decoder is reset with the same core_rst_n.
+
+A toggle handshake whose two halves were reset apart would see a false fill
+or release, so both halves belong to core_rst_n.
+
+The minimum low time of chan_rst_n is 4 chan_clk cycles (41.7 ns): two
+cycles for the bridge to see it and two to hold it. That of core_rst_n is
+8 chan_clk cycles (83.3 ns, ten core_clk cycles), because its copy crosses
+into the slower chan domain and must reset the fill toggles before the core
+half leaves reset.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle running east and west, W = 2H. Utilization counts
+standard cells (without fill and decap) and macros over the core. With a
+core margin m on each side and a placed area A, the reduced outline, which
+loses a north strip of 0.1H, must come to 55%:
+
+    (2H - 2m)(0.9H - 2m) = A / 0.55
+
+For the trial netlist we take A as 740,000 um2 of cells after the clock tree
+and repair plus 783,840 um2 of SRAM, and m = 17.5 um. That gives
+H = 1,269 um, a base die of 2,538 x 1,269 um, a strip of 126.9 um and a
+reduced die of 2,538 x 1,142 um. The flow computes H from A and snaps every
+edge and macro position to the row and site grid. The outline is computed
+again from the measured placed area at RTL freeze.
+
+- West strip (x below 290 um): burst writer, clock entry and sample pins.
+- Sample buffers in two columns of two from x = 290 to 1,700 um. The south
+  row is flush with the south core edge and mirrored (MX) so its pins face
+  north. The north row is flush with the north core edge (R0) with its pins
+  facing south. Both rows face a central band about 800 um tall.
+- Central band: capture registers along both pin edges, the chan-domain
+  write fan-out, the window and the interpolator.
+- East part (x above 1,700 um): derotator, estimator, scheduler and soft
+  mapper. The soft-symbol buffers sit at the east end, two flush with the
+  north edge (R0) and two with the south edge (MX), pins facing the centre.
+
+Pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Place
+   * - samples
+     - west
+     - y from 400 to 900 um
+   * - symbols and LLRs
+     - east
+     - same band as the samples
+   * - descriptors
+     - north
+     - over the east logic
+   * - estimates
+     - south
+     - below the east logic
+   * - clocks and resets
+     - south
+     - west end
+   * - scan and test
+     - south
+     - beside the clocks
+
+No west or east pin lies in the north tenth of the base height. In the
+reduced revision the north row of sample buffers and the two north
+soft-symbol buffers move south by 0.1H, flush with the new edge. West, south
+and east pins keep their exact places and north pins keep their order.
+
+Clock tree
+----------
+
+core_clk enters at the west end of the south edge, beside the chip's root
+buffer. A buffered trunk with a non-default rule runs north in the west strip
+and east along the middle of the central band to the centroid of the
+core_clk sinks, and the tree builder works below its taps. chan_clk enters
+beside it and serves the west strip and the sample buffers' write clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Note
+   * - insertion delay from the port, slow corner
+     - 2.7 ns
+     - far east sinks estimated at 2.6 ns, so the trunk is sized for speed
+   * - skew in each domain, SRAM clock pins included
+     - 0.6 ns
+     - SRAM clock pins may be early within it
+
+Power grid
+----------
+
+The grid uses Metal1 rails, TopMetal1 vertical straps (the block's supply
+pins) and Metal5 horizontal straps. The SRAMs' Metal4 supply pins are short
+bands (VDD! only within 47 um of the pin edge of a 512x32 and 39 um of a
+512x16), so a regular strap pitch can miss them. Each macro therefore gets
+its own Metal5 straps over its VDD!, VDDARRAY! and VSS! shapes, found by
+query from the placed macro in each revision. The static drop is at most 2%
+on each rail at the typical corner. Signals route on Metal1 to Metal5.
+
+Scan
+----
+
+Full scan with eight chains: chain 0 on chan_clk and chains 1 to 7 on
+core_clk, balanced, stitched by location after the base revision's first
+global placement. No chain mixes clocks, and no chain ends on a
+synchronizer's first stage. test_mode bypasses the reset bridges and opens
+the clock gates' test input, and scan_en selects shift. The scan ports stand
+in the RTL with scan_out tied low, so equivalence of the stitched netlist
+with the RTL is proved with scan_en and test_mode held at 0 and the scan
+outputs left out. The reduced revision starts from the base revision's
+scan-inserted netlist and is never stitched again.
+
+Levels
+------
+
+tsync is one flat level. No timing across levels is needed, and the sign-off
+of each revision times the whole block.
