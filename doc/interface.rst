@@ -7,7 +7,9 @@ the turbo decoder once per pass, takes the decoder's LLRs back, and reports
 one estimate per burst to the hub controller. Every port except the samples
 and the resets is synchronous to core_clk. A transfer on a valid/ready port
 takes place at a rising clock edge where both valid and ready are high.
-Every output is driven from a register.
+Every output is driven from a register. smp_ready and desc_ready are a
+register ANDed with their domain's synchronized reset, so that they fall and
+rise exactly with the reset as given under Resets.
 
 Ports
 -----
@@ -146,8 +148,11 @@ Ports
      - per chain
      - scan chain outputs
 
-scan_en and test_mode are 0 in functional operation. The RTL ties scan_out
-low; the chains are stitched after placement.
+scan_en and test_mode are 0 in functional operation and 1 in scan shift,
+and are held static in each mode. The RTL ties scan_out low; the chains are
+stitched after placement. scan_in and scan_out have a budget of 4.2 ns
+outside the block against their chain's clock in both modes, like the
+samples and LLRs.
 
 Sample stream
 -------------

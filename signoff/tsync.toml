@@ -101,3 +101,9 @@ name = "est_*"
 modes = ["shift"]
 input_ns = [0.0, 4.6]
 output_ns = [0.0, 4.6]
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "chan_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset bridges pass the reset ports straight to the reset pins, held static while the chains shift"
