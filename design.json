@@ -67,7 +67,8 @@
       "+test=limits",
       "+test=est_resync",
       "+test=llr_reset",
-      "+test=reset_fill"
+      "+test=reset_fill",
+      "+test=stalls +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",

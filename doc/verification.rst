@@ -150,6 +150,13 @@ Runs
        them in mid-pass. The run fails if it saw no wait on sym_ready,
        est_ready, desc_ready or an LLR credit.
      - DR-1, DR-2, LLRs
+   * - test=stalls, simulator seed 3
+     - workload
+     - The same run with another draw of the random stalls. This draw pushes
+       a symbol into a full symbol queue when the reader issues twice
+       against the last free place, which seed 1 never does; it failed on
+       one symbol of a pass until the queue counted the symbol being issued.
+     - DR-1, DR-2
    * - test=errors
      - errors
      - Corrupted header, truncated burst, configuration packets with a bad
@@ -372,6 +379,11 @@ the simulator of the team's own flow. Every run passed in each of them.
      - 2,619
    * - test=stalls
      - pass, 42,912 cycles waiting for a credit
+     - 16
+     - 0
+     - 43,008
+   * - test=stalls, simulator seed 3
+     - pass
      - 16
      - 0
      - 43,008

@@ -23,12 +23,13 @@ module tsync_symq (
     // RESERVATION
 
     // Symbols in flight and symbols held together never exceed the entries,
-    // so the pipeline never has to stop.
+    // so the pipeline never has to stop. The symbol on sym_issue is counted
+    // as well, because the reader chose it a cycle ago against the old count.
     logic [4:0] reserved;
     logic       take;
 
     assign take = sym_valid & sym_ready;
-    assign sym_space = (reserved < 5'(ENTRIES));
+    assign sym_space = (reserved + 5'(sym_issue) < 5'(ENTRIES));
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
