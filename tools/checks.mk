@@ -1,0 +1,48 @@
+# Included by the Makefile at the repository root, beside checks/checks.mk.
+
+# SIMULATOR
+# Poppy runs every bench in four states. Netlists run with the kit's cell
+# models and no specify blocks, so the chains shift with zero delay.
+SIM_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(1) bench top, $(2) sources, $(3) NAME=VALUE parameters of the top,
+# $(4) plusargs, $(5) log. A time-out or an exit other than 0 fails.
+define simulate
+	mkdir -p $(dir $(5))
+	timeout $(CHECK_TIMEOUT) poppy sim -DFUNCTIONAL $(2) --top $(1) $(addprefix -G ,$(3)) $(4) \
+	  --seed 1 --threads $(CHECK_THREADS) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+endef
+
+define simulate_netlist
+	mkdir -p $(dir $(5))
+	timeout $(CHECK_TIMEOUT) poppy sim -nospecify -DFUNCTIONAL $(2) $(SIM_CELLS) --top $(1) $(addprefix -G ,$(3)) $(4) \
+	  --seed 1 --threads $(CHECK_THREADS) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+endef
+
+# PLACE AND ROUTE TOOL
+# The clock and utilization scripts run in a laypnr session with the flow's
+# platform settings, which supply the libraries and LEF files. laypnr reads
+# its own databases and DEF alike.
+
+# $(1) database, $(2) SPEF or empty, $(3) report, $(4) log name
+define run_clock_check
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	CLOCK_DB=$(abspath $(1)) CLOCK_SPEF=$(if $(2),$(abspath $(2))) CLOCK_SDC=$(abspath $(FLOW_SDC)) \
+	  CLOCK_REPORT=$(3) INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) \
+	  timeout $(CHECK_TIMEOUT) $(ORFS_RUN) NUM_CORES=$(CHECK_THREADS) \
+	  RUN_SCRIPT=$(CURDIR)/checks/clock_tree.tcl RUN_LOG_NAME_STEM=$(4) run > /dev/null 2>&1 \
+	  || { tail -n 20 $(LOGS)/$(4).log; exit 1; }
+endef
+
+# $(1) database, $(2) report, $(3) log name
+define run_utilization_check
+	mkdir -p $(dir $(2))
+	rm -f $(2)
+	UTIL_DB=$(abspath $(1)) UTIL_REPORT=$(2) UTIL_TARGET_PCT=$(UTIL_TARGET_PCT) \
+	  UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) UTIL_MACROS=$(UTIL_MACROS) \
+	  timeout $(CHECK_TIMEOUT) $(ORFS_RUN) NUM_CORES=$(CHECK_THREADS) \
+	  RUN_SCRIPT=$(CURDIR)/checks/utilization.tcl RUN_LOG_NAME_STEM=$(3) run > /dev/null 2>&1 \
+	  || { tail -n 20 $(LOGS)/$(3).log; exit 1; }
+endef
