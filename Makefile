@@ -1,3 +1,7 @@
+# KIT AND FLOW
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 REVISION ?= base
 THREADS  ?= 8
 
@@ -25,7 +29,8 @@ endif
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan global-place place report-place check check-floorplan check-selftest eqcheck-place early picture ci clean
+.PHONY: all synth floorplan global-place place cts global-route route final report-place report-route check check-floorplan check-selftest eqcheck-place early picture ci clean
+.PHONY: signoff signoff-base signoff-reduced signoff-quick
 
 all: place
 
@@ -39,12 +44,31 @@ endif
 
 include tools/flow.mk
 
+# PROJECT CHECKS
+include tools/checks.mk
+include checks/checks.mk
+
 # LAYOUT STAGES
 floorplan: $(RESULTS)/2_floorplan.odb
 
 global-place: $(RESULTS)/3_3_place_gp.odb
 
 place: $(RESULTS)/3_place.odb
+
+cts: $(RESULTS)/4_cts.odb
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+# The files that sign-off reads for this revision.
+final: $(RUN_DIR)/final.def $(RUN_DIR)/final.gds
+
+$(RUN_DIR)/final.def: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(RUN_DIR)/final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
 
 # CHECKS
 check: $(RESULTS)/3_3_place_gp.odb
@@ -87,18 +111,71 @@ report-place: $(RESULTS)/3_place.odb
 	  RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place run
 	grep -q '^PLACED setup' $(LOGS)/report_place.log
 
+# LAYOUT REPORT
+# Slack per clock at both corners, insertion delay and skew per domain, and
+# the count of slew, load and fanout violations, on a stage's database
+# (6_final reads its extracted SPEF). The report fails when a figure is
+# missing, not on the figures themselves.
+REPORT_STAGE ?= 6_final
+REPORT_SPEF   = $(if $(filter 6_final,$(REPORT_STAGE)),$(RESULTS)/6_final.spef)
+report-route: $(RESULTS)/$(REPORT_STAGE).odb
+	REPORT_DB=$< REPORT_SDC=$(abspath $(FLOW_SDC)) REPORT_SPEF=$(REPORT_SPEF) $(ORFS_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
+	for figure in 'setup slow core_clk' 'setup slow chan_clk' 'hold fast core_clk' 'hold fast chan_clk' \
+	  'clock core_clk' 'clock chan_clk' 'limits'; do \
+	  grep -q "^ROUTE $$figure " $(LOGS)/report_$(REPORT_STAGE).log || { echo "report-route: no figure $$figure" >&2; exit 1; }; \
+	done
+
 # PICTURE
-# The picture is drawn by OpenROAD itself from the DEF.
-picture: $(RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png \
+# The picture is drawn by OpenROAD itself from the DEF of a stage
+# (PICTURE_STAGE=6_final for the routed layout).
+PICTURE_STAGE ?= 3_place
+picture: $(RESULTS)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=$(REPORTS)/$(PICTURE_STAGE).png \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  NUM_CORES=$(THREADS) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(OBJECTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
-	test -s $(REPORTS)/3_place.png
+	test -s $(REPORTS)/$(PICTURE_STAGE).png
+
+# SIGN-OFF
+# Both revisions are built to their final DEF and GDS, reported, held to
+# the floorplan targets, and judged one after the other. The reduced
+# revision needs the base revision's scan-inserted netlist and pins. From a
+# clean checkout this rebuilds synthesis and both layouts. A failing
+# revision does not stop the other.
+SIGNOFF_ARGS ?=
+REVISIONS = base reduced
+
+signoff:
+	$(MAKE) --no-print-directory final REVISION=base
+	$(MAKE) --no-print-directory final REVISION=reduced
+	status=0; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory report-route REVISION=$$revision || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan REVISION=$$revision \
+	    CHECK_DEF=$(BUILD_ROOT)/$$revision/final.def || status=1; \
+	  signoff run signoff/tsync.toml -j $(THREADS) -D variant=$$revision $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	exit $$status
+
+signoff-base signoff-reduced: signoff-%:
+	$(MAKE) --no-print-directory final REVISION=base
+	$(MAKE) --no-print-directory final REVISION=$*
+	$(MAKE) --no-print-directory report-route REVISION=$*
+	$(MAKE) --no-print-directory check-floorplan REVISION=$* CHECK_DEF=$(BUILD_ROOT)/$*/final.def
+	signoff run signoff/tsync.toml -j $(THREADS) -D variant=$* $(SIGNOFF_ARGS)
+
+# Timing, limits and clocks alone, between layouts.
+signoff-quick: final
+	signoff run signoff/tsync.toml -j $(THREADS) -D variant=$(REVISION) --only slack,electrical,clocks $(SIGNOFF_ARGS)
 
 # CI
-# The flow through global placement, its checks, equivalence and the early sign-off.
-ci: synth
+# The sign-off command's source checks (lock, design, bench, mutants and
+# coverage), then the flow through global placement, its checks,
+# equivalence and the early sign-off.
+ci:
+	signoff run signoff/tsync.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_ROOT)/signoff/ci
+	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory eqcheck-place
 	$(MAKE) --no-print-directory early

@@ -4,7 +4,6 @@ ifndef RESULTS
 $(error checks/checks.mk needs RESULTS, so include it after the Makefile sets it)
 endif
 
-FARROW_ORDER  ?= 3
 CHECK_DIR     ?= $(abspath $(BUILD_ROOT))/checks
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
@@ -51,7 +50,7 @@ check-utilization: $(UTIL_DB)
 # SYMBOL LATENCY
 LATENCY_SOURCES = checks/latency_tb.sv rtl/tsync_reader.sv rtl/tsync_interp.sv rtl/tsync_derot.sv \
                   rtl/tsync_symq.sv rtl/tsync_softmap.sv rtl/tsync_em.sv rtl/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v
-LATENCY_PARAMS ?= FARROW_ORDER=$(FARROW_ORDER)
+LATENCY_PARAMS ?= $(if $(FARROW_ORDER),FARROW_ORDER=$(FARROW_ORDER))
 
 check-latency: $(LATENCY_SOURCES)
 	$(call simulate,latency_tb,$(LATENCY_SOURCES),$(LATENCY_PARAMS),,$(CHECK_DIR)/latency.log)
@@ -126,7 +125,7 @@ checks-selftest:
 	mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,check-clock,CLOCK_DB=$(CLOCK_BAD_DB),no clock tree)
 	$(call expect_failure,check-utilization,UTIL_DB=$(UTIL_BAD_DB),FAIL utilization)
-	$(call expect_failure,check-latency,LATENCY_PARAMS="FARROW_ORDER=$(FARROW_ORDER) EXTRA_STAGES=2",exceeds 13)
+	$(call expect_failure,check-latency,LATENCY_PARAMS="$(LATENCY_PARAMS) EXTRA_STAGES=2",exceeds 13)
 	awk '$$1 == 3 { $$3 = $$3 + 1 } { print }' $(SCAN_CHAIN_LIST) > $(SELFTEST_DIR)/scan_chains_long3.txt
 	$(call expect_failure,check-scan,SCAN_CHAIN_LIST=$(SELFTEST_DIR)/scan_chains_long3.txt,chain 3: the pattern)
 	$(call expect_failure,check-xreset,XRESET_PARAMS=APPLY_RESETS=0,[1-9][0-9]* unknown samples)

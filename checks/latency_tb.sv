@@ -1,7 +1,7 @@
 // Symbol latency of the data path, from the sample buffer read to the decoder port.
 module latency_tb;
 
-    parameter int FARROW_ORDER = 3;
+    parameter int FARROW_ORDER = 2;
     parameter int LIMIT = 13;            // core_clk cycles, with sym_ready high
     parameter int EXTRA_STAGES = 0;      // registers added after the queue, for the check's own failing run
 

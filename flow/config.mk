@@ -73,4 +73,59 @@ export MAX_ROUTING_LAYER      = Metal5
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN      = 0.1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most eight sinks. CTS_ARGS replaces every other CTS variable, so all
+# options are given here. CTS_TOOL_ARGS carries the options that only the
+# place-and-route tool knows, such as its skew bound.
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr root_only $(CTS_TOOL_ARGS)
+
+# CLOCK TRUNK
+# core_clk runs from its port on a buffered trunk with a non-default rule
+# (double width and spacing), north through the west strip and east along
+# the middle of the central band to the centroid of its sinks. The tree
+# builder then works below the trunk's tap, on chan_clk and on every gated
+# clock. CLOCK_TRUNK = 0 leaves the whole tree to the tree builder.
+export CLOCK_TRUNK        ?= 1
+export CLOCK_TRUNK_PORT    = core_clk
+export CLOCK_TRUNK_CELL    = sg13g2_buf_16
+export CLOCK_TRUNK_STEP_UM = 750
+export CLOCK_GATE_CELL     = sg13g2_slgcp_1
+ifeq ($(CLOCK_TRUNK),1)
+export CLOCK_TRUNK_TCL     = $(FLOW_DIR)/clock_trunk.tcl
+endif
+export PRE_CTS_TCL        ?= $(CLOCK_TRUNK_TCL)
+
+# REPAIR AFTER THE TREE
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the stock repair is skipped and the constraints are read
+# again in the hook before repair. SDC_FILE is cleared by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export REPAIR_SDC_FILE       := $(SDC_FILE)
+
+# Hold into the SRAM inputs lost 0.1 ns between the global routes and the
+# extracted layout, so repair aims 0.2 ns past the check.
+export HOLD_SLACK_MARGIN      = 0.2
+export PORT_BUFFER_CELL       = sg13g2_buf_2
+
+# GLOBAL ROUTING
+export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
+
+# ANTENNAS
+# The SRAM abstracts carry no antenna figures, so their pins get diodes
+# before global routing. The stock repair after global routing is replaced
+# by the hook, which keeps a margin below the ratios.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/macro_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+export ANTENNA_DIODE          = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN   = 30
+
+# DETAILED ROUTING
+# Fill goes in before detailed routing so that the router sees it. Decap
+# cells are left out because they break the kit's rule M1.b.
+export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/fill_cells.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

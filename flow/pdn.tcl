@@ -13,13 +13,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2, so the block has no ring. Each Metal5 strap lies on a rail of
 # its own net. A strap between rails would block the via stacks from the
 # rails of the other net up to TopMetal1.
+# The rail under each Metal5 strap is joined to it by single cuts at a
+# pitch of ten sites. An unsplit via would run the length of the core and
+# cut every Metal2 and Metal4 track that crosses it. The strap stays under
+# 1.4 um, above which Metal5 asks for two cuts in every via.
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set inverter [[ord::get_db] findMaster sg13g2_inv_1]
 set ground_box [lindex [[lindex [[$inverter findMTerm VSS] getMPins] 0] getGeometry] 0]
 set ground_first [expr { [$ground_box yMax] < [$inverter getHeight] / 2 }]
 set rail_width 0.44
-set strap_width 1.8
+set strap_width 1.2
 set strap_rows 20
 set power_rail [expr { $ground_first ? 1 : 0 }]
 
@@ -29,7 +33,7 @@ add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch [expr { $stra
   -offset [expr { ($power_rail + 2) * $row_height - $strap_width / 2.0 }] \
   -spacing [expr { ($strap_rows / 2 - 1) * $row_height - $strap_width }] -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

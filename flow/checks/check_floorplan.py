@@ -184,7 +184,7 @@ def trace_chain(design, lef, start_port, end_port):
                 and lef.get(components[c]["master"], {}).get("pins", {}).get(p) == "INPUT"]
 
     def reach(net):
-        """Scan inputs and ports behind a net, through buffers and inverter pairs."""
+        """Scan inputs and ports behind a net, through buffers, hold delay cells and inverter pairs."""
         found, ports, todo = [], [], [(net, 0)]
         while todo:
             current, inverted = todo.pop()
@@ -193,7 +193,7 @@ def trace_chain(design, lef, start_port, end_port):
                 master = components[c]["master"]
                 if p == "SCD":
                     found.append((c, inverted))
-                elif p == "A" and "_buf_" in master:
+                elif p == "A" and ("_buf_" in master or "_dlygate" in master):
                     todo.append((net_of_pin.get((c, "X")), inverted))
                 elif p == "A" and "_inv_" in master:
                     todo.append((net_of_pin.get((c, "Y")), 1 - inverted))
