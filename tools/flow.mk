@@ -18,13 +18,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REVISION=$(REVISION) SDC_FILE=$(abspath $(FLOW_SDC)) \
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(OBJECTS) \
   SCAN_NETLIST=$(abspath $(SCAN_NETLIST)) \
-  $(ORFS_REVISION_ARGS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-# The reduced revision's netlist already carries the port buffers.
-ifeq ($(REVISION),reduced)
-ORFS_REVISION_ARGS = DONT_BUFFER_PORTS=1
-endif
+# The reduced revision's netlist carries the base revision's port buffers,
+# but timing-driven global placement removes every buffer before it places,
+# so the ports are buffered again in both revisions.
 
 # A session of the tool with the flow's settings, for reports and checks.
 ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -80,3 +78,35 @@ define run_layout_checks
 	  echo "FAIL sdc: the constraints name objects that the netlist lacks" | tee -a $(2); exit 1; fi
 	@if ! grep -q '^CHECKS PASS' $(2); then cat $(2); exit 1; fi
 endef
+
+# STAGES AFTER PLACEMENT
+# The hook before the tree turns the repairs' crosstalk cures off and then
+# runs the flow's own hook (the clock trunk). Left unbounded, the tree
+# builder spends skew on timing, so its bound leaves 0.2 ns of the
+# specification's 0.6 ns for routing.
+ORFS_BACKEND = $(ORFS) PRE_CTS_TCL=$(CURDIR)/tools/hooks/pre_cts.tcl CTS_TOOL_ARGS="-max_skew 0.4"
+
+CTS_SCRIPTS   = tools/hooks/pre_cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
+GRT_SCRIPTS   = flow/fastroute.tcl flow/macro_antennas.tcl flow/antennas.tcl
+ROUTE_SCRIPTS = flow/fill_cells.tcl
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(ORFS_BACKEND) do-4_1_cts do-4_cts
+	$(call write_def,4_cts)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	$(ORFS_BACKEND) do-5_1_grt
+	$(call write_def,5_1_grt)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,5_route)
+
+# The final report writes the DEF, the netlist and the extracted SPEF.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The GDS merge is KLayout's, run by the flow from the final DEF and the
+# cells' and SRAMs' own GDS.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS_BACKEND) do-gds
