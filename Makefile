@@ -155,7 +155,10 @@ signoff:
 	  $(MAKE) --no-print-directory check-floorplan REVISION=$$revision \
 	    CHECK_DEF=$(BUILD_ROOT)/$$revision/final.def || status=1; \
 	  signoff run signoff/tsync.toml -j $(THREADS) -D variant=$$revision $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory check-clock REVISION=$$revision || status=1; \
 	done; \
+	$(MAKE) --no-print-directory -k check-utilization check-latency check-scan check-xreset \
+	  check-xreset-netlist check-pins REVISION=base || status=1; \
 	exit $$status
 
 signoff-base signoff-reduced: signoff-%:

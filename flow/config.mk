@@ -31,9 +31,10 @@ export CORNERS = slow fast
 
 # OUTLINE
 # Placed area is standard cells after clock tree and repair plus the eight
-# SRAMs, whose area is read from the netlist. Replace CELL_AREA_UM2 by the
-# measured figure at RTL freeze.
-export CELL_AREA_UM2      ?= 740000
+# SRAMs, whose area is read from the netlist. CELL_AREA_UM2 is the standard
+# cell area measured at RTL freeze on the reduced revision's final layout
+# (fill and decap left out), in the outline of the planning estimate.
+export CELL_AREA_UM2      ?= 622087
 export TARGET_UTILIZATION ?= 0.55
 export STRIP_FRACTION     ?= 0.1
 export CORE_MARGIN         = 17.5
