@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins
 PLACE_SCRIPTS     = flow/scan_stitch.tcl
 
 .PHONY: all synth floorplan global-place place cts global-route route final report-place report-route check check-floorplan check-selftest eqcheck-place early picture ci clean
-.PHONY: signoff signoff-base signoff-reduced signoff-quick
+.PHONY: signoff signoff-base signoff-reduced signoff-quick record-pictures
 
 all: place
 
@@ -137,6 +137,16 @@ picture: $(RESULTS)/$(PICTURE_STAGE).odb
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
 	test -s $(REPORTS)/$(PICTURE_STAGE).png
 
+# RECORD PICTURES
+# The routed layout of each revision, drawn from its DEF and scaled down for
+# runs/ and the README.
+record-pictures:
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final REVISION=base
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final REVISION=reduced
+	convert $(BUILD_ROOT)/base/reports/6_final.png -resize 900x -colors 128 PNG8:runs/freeze_base.png
+	convert $(BUILD_ROOT)/reduced/reports/6_final.png -resize 900x -colors 128 PNG8:runs/freeze_reduced.png
+	convert $(BUILD_ROOT)/base/reports/6_final.png -resize 480x -colors 64 PNG8:doc/layout_base.png
+
 # SIGN-OFF
 # Both revisions are built to their final DEF and GDS, reported, held to
 # the floorplan targets, and judged one after the other. The reduced
@@ -171,6 +181,18 @@ signoff-base signoff-reduced: signoff-%:
 # Timing, limits and clocks alone, between layouts.
 signoff-quick: final
 	signoff run signoff/tsync.toml -j $(THREADS) -D variant=$(REVISION) --only slack,electrical,clocks $(SIGNOFF_ARGS)
+
+# HAND-OFF
+# The views of a revision's final layout for chip integration, written to
+# build/REVISION/handoff and read back. They are taken from the final
+# database as it stands, which the target never rebuilds (make final does),
+# so a missing database fails it.
+.PHONY: handoff
+include tools/handoff.mk
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-check
 
 # CI
 # The sign-off command's source checks (lock, design, bench, mutants and
