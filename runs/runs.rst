@@ -1,0 +1,130 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are core_clk
+at the slow corner with OCV and uncertainty, hold the worst of both clocks
+at the fast corner. Overflow is global-route overflow (gcell edges) unless
+the row says otherwise, and DRC counts the router's violations, or the
+kit's deck where the row is a sign-off. Area is the standard-cell area
+without fill and decap, and the utilization of cells and macros over the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist and outline
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth_order2, synth_order3, synth_order4
+     - orders 2, 3, 4
+     - synthesis
+     - -1.34, -1.32, -1.57 (ideal clocks, no repair)
+     - -192, -183, -383
+     -
+     -
+     -
+     - 469,381, 506,795, 568,969 um2
+     - synth_orders.rst
+   * - place_base
+     - order 3, planning outline 2,540 x 1,270 um
+     - detailed placement
+     - +0.197
+     - 0
+     - -0.326 (ideal clocks, before repair)
+     - 0.099 (placer)
+     -
+     - 502,840 um2, 45.1%
+     - place_base.rst
+   * - route_base, first
+     - order 3, planning outline
+     - global route
+     -
+     -
+     -
+     - 21,931
+     -
+     -
+     - route_base.rst
+   * - route_base, grid vias split
+     - order 3, planning outline
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 12,585
+     -
+     - route_base.rst
+   * - route_base
+     - order 3, planning outline
+     - GDS
+     - +0.623
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 665,749 um2, 47.0%
+     - route_base.rst
+   * - route_reduced
+     - order 3, planning outline
+     - GDS
+     - +0.744
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 665,469 um2, 52.4%
+     - route_reduced.rst
+   * - route_base, order 2
+     - order 2 before the queue fix, planning outline
+     - sign-off
+     - +0.541
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 619,494 um2, 45.5%
+     - route_base.rst
+   * - route_reduced, order 2
+     - order 2 before the queue fix, planning outline
+     - sign-off
+     - +0.705
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 622,087 um2, 50.9%
+     - route_reduced.rst
+   * - signoff_freeze, base
+     - frozen RTL, outline from measured area
+     - sign-off, SIGNOFF PASS
+     - +0.467
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 623,818 um2, 49.1%
+     - signoff_freeze.rst
+   * - signoff_freeze, reduced
+     - frozen RTL, base scan netlist
+     - sign-off, SIGNOFF PASS
+     - +0.805
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 620,853 um2, 54.6%
+     - signoff_freeze.rst
+
+The project's own checks have records of their own: checks_clock.rst,
+checks_utilization.rst, checks_latency.rst, checks_scan.rst,
+checks_xreset.rst and checks_pins.rst. The figures of the last sign-off of
+each revision are in signoff.csv, which the sign-off command writes with
+--record.
