@@ -137,3 +137,12 @@ verification plan.
      - The interface requires the decoder to drop every pass and beat that it
        holds with core_rst_n; the minimum reset length covers it.
      - test=llr_reset, with a decoder stand-in that follows that rule
+   * - DR-16
+     - The reader raises sym_issue a cycle after it decides, and the symbol
+       queue counted only symbols already issued, so it could grant its last
+       free place twice. Under a long sym_ready stall an eighteenth symbol
+       then overwrote the oldest unread entry, and one symbol of a pass was
+       wrong. Seen in gate-level simulation from a random seed.
+     - high
+     - The queue counts the symbol on sym_issue against its free entries.
+     - test=stalls at simulator seed 3, which fails on the old queue

@@ -249,12 +249,35 @@ loses a north strip of 0.1H, must come to 55%:
 
     (2H - 2m)(0.9H - 2m) = A / 0.55
 
-For the trial netlist we take A as 740,000 um2 of cells after the clock tree
-and repair plus 783,840 um2 of SRAM, and m = 17.5 um. That gives
+For the trial netlist we took A as 740,000 um2 of cells after the clock tree
+and repair plus 783,840 um2 of SRAM, and m = 17.5 um. That gave
 H = 1,269 um, a base die of 2,538 x 1,269 um, a strip of 126.9 um and a
 reduced die of 2,538 x 1,142 um. The flow computes H from A and snaps every
-edge and macro position to the row and site grid. The outline is computed
-again from the measured placed area at RTL freeze.
+edge and macro position to the row and site grid.
+
+At RTL freeze the reduced revision measured 622,087 um2 of standard cells
+after the clock tree, repair and routing (fill and decap left out). With the
+783,838 um2 of SRAM this gives H = 1,219.93 um. On the grid the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die (um)
+     - Core (um)
+     - Utilization
+   * - base
+     - 2,449.44 x 1,224.72
+     - 2,413.92 x 1,186.92
+     - 49.1%
+   * - reduced
+     - 2,449.44 x 1,103.76
+     - 2,413.92 x 1,065.96
+     - 54.6%
+
+The strip is 32 rows (120.96 um) against 0.1H = 121.99 um, and the rounding
+of margins and rows to the grid leaves the reduced revision 0.4 point under
+55%.
 
 - West strip (x below 290 um): burst writer, clock entry and sample pins.
 - Sample buffers in two columns of two from x = 290 to 1,700 um. The south
@@ -344,6 +367,13 @@ in the RTL with scan_out tied low, so equivalence of the stitched netlist
 with the RTL is proved with scan_en and test_mode held at 0 and the scan
 outputs left out. The reduced revision starts from the base revision's
 scan-inserted netlist and is never stitched again.
+
+RTL freeze
+----------
+
+The RTL is frozen at the version that both revisions were signed off with.
+Later changes, if any, are ECOs: scripts on the frozen design's database,
+with any RTL change as a patch that make applies to a copy.
 
 Levels
 ------

@@ -2,7 +2,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 out=build/unit
-sources="rtl/tsync_reader.sv rtl/tsync_interp.sv rtl/tsync_derot.sv rtl/tsync_symq.sv rtl/tsync_softmap.sv rtl/tsync_em.sv rtl/tsync_cg.sv tests/unit/sg13g2_slgcp_1.sv"
+sources="rtl/tsync_reader.sv rtl/tsync_interp.sv rtl/tsync_derot.sv rtl/tsync_symq.sv rtl/tsync_softmap.sv rtl/tsync_em.sv rtl/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v"
 failed=0
 
 for order in 2 3 4; do
