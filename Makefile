@@ -79,7 +79,7 @@ CHECK_DEF ?= $(RESULTS)/3_place.def
 # The reduced revision keeps the base revision's chains and must keep its
 # west, south and east pins.
 ifeq ($(REVISION),reduced)
-BASE_PINS = --base-pins $(BUILD_ROOT)/base/results/tsync_pins.txt
+BASE_PINS = --base-pins $(BUILD_ROOT)/base/results/tsync_pins.txt $(if $(wildcard $(BUILD_ROOT)/base/final.def),--base-def $(BUILD_ROOT)/base/final.def)
 endif
 check-floorplan:
 	python3 flow/checks/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \

@@ -100,7 +100,7 @@ check-pins: $(PIN_DEF_BASE) $(PIN_DEF_REDUCED)
 	-python3 flow/checks/check_floorplan.py --def $(PIN_DEF_BASE) --config flow/config.mk --revision base \
 	  --chains $(SCAN_CHAIN_LIST) --pins $(PIN_LIST_BASE) --report $(CHECK_DIR)/pins_base.txt > /dev/null
 	-python3 flow/checks/check_floorplan.py --def $(PIN_DEF_REDUCED) --config flow/config.mk --revision reduced \
-	  --chains $(SCAN_CHAIN_LIST) --pins $(PIN_LIST_REDUCED) --base-pins $(PIN_LIST_BASE) \
+	  --chains $(SCAN_CHAIN_LIST) --pins $(PIN_LIST_REDUCED) --base-pins $(PIN_LIST_BASE) --base-def $(PIN_DEF_BASE) \
 	  --report $(CHECK_DIR)/pins_reduced.txt > /dev/null
 	cat $(CHECK_DIR)/pins_base.txt $(CHECK_DIR)/pins_reduced.txt
 	grep -q '^FLOORPLAN CHECK' $(CHECK_DIR)/pins_base.txt

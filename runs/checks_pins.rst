@@ -50,3 +50,22 @@ Not checked
 
 - The DEFs under ``build/base`` and ``build/reduced``, which did not exist
   yet.
+
+Exact comparison of the layouts
+-------------------------------
+
+The pin order files hold each pin's place to the track, and the check held
+the layout to its file within 1 um, so a pin moved by one track (0.48 um) in
+the reduced DEF alone still passed. The check now also reads the base
+revision's final DEF and requires every west, south and east pin of the
+reduced DEF to have exactly the same place, layer and shape.
+
+On the layouts of the RTL freeze (runs/signoff_freeze.rst) both revisions
+pass. A copy of the reduced DEF with sym_valid moved from y = 886.56 um to
+887.04 um fails::
+
+   FAIL pins (1): 210 ports
+     sym_valid differs from the base revision's layout
+   FLOORPLAN CHECK FAIL
+
+The same copy passed the check without the base DEF.

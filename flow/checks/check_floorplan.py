@@ -105,12 +105,14 @@ def read_def(path):
         name = plain(statement.split()[1])
         layer = re.search(r"\+ LAYER (\S+)", statement)
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
         direction = re.search(r"\+ DIRECTION (\S+)", statement)
         net = re.search(r"\+ NET (\S+)", statement)
         pins[name] = {
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
+            "shape": shape.groups() if shape else None,
             "direction": direction.group(1) if direction else None,
             "net": plain(net.group(1)) if net else None,
         }
@@ -247,6 +249,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--base-pins", help="pin order file of the base revision")
+    parser.add_argument("--base-def", help="final DEF of the base revision, for the exact pin comparison")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -401,6 +404,18 @@ def main():
         order = lambda pins: [n for n, v in sorted(pins.items(), key=lambda item: item[1][1]) if v[0] == "north"]
         if order(base) != order(written):
             problems.append("north pins are not in the base revision's order")
+    # The pin order files round to a track, so the west, south and east pins
+    # are also compared with the base layout itself, place, layer and shape.
+    if args.base_def:
+        base_design = read_def(args.base_def)
+        base_top = base_design["die"][3]
+        for name, pin in base_design["pins"].items():
+            if pin["y"] is not None and abs(pin["y"] - base_top) < 1.0:
+                continue
+            now = design["pins"].get(name)
+            fields = ("x", "y", "layer", "shape")
+            if now is None or any(now[field] != pin[field] for field in fields):
+                problems.append("%s differs from the base revision's layout" % name)
     report.check("pins", problems, ": %d ports" % len(design["pins"]))
 
     # SCAN CHAINS
