@@ -262,8 +262,10 @@ Weaknesses
 These cases are not reached or not checked by the bench:
 
 - The symbol latency of 13 core_clk cycles counts from the sample buffer read,
-  which is not visible at the ports. It is left to a unit bench of the read
-  path.
+  which is not visible at the ports. The project's latency check
+  (``make check-latency``) measures it on the data path alone: 11 cycles at
+  FARROW_ORDER 2, counted from the pass's first read slot with its two
+  priming reads.
 - An LLR beat in the first cycle after a core reset cannot be sent, because
   the decoder holds no pass and no credit then. The first beat after a reset
   is sent as soon as the first pass after it has been returned.
@@ -434,3 +436,14 @@ Misses
 ------
 
 No run fails on the current RTL, so tb/pending holds no row.
+
+Other checks
+------------
+
+The sign-off command reruns every run on the synthesized and the routed
+netlist from three random start states and from all ones, and measures
+coverage and mutants. The project's own checks cover what it does not: the
+scan shift through every chain of the routed netlist, a four-state reset
+simulation of the RTL and of the synthesized netlist, the symbol latency,
+and the clock, utilization and pin targets of the layout. Their records are
+the checks_*.rst files in runs/.
