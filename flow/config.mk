@@ -111,6 +111,13 @@ export REPAIR_SDC_FILE       := $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.2
 export PORT_BUFFER_CELL       = sg13g2_buf_2
 
+# The reduced revision may only size cells and add buffers, so its repair
+# keeps the logic of the base revision's scan-inserted netlist and does not
+# rebuild cones behind swapped pins.
+ifeq ($(REVISION),reduced)
+export SKIP_PIN_SWAP          = 1
+endif
+
 # GLOBAL ROUTING
 export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
 

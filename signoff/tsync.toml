@@ -1,4 +1,4 @@
-include = "signoff/tsync.limits.toml"
+include = ["signoff/tsync.limits.toml", "signoff/$variant.toml"]
 name = "tsync-$variant"
 design = "design.json"
 

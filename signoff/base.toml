@@ -1,0 +1,1 @@
+# The base revision stitches the scan chains, so nothing is frozen here.
