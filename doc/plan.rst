@@ -273,10 +273,10 @@ after the clock tree, repair and routing (fill and decap left out). With the
    * - reduced
      - 2,449.44 x 1,103.76
      - 2,413.92 x 1,065.96
-     - 54.6%
+     - 54.7%
 
 The strip is 32 rows (120.96 um) against 0.1H = 121.99 um, and the rounding
-of margins and rows to the grid leaves the reduced revision 0.4 point under
+of margins and rows to the grid leaves the reduced revision 0.3 point under
 55%.
 
 - West strip (x below 290 um): burst writer, clock entry and sample pins.

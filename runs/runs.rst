@@ -112,15 +112,25 @@ core.
      - 0
      - 623,818 um2, 49.1%
      - signoff_freeze.rst
-   * - signoff_freeze, reduced
+   * - signoff_freeze, reduced, first
      - frozen RTL, base scan netlist
-     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS without a frozen table
      - +0.805
      - 0
      - +0.113
      - 0
      - 0
      - 620,853 um2, 54.6%
+     - signoff_freeze.rst
+   * - signoff_freeze, reduced
+     - frozen RTL, base scan netlist, no pin swapping
+     - sign-off with frozen logic, SIGNOFF PASS
+     - +0.631
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 623,192 um2, 54.7%
      - signoff_freeze.rst
 
 The project's own checks have records of their own: checks_clock.rst,

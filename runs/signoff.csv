@@ -14,16 +14,16 @@ tsync-base,synth_cells,30806
 tsync-base,timed_endpoints,24251
 tsync-base,wire_length_um,1.92342e+06
 tsync-reduced,bench_burst_cycles,2940
-tsync-reduced,cell_area_um2,620853
+tsync-reduced,cell_area_um2,623192
 tsync-reduced,core_area_um2,2.57314e+06
 tsync-reduced,die_area_um2,2.70359e+06
 tsync-reduced,excepted_endpoints,6542
 tsync-reduced,exceptions,14
-tsync-reduced,hold_slack_ns,0.113133
+tsync-reduced,hold_slack_ns,0.095544
 tsync-reduced,max_delays_ns,58.749
 tsync-reduced,period_ns,8.333
-tsync-reduced,power_mw,34.5183
-tsync-reduced,setup_slack_ns,0.805056
+tsync-reduced,power_mw,34.5479
+tsync-reduced,setup_slack_ns,0.630913
 tsync-reduced,synth_cells,30806
 tsync-reduced,timed_endpoints,24249
-tsync-reduced,wire_length_um,1.95363e+06
+tsync-reduced,wire_length_um,1.94136e+06

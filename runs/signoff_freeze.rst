@@ -6,7 +6,10 @@ from the frozen RTL (FARROW_ORDER 2, 30,806 cells after synthesis) and judged
 each with the sign-off command. It is the first run whose outline comes from
 measured area: CELL_AREA_UM2 is the 622,087 um2 of standard cells that the
 reduced revision measured in the previous run, which gives H = 1,219.93 um by
-the plan's formula. Both revisions gave SIGNOFF PASS. The project's own
+the plan's formula. Both revisions gave SIGNOFF PASS. The reduced revision
+was then built and judged once more with its netlist frozen against the
+base revision's scan-inserted netlist, as described below, and passed
+again; its figures here are from that second run. The project's own
 checks were run on the same layouts with ``make check-clock``,
 ``check-utilization``, ``check-scan``, ``check-xreset``,
 ``check-xreset-netlist`` and ``check-pins``, and all passed.
@@ -35,12 +38,12 @@ Outline
      - 120.96 um (32 rows; 0.1H is 121.99 um)
    * - Standard cells (no fill or decap)
      - 623,818 um2
-     - 620,853 um2
+     - 623,192 um2
    * - Utilization, cells and macros over the core
      - 49.1%
-     - 54.6%
+     - 54.7%
 
-The reduced figure is 0.4 point under 55% because the outline rounds the
+The reduced figure is 0.3 point under 55% because the outline rounds the
 margins and row count up to the row and site grid. The check allows one
 point for that and for sizing after the freeze.
 
@@ -56,13 +59,32 @@ Base::
    PASS  drc          3 of 3 items passed, 1213 s
    SIGNOFF PASS tsync-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Reduced::
+Reduced, second run::
 
-   PASS  slack        39 of 39 items passed, 74 s
-   PASS  gatesim      24 of 24 items passed, 212 s
-   PASS  ir           2 of 2 items passed, 297 s
-   PASS  lvs          11 of 11 items passed, 369 s
-   SIGNOFF PASS tsync-reduced: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  frozen       1 of 1 items passed
+   PASS  gatesim      24 of 24 items passed, 254 s
+   PASS  ir           2 of 2 items passed, 365 s
+   PASS  lvs          11 of 11 items passed, 542 s
+   PASS  drc          3 of 3 items passed, 1522 s
+   SIGNOFF PASS tsync-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+One netlist for both revisions
+------------------------------
+
+The first sign-off of the reduced revision had no [frozen] table. Run with
+one against the base revision's scan-inserted netlist, the frozen logic
+check failed::
+
+   FAIL  frozen       0 of 1 items passed, 18 s
+         fail logic: 1554 changes: u_derot.prod_dyi_cos[10] (its logic differs from remap9582.Y on), ...
+
+The repair after the clock tree had rebuilt 227 cones of logic behind
+swapped pins (RSZ-9903 in the clock tree step's log), which is more than the
+sizing and buffering that the requirements allow the reduced revision. The
+reduced revision now repairs with pin swapping off (SKIP_PIN_SWAP in the
+flow settings), which keeps the logic as it is, and its sign-off holds it to
+the base scan-inserted netlist by a [frozen] table in its own configuration
+file. The check passes, and setup slack went from +0.805 to +0.631 ns.
 
 .. list-table::
    :header-rows: 1
@@ -72,19 +94,19 @@ Reduced::
      - reduced
    * - Setup slack, func, slow / typical / fast (ns)
      - +0.467 / +2.075 / +2.566
-     - +0.805 / +2.153 / +2.619
+     - +0.631 / +1.939 / +2.567
    * - Hold slack, worst corner (ns)
      - +0.094 (fast)
-     - +0.113 (fast)
+     - +0.096 (fast)
    * - Static drop, VDD / VSS
      - 0.060% / 0.067%
-     - 0.058% / 0.062%
+     - 0.059% / 0.062%
    * - Power on the workload
      - 34.1 mW
      - 34.5 mW
    * - Wire length, vias
      - 1,923,424 um, 291,129
-     - 1,953,630 um, 287,094
+     - 1,941,360 um, 285,330
    * - DRC, router, antenna, LVS faults
      - 0, 0, 0, 0
      - 0, 0, 0, 0
@@ -102,33 +124,33 @@ The flow's own report on the same layouts, per clock (ns):
    * - Setup WNS, slow
      - +0.542
      - +1.229
-     - +0.830
-     - +0.861
+     - +0.654
+     - +0.705
    * - Hold WNS, slow
      - +0.358
      - +0.425
-     - +0.398
-     - +0.375
+     - +0.339
+     - +0.395
    * - Setup WNS, fast
      - +2.576
      - +3.977
-     - +2.611
-     - +3.815
+     - +2.557
+     - +3.754
    * - Hold WNS, fast
      - +0.123
      - +0.164
-     - +0.137
-     - +0.147
+     - +0.121
+     - +0.152
    * - Insertion delay from the port, slow
      - 1.520
      - 1.078
      - 1.445
-     - 1.145
+     - 1.139
    * - Skew, SRAM clock pins included
      - 0.316
      - 0.369
-     - 0.416
-     - 0.354
+     - 0.413
+     - 0.350
 
 TNS is 0 for every clock and corner.
 
