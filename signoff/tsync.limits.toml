@@ -82,3 +82,13 @@ load_ff = 20
 [[goal]]
 figure = "bench_burst_cycles"      # mean core_clk cycles per burst, 448 symbols, six passes
 max = 3072
+
+# OUTLINE, SET AT RTL FREEZE
+# The reduced outline holds the frozen design at 55% utilization; the base
+# outline adds the north strip of one tenth of its height, in a 2:1
+# rectangle. Base die 2,449.44 x 1,224.72 um, reduced 2,449.44 x 1,103.76 um.
+# The upper bound holds the base revision, the lower the reduced one.
+[[goal]]
+figure = "die_area_um2"
+min = 2700000
+max = 3000000
