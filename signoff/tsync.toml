@@ -4,11 +4,12 @@ design = "design.json"
 
 [vars]
 variant = "base"
+build = "build"
 
 [files]
-synth = "build/synth/tsync.v"
-def = "build/$variant/final.def"
-gds = "build/$variant/final.gds"
+synth = "$build/synth/tsync.v"
+def = "$build/$variant/final.def"
+gds = "$build/$variant/final.gds"
 
 # SRAMS
 [[macro]]
