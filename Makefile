@@ -26,8 +26,8 @@ else
 $(error REVISION must be base or reduced)
 endif
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_SCRIPTS     = flow/scan_stitch.tcl
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan_start.tcl flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_SCRIPTS     = flow/spare_cells.tcl flow/scan_stitch.tcl
 
 .PHONY: all synth floorplan global-place place cts global-route route final report-place report-route check check-floorplan check-selftest eqcheck-place early picture ci clean
 .PHONY: signoff signoff-base signoff-reduced signoff-quick record-pictures

@@ -38,7 +38,8 @@ export CELL_AREA_UM2      ?= 622087
 export TARGET_UTILIZATION ?= 0.55
 export STRIP_FRACTION     ?= 0.1
 export CORE_MARGIN         = 17.5
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export OUTLINE_TCL        = $(FLOW_DIR)/outline.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_start.tcl
 
 # SCAN
 # Flops are swapped and stitched once, in the base revision. The reduced
@@ -48,6 +49,18 @@ ifeq ($(REVISION),base)
 export SCAN_NETLIST          ?= $(RESULTS_DIR)/tsync_scan.v
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+endif
+
+# SPARE CELLS
+# About 1% of the cells, in clusters on fixed row positions spread over the
+# rows, created in the base revision before global placement and the scan
+# stitch. The reduced revision finds them in its netlist and places them.
+# Its ties already have the fanout that the base revision gave them.
+export SPARE_CLUSTERS      = 32
+export SPARE_CLOCK         = core_clk
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+ifeq ($(REVISION),reduced)
+export SKIP_REPAIR_TIE_FANOUT = 1
 endif
 
 # PINS
@@ -131,9 +144,20 @@ export SKIP_ANTENNA_REPAIR    = 1
 export ANTENNA_DIODE          = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN   = 30
 
+# DECAP
+# Capacitance per cell in pF, simulated at the typical corner (make
+# decap-capacitance). The total is five times the capacitance switched in a
+# core_clk cycle at the sign-off power (34 mW at 1.2 V and 120 MHz, about
+# 200 pF). Clock drivers of drive 8 and more get a window of 15 um to each
+# side, one row up and down; each SRAM gets a 15 um band along its pin edge.
+export DECAP_TCL             = $(FLOW_DIR)/decap_cells.tcl
+export DECAP_CELLS           = sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792
+export DECAP_TOTAL_PF        = 1000
+export DECAP_CLOCK_WINDOW_UM = 15 1
+export DECAP_SRAM_BAND_UM    = 15
+
 # DETAILED ROUTING
-# Fill goes in before detailed routing so that the router sees it. Decap
-# cells are left out because they break the kit's rule M1.b.
+# Decap and fill go in before detailed routing so that the router sees them.
 export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/fill_cells.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -35,8 +35,12 @@ proc clock_port { iterm } {
 # SCAN FLOPS BY CLOCK
 # A synchronizer's first stage travels with its second stage, so that its
 # output never feeds a foreign flop or a scan output.
+# Spare flops keep their tied inputs and stay out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [[$inst getMaster] isSequential] && [$inst findITerm SCD] != "NULL" } {
     lappend flops $inst
   }
