@@ -88,7 +88,7 @@ ORFS_BACKEND = $(ORFS) PRE_CTS_TCL=$(CURDIR)/tools/hooks/pre_cts.tcl CTS_TOOL_AR
 
 CTS_SCRIPTS   = tools/hooks/pre_cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
 GRT_SCRIPTS   = flow/fastroute.tcl flow/macro_antennas.tcl flow/antennas.tcl
-ROUTE_SCRIPTS = flow/fill_cells.tcl
+ROUTE_SCRIPTS = flow/fill_cells.tcl flow/decap_cells.tcl
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(ORFS_BACKEND) do-4_1_cts do-4_cts
