@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan_start.tcl flow/outline.tcl flo
 PLACE_SCRIPTS     = flow/spare_cells.tcl flow/scan_stitch.tcl
 
 .PHONY: all synth floorplan global-place place cts global-route route final report-place report-route check check-floorplan check-selftest eqcheck-place early picture ci clean
-.PHONY: signoff signoff-base signoff-reduced signoff-quick record-pictures
+.PHONY: signoff signoff-base signoff-reduced signoff-quick record-pictures ci-signoff
 
 all: place
 
@@ -197,13 +197,22 @@ handoff:
 # CI
 # The sign-off command's source checks (lock, design, bench, mutants and
 # coverage), then the flow through global placement, its checks,
-# equivalence and the early sign-off.
+# equivalence and the early sign-off. Each step runs in turn, and after a
+# failure the rest are counted as not run.
+CI_STEPS = ci-signoff synth check eqcheck-place early
+
 ci:
+	@passed=0; failed=0; total=$(words $(CI_STEPS)); \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== ci step $$step failed"; break; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$((total - passed - failed)) not run"; \
+	test $$failed -eq 0 -a $$passed -eq $$total
+
+ci-signoff:
 	signoff run signoff/tsync.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_ROOT)/signoff/ci
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory check
-	$(MAKE) --no-print-directory eqcheck-place
-	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf $(RUN_DIR)
