@@ -14,7 +14,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: checks check-clock check-utilization check-latency check-scan check-xreset check-xreset-netlist check-pins \
-  checks-selftest
+  checks-selftest decap-capacitance decap-capacitance-selftest
 
 checks: check-clock check-utilization check-latency check-scan check-xreset check-xreset-netlist check-pins
 
@@ -108,6 +108,46 @@ check-pins: $(PIN_DEF_BASE) $(PIN_DEF_REDUCED)
 	grep -q '^PASS pins' $(CHECK_DIR)/pins_base.txt
 	grep -q '^PASS pins' $(CHECK_DIR)/pins_reduced.txt
 
+# DECAP CAPACITANCE
+# Supply capacitance of the kit's decap cells at the three corners, in
+# ngspice with the kit's models, for insert_decap.
+DECAP_PDK_ROOT ?= $(PDK_ROOT)
+NGSPICE        ?= ngspice
+DECAP_CELLS    ?=
+
+decap-capacitance:
+	timeout $(CHECK_TIMEOUT) python3 checks/decap_cap.py --pdk-root $(DECAP_PDK_ROOT) --ngspice $(NGSPICE) \
+	  $(if $(DECAP_CELLS),--cells $(DECAP_CELLS)) --work $(CHECK_DIR)/decap_cap --report $(CHECK_DIR)/decap_cap.txt
+	grep -q '^DECAP CAPACITANCE PASS' $(CHECK_DIR)/decap_cap.txt
+
+# TIMING VIEWS
+# Each timing view of the hand-off folder in a test top, against flat timing
+# of the final netlist and SPEF at its corner, under that corner's hand-off
+# SDC, one session each. VIEWS_FROM sets the corner whose view is compared
+# with every corner's flat timing, for the self-test.
+VIEWS_CORNERS ?= $(HANDOFF_CORNERS)
+VIEWS_FROM    ?=
+VIEWS_WORK     = $(CHECK_DIR)/views_$(REVISION)
+
+.PHONY: check-views check-views-selftest
+
+check-views:
+	@for file in tsync.v tsync.spef $(VIEWS_CORNERS:%=tsync_%.sdc) $(VIEWS_CORNERS:%=tsync_%.lib); do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "check-views: $(HANDOFF_DIR)/$$file is missing, make handoff writes it" >&2; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_WORK)/*.txt
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  view=$(abspath $(HANDOFF_DIR))/tsync_$(if $(VIEWS_FROM),$(VIEWS_FROM),$$corner).lib; \
+	  $(call views_session,flat,$$corner,$$view,$(VIEWS_WORK)) \
+	    || { tail -n 20 $(VIEWS_WORK)/views_flat_$$corner.log; exit 1; }; \
+	  $(call views_session,view,$$corner,$$view,$(VIEWS_WORK)) || status=1; \
+	  cat $(VIEWS_WORK)/views_$$corner.txt || { tail -n 20 $(VIEWS_WORK)/views_view_$$corner.log; exit 1; }; \
+	  grep -q '^VIEWS CHECK PASS' $(VIEWS_WORK)/views_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
 # SELF-TESTS
 # Each check runs once on a bad input and must fail with the expected
 # message. The outputs go to a folder of their own.
@@ -121,7 +161,16 @@ define expect_failure
 	grep -m 1 -E '$(3)' $(SELFTEST_DIR)/$(1).log
 endef
 
-checks-selftest:
+# A fill cell stands in for a decap cell because it has an empty netlist.
+decap-capacitance-selftest:
+	mkdir -p $(SELFTEST_DIR)/no_kit
+	$(call expect_failure,decap-capacitance,NGSPICE=$(SELFTEST_DIR)/no_ngspice,ngspice not found)
+	$(call expect_failure,decap-capacitance,DECAP_PDK_ROOT=$(SELFTEST_DIR)/no_kit,models or views are missing)
+	$(call expect_failure,decap-capacitance,NGSPICE=true,printed no result)
+	$(call expect_failure,decap-capacitance,DECAP_CELLS=sg13g2_fill_4,no capacitance)
+	@echo "decap capacitance failed on every bad input"
+
+checks-selftest: decap-capacitance-selftest
 	mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,check-clock,CLOCK_DB=$(CLOCK_BAD_DB),no clock tree)
 	$(call expect_failure,check-utilization,UTIL_DB=$(UTIL_BAD_DB),FAIL utilization)
@@ -132,3 +181,75 @@ checks-selftest:
 	python3 tests/cases/move_pin.py $(PIN_DEF_REDUCED) sym_valid 880 > $(SELFTEST_DIR)/sym_valid_moved.def
 	$(call expect_failure,check-pins,PIN_DEF_REDUCED=$(SELFTEST_DIR)/sym_valid_moved.def,disagree on sym_valid)
 	@echo "every check failed on its bad input"
+
+# A view written at another corner must fail: the fast view against the
+# slow corner's flat timing.
+check-views-selftest:
+	mkdir -p $(SELFTEST_DIR)
+	$(call expect_failure,check-views,VIEWS_CORNERS=slow_1p08V_125C VIEWS_FROM=fast_1p32V_m40C,VIEWS CHECK FAIL slow_1p08V_125C)
+	@echo "check-views failed on a view of the wrong corner"
+
+# SUPPLY FEED, CURRENT DENSITY AND CLOCK TRUNK
+.PHONY: chip-feed check-current check-trunk power-checks-selftest
+
+POWER_DEF       ?= $(BUILD_ROOT)/$(REVISION)/final.def
+IR_DIR          ?= $(BUILD_ROOT)/signoff/tsync-$(REVISION)/ir
+CHECK_TECH_LEF   = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_CELL_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+
+# The chip's TopMetal2 straps over the block, as the sign-off's supply
+# points. The file is committed and included by the sign-off configuration.
+CHIP_STRAP_WIDTH_UM  = 10
+CHIP_STRAP_PITCH_UM  = 151.2
+CHIP_STRAP_OFFSET_UM = 75.6
+
+# The DEF is no prerequisite, so that the target never starts the flow.
+chip-feed:
+	python3 checks/chip_feed.py --def $(POWER_DEF) --tech-lef $(CHECK_TECH_LEF) --width $(CHIP_STRAP_WIDTH_UM) \
+	  --pitch $(CHIP_STRAP_PITCH_UM) --offset $(CHIP_STRAP_OFFSET_UM) --output signoff/$(REVISION).feed.toml
+
+check-current:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/current_$(REVISION).txt
+	-timeout $(CHECK_TIMEOUT) python3 checks/current_density.py --def $(POWER_DEF) --tech-lef $(CHECK_TECH_LEF) \
+	  $(addprefix --cell-lef ,$(CHECK_CELL_LEFS)) --ir $(IR_DIR) > $(CHECK_DIR)/current_$(REVISION).txt
+	cat $(CHECK_DIR)/current_$(REVISION).txt
+	grep -q '^CURRENT DENSITY CHECK PASS' $(CHECK_DIR)/current_$(REVISION).txt
+
+# A tapered piece of trunk, at the default width, is allowed where the
+# router reaches a pin. It reached 1.2 um at most at RTL freeze, and a
+# trunk run narrowed along its length reaches far more.
+TRUNK_RULE        = CLOCK_TRUNK
+TRUNK_TAPER_UM    = 2.0
+
+check-trunk:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/trunk_$(REVISION).txt
+	-timeout $(CHECK_TIMEOUT) openroad -python -no_splash -exit checks/trunk_rule.py --def $(POWER_DEF) \
+	  $(addprefix --lef ,$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)) --rule $(TRUNK_RULE) --taper-reach $(TRUNK_TAPER_UM) \
+	  --report $(CHECK_DIR)/trunk_$(REVISION).txt > $(CHECK_DIR)/trunk_$(REVISION).log 2>&1
+	cat $(CHECK_DIR)/trunk_$(REVISION).txt
+	grep -q '^TRUNK RULE CHECK PASS' $(CHECK_DIR)/trunk_$(REVISION).txt
+
+# Currents twenty times the measured ones, a line that cannot be read, one
+# trunk wire at the default width and one moved two tracks north.
+TRUNK_WIRE = /NONDEFAULTRULE $(TRUNK_RULE)/ { trunk = 1 } \
+  trunk && !done && $$1 == "NEW" && $$2 == "Metal5" && $$3 == "(" && $$9 == "*"
+
+power-checks-selftest:
+	mkdir -p $(SELFTEST_DIR)/ir_scaled $(SELFTEST_DIR)/ir_unread
+	awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 20 } { print }' $(IR_DIR)/VDD.current.csv > $(SELFTEST_DIR)/ir_scaled/VDD.current.csv
+	cp $(IR_DIR)/VSS.current.csv $(SELFTEST_DIR)/ir_scaled/VSS.current.csv
+	$(call expect_failure,check-current,IR_DIR=$(SELFTEST_DIR)/ir_scaled,OVER)
+	awk 'NR == 3 { sub(/,[^,]*$$/, ",1.0e-5A") } { print }' $(IR_DIR)/VDD.current.csv > $(SELFTEST_DIR)/ir_unread/VDD.current.csv
+	cp $(IR_DIR)/VSS.current.csv $(SELFTEST_DIR)/ir_unread/VSS.current.csv
+	$(call expect_failure,check-current,IR_DIR=$(SELFTEST_DIR)/ir_unread,cannot read)
+	awk '$(TRUNK_WIRE) { $$3 = "TAPER ("; done = 1 } /;[[:space:]]*$$/ { trunk = 0 } { print }' \
+	  $(POWER_DEF) > $(SELFTEST_DIR)/trunk_narrowed.def
+	$(call expect_failure,check-trunk,POWER_DEF=$(SELFTEST_DIR)/trunk_narrowed.def,FAIL width)
+	awk '$(TRUNK_WIRE) { $$5 = $$5 + 840; done = 1 } /;[[:space:]]*$$/ { trunk = 0 } { print }' \
+	  $(POWER_DEF) > $(SELFTEST_DIR)/trunk_moved.def
+	$(call expect_failure,check-trunk,POWER_DEF=$(SELFTEST_DIR)/trunk_moved.def,^Metal5 .* FAIL )
+	@echo "current density and trunk rule failed on every bad input"

@@ -135,6 +135,6 @@ core.
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
-checks_xreset.rst and checks_pins.rst. The figures of the last sign-off of
-each revision are in signoff.csv, which the sign-off command writes with
---record.
+checks_xreset.rst, checks_pins.rst and checks_views.rst. The figures of the
+last sign-off of each revision are in signoff.csv, which the sign-off
+command writes with --record.

@@ -1,4 +1,4 @@
-include = ["signoff/tsync.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/tsync.limits.toml", "signoff/$variant.toml", "signoff/$variant.feed.toml"]
 name = "tsync-$variant"
 design = "design.json"
 

@@ -1,0 +1,137 @@
+if { $argc != 6 } {
+  puts stderr "usage: tclsh flow/handoff_sdc.tcl SOURCE_SDC REVISION CORNER FUNC_ARRIVALS SHIFT_ARRIVALS OUTPUT"
+  exit 2
+}
+lassign $argv source_sdc revision corner func_file shift_file output
+
+proc fail { text } {
+  puts stderr "handoff_sdc: $text"
+  exit 1
+}
+
+proc read_lines { path } {
+  if { [catch { open $path } stream] } {
+    fail "cannot read $path"
+  }
+  set lines [split [read -nonewline $stream] "\n"]
+  close $stream
+  return $lines
+}
+
+# CLOCK ARRIVALS
+# One line per clock: the clock, the reference register's clock pin, and its
+# early and late arrival in ns.
+proc read_arrivals { path } {
+  set arrivals {}
+  foreach line [read_lines $path] {
+    if { [llength $line] != 4 || ![string is double -strict [lindex $line 2]] \
+           || ![string is double -strict [lindex $line 3]] } {
+      fail "$path: cannot read '$line'"
+    }
+    lassign $line clock pin early late
+    dict set arrivals $clock [list $pin [format %.4f $early] [format %.4f $late]]
+  }
+  if { [dict size $arrivals] == 0 } {
+    fail "$path holds no clock"
+  }
+  return $arrivals
+}
+
+set arrivals [read_arrivals $func_file]
+set shift_arrivals [read_arrivals $shift_file]
+
+# One set of delays serves both modes, so the reference arrivals must agree.
+if { [lsort [dict keys $arrivals]] != [lsort [dict keys $shift_arrivals]] } {
+  fail "the func and shift modes measure different clocks"
+}
+dict for {clock figures} $arrivals {
+  if { [lrange $figures 1 2] != [lrange [dict get $shift_arrivals $clock] 1 2] } {
+    fail "$clock arrives at [lrange $figures 1 2] ns in func and [lrange [dict get $shift_arrivals $clock] 1 2] ns in shift"
+  }
+}
+
+# REWRITE
+set lines [read_lines $source_sdc]
+set out {}
+set clock_of {}
+set source_lines 0
+set tree_lines 0
+set delay_lines 0
+
+for { set index 0 } { $index < [llength $lines] } { incr index } {
+  set line [lindex $lines $index]
+
+  if { $line == "source /opt/signoff/sdc.tcl" } {
+    incr source_lines
+    while { [llength $out] > 0 && [regexp {^# .*[a-z]} [lindex $out end]] } {
+      set out [lrange $out 0 end-1]
+    }
+    lappend out \
+      "# Each delay is the interface's budget counted from the clock arrival at" \
+      "# the reference register below, the one nearest the mean arrival at this" \
+      "# corner. Inputs add its late arrival to -max and its early arrival to" \
+      "# -min. Outputs subtract its early arrival from -max and its late arrival" \
+      "# from -min." \
+      "# Sign-off times the outputs against the register itself and so credits" \
+      "# the clock path that it shares with the launching register, which makes" \
+      "# the output delays here tighter by up to that path's early-late spread."
+    foreach clock [lsort [dict keys $arrivals]] {
+      lassign [dict get $arrivals $clock] pin early late
+      lappend out "#   $clock $pin early $early ns, late $late ns"
+    }
+    continue
+  }
+
+  if { [regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock] } {
+    if { ![dict exists $arrivals $clock] } {
+      fail "no arrival measured for $clock"
+    }
+    dict set clock_of $variable $clock
+    continue
+  }
+
+  if { $line == "if {\[info exists ::clock_tree_built\] && \$::clock_tree_built} \{" } {
+    if { [lindex $lines $index+1] != "    set_propagated_clock \[all_clocks\]" || [lindex $lines $index+2] != "\}" } {
+      fail "$source_sdc: unexpected clock tree block at line [expr { $index + 1 }]"
+    }
+    incr tree_lines
+    lappend out \
+      "# The delays below hold for the routed clock tree only." \
+      "set_propagated_clock \[all_clocks\]"
+    incr index 2
+    continue
+  }
+
+  if { [regexp {^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) ([0-9.]+) (\[get_ports .*\])$} \
+          $line -> indent direction variable bound budget ports] } {
+    if { ![dict exists $clock_of $variable] } {
+      fail "$source_sdc: \$$variable is used before it is set, line [expr { $index + 1 }]"
+    }
+    set clock [dict get $clock_of $variable]
+    lassign [dict get $arrivals $clock] pin early late
+    if { $direction == "input" } {
+      set delay [expr { $budget + ($bound == "max" ? $late : $early) }]
+    } else {
+      set delay [expr { $budget - ($bound == "max" ? $early : $late) }]
+    }
+    lappend out [format "%sset_%s_delay -clock %s -%s %.4f %s" $indent $direction $clock $bound $delay $ports]
+    incr delay_lines
+    continue
+  }
+
+  if { [regexp {/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_tree_built|_outside} $line] } {
+    fail "$source_sdc: cannot rewrite line [expr { $index + 1 }]: $line"
+  }
+  lappend out $line
+}
+
+if { $source_lines != 1 || $tree_lines != 1 || $delay_lines == 0 || [dict size $clock_of] == 0 } {
+  fail "$source_sdc: found $source_lines lines sourcing the sign-off procedures, $tree_lines clock tree blocks and $delay_lines port delays"
+}
+
+# OUTPUT
+set stream [open $output.new w]
+puts $stream "# Generated by flow/handoff_sdc.tcl (make handoff) from constraints/tsync.sdc and the final layout of the $revision revision at $corner. Do not edit."
+puts $stream [join $out "\n"]
+close $stream
+file rename -force $output.new $output
