@@ -46,3 +46,13 @@ define run_utilization_check
 	  RUN_SCRIPT=$(CURDIR)/checks/utilization.tcl RUN_LOG_NAME_STEM=$(3) run > /dev/null 2>&1 \
 	  || { tail -n 20 $(LOGS)/$(3).log; exit 1; }
 endef
+
+# The timing view check runs in laypnr sessions of the same kind, one for
+# the flat netlist and one for the test top at each corner. It returns the
+# session's exit status, since a view that differs from flat timing fails
+# the session after it has written its report.
+# $(1) flat or view, $(2) corner, $(3) timing view, $(4) work folder
+views_session = VIEWS_SIDE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY=$(3) VIEWS_HANDOFF=$(abspath $(HANDOFF_DIR)) \
+  VIEWS_WORK=$(4) timeout $(CHECK_TIMEOUT) $(ORFS_RUN) NUM_CORES=$(CHECK_THREADS) \
+  LOG_DIR=$(4) REPORTS_DIR=$(4) OBJECTS_DIR=$(4) \
+  RUN_SCRIPT=$(CURDIR)/checks/views_timing.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2) run > /dev/null 2>&1
