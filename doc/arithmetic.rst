@@ -395,7 +395,7 @@ timing at that edge, the mapper queues the pass, and the estimator marks the
 slot busy.
 
 slot_ready of a slot is high when the slot has no update or load in progress
-and, after a pass that was not final, every LLR beat of that pass has been
+and every LLR beat of its last pass, the final pass included, has been
 written. It is high after reset, falls in the cycle after slot_load or
 pass_ack, and rises again once the cosine and sine are ready.
 
@@ -406,5 +406,13 @@ Verification
 random cases each. A case runs a pilot-only pass, maps one pass of random LLR
 beats (30% of cases end it early), runs a second pass with those soft
 symbols, and compares every symbol word and the slot registers after each
-update with the model. The decoder's sym_ready is random. Saturation of the
-rotated values is not reached by these cases.
+update with the model. The decoder's sym_ready is random. The bench also
+counts the rotated y' values at -2048 or 2047 and compares the count with the
+model's.
+
+y never reaches the 12-bit limits. At orders 2 and 3 the rotated I and Q are
+at most 904, and at order 4 at most 1,006. y' does, for full-scale samples of
+alternating sign. At order 2 and mu = 255 g reaches 12,192, which is 2,873
+after the derotator at an eighth of a turn. Order 4 reaches 2,093 at mu =
+209, and order 3 stays at 1,682. The script therefore adds, at orders 2 and
+4, one such case for each quadrant of the phase.

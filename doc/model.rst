@@ -229,7 +229,10 @@ of zeros and a count of 0 in the header.
      - pass counts 1 and 8, 32-symbol bursts, 448-symbol bursts at coarse
        timing 8191 and -8192, rate settings 127 and -128, pilot spacings 2
        and 63, gains 0 and 15, 70 extra beats after a 448-symbol pass and an
-       early end on the first beat of a pass
+       early end on the first beat of a pass, four bursts of full-scale
+       samples of alternating sign at mu = 255 and an eighth of a turn into
+       each quadrant, whose y' saturates after the derotator, and ten
+       48-symbol bursts of three passes
    * - reset_fill
      - reset_fill
      - 24 resets right after the end of a burst, cycling through chan, core

@@ -361,8 +361,8 @@ Scan
 Full scan with eight chains: chain 0 on chan_clk and chains 1 to 7 on
 core_clk, balanced, stitched by location after the base revision's first
 global placement. No chain mixes clocks, and no chain ends on a
-synchronizer's first stage. test_mode bypasses the reset bridges and opens
-the clock gates' test input, and scan_en selects shift. The scan ports stand
+synchronizer's first stage. test_mode bypasses the reset bridges, and scan_en
+opens the clock gates' test input and selects shift. The scan ports stand
 in the RTL with scan_out tied low, so equivalence of the stitched netlist
 with the RTL is proved with scan_en and test_mode held at 0 and the scan
 outputs left out. The reduced revision starts from the base revision's

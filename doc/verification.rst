@@ -7,7 +7,8 @@ specification and the reference model note, without reading the RTL below the
 top's port list. The bench drives the case files that the reference model
 writes to tests/cases/, and checks every symbol of every pass and every
 estimate word against them. The design stands once, as ``dut``, with its
-parameters at their defaults and scan_en, test_mode and scan_in held at 0.
+parameters at their defaults and scan_in held at 0. scan_en and test_mode are
+0 except at the start of test=limits.
 
 Each run is one plusargs entry. The sign-off command builds the bench in
 Verilator and adds ``+period_ns`` with the core_clk period, which the bench
@@ -41,6 +42,15 @@ The bench is made of drivers, a decoder stand-in and monitors.
   groups of eight.
 - The estimate port takes words with est_ready high, except where a run holds
   it low.
+- In test=limits a descriptor is held back while one burst alone is in the
+  block, until the only pass still out is 18 to 20 LLR beats from its end and
+  another pass of its burst follows. The new burst's load then ends as that
+  pass's LLRs are written, so both slots ask for a pass in the same cycle. A
+  descriptor that finds no such moment goes when the block is idle or after
+  2,000 cycles. The beat count rests on the load and LLR latencies of the
+  RTL, which a count on the scheduler's candidates measured once. Should
+  they change, the run still checks every symbol and estimate but may no
+  longer reach the case.
 
 Every bench input changes 1 ns after the clock edge. Registers behind a clock
 gate therefore see the old value at the edge, as they would in silicon.
@@ -91,6 +101,10 @@ Checks
      - Resets
    * - Handshake outputs are never unknown after reset.
      - Ports
+   * - With test_mode and scan_en at 1 and both clocks stopped, desc_ready
+       falls and rises with core_rst_n and smp_ready with chan_rst_n at once,
+       and llr_credit, sym_valid and est_valid stay low.
+     - Ports, Resets
    * - A watchdog ends the run when no transfer has been seen for 40,000
        core_clk cycles, and the run stops at 4 ms of simulated time.
      -
@@ -171,11 +185,19 @@ Runs
      - DR-6, DR-7, LLRs
    * - test=limits
      - limits
-     - Pass counts 1 and 8, 32-symbol bursts, 448-symbol bursts at the
-       largest positive and negative coarse timing and at extreme rate
-       settings. One 448-symbol pass gets 70 extra beats, so the mapper's
-       beat index stops at its top, and another ends on its first beat.
-     - DR-8, LLRs
+     - Starts in test mode with both clocks stopped and pulses both resets
+       together, then each alone, checking the ports after each edge. It
+       enters functional mode inside both resets, which then last their
+       minimum length with the clocks running. Pass counts 1 and 8,
+       32-symbol bursts, 448-symbol bursts at the largest positive and
+       negative coarse timing and at extreme rate settings. One 448-symbol
+       pass gets 70 extra beats, so the mapper's beat index stops at its top,
+       and another ends on its first beat. Four bursts of full-scale samples
+       of alternating sign saturate y' after the derotator at both limits of
+       I' and Q'. Descriptors are timed against the LLRs of the other slot.
+       The run fails when it made fewer than eight test-mode checks or timed
+       fewer than six descriptors.
+     - DR-8, LLRs, Ports, Symbols
    * - test=est_resync
      - reset_core
      - core_rst_n after the first or second word of an estimate was taken,
@@ -256,37 +278,133 @@ where SRAM is $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog. Every run
 ends with a summary line and then BENCH PASS or BENCH FAIL. Error lines start
 with ERROR, and the first one is the evidence of a failing run.
 
+Unit tests
+----------
+
+``tests/unit/run.sh`` builds the unit benches in Verilator and runs them. It
+prints one line for each case and exits with 1 when a case fails or prints no
+result. UNIT_OUT sets its build folder (build/unit by default), UNIT_JOBS the
+build threads and UNIT_RTL another RTL folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Bench
+     - Cases
+     - Checks
+   * - tb_chain, symbol path and estimator
+     - Eight random cases at each of FARROW_ORDER 2, 3 and 4. Then, at orders
+       2 and 4, one case for each quadrant of 448 full-scale samples of
+       alternating sign at the mu of the largest y' and an eighth of a turn
+       into the quadrant.
+     - Every symbol word and the slot registers after each update against the
+       model, and the count of rotated y' values at -2048 or 2047 against
+       the model's count.
+   * - tb_sched, pass scheduler
+     - Six bursts in four buffers. Three times a burst is loaded into the idle
+       slot while the other slot holds back the LLRs of a pass that is not
+       its last. Those end one cycle before the load does, so both slots ask
+       for a pass in the same cycle. The older burst sits in either slot.
+     - Slot, buffer, number, length and settings of every pass, request
+       fields held until pass_ack, and after each tie the other slot's pass
+       issued next, within 200 cycles. Every burst is estimated once with its
+       pass count and every buffer is released. The run fails when fewer than
+       three ties occurred.
+
+The scheduler bench drives slot_ready as the estimator does (datapath
+arithmetic note, section Pass handshake). It fills buffers and sends
+descriptors as the writer and the descriptor port would, and takes a pass
+only once the previous one has been read.
+
+``tests/unit/selftest.sh`` puts one fault into a copy of the RTL for each
+directed test and fails unless the test then fails with the expected message.
+The faults are a derotator whose positive limit wraps (saturation case and
+test=limits), a scheduler that issues no pass when both slots ask
+(scheduler bench and test=limits), and reset bridges that ignore test_mode
+(test=limits).
+
 Weaknesses
 ----------
 
-These cases are not reached or not checked by the bench:
+Each case that the runs did not reach before is listed below. A case is
+reachable when a stimulus that the interface allows at the ports, or that
+the block gives a unit at its ports, leads to it, and it then has a directed
+test. Otherwise the rule that excludes it is named.
 
-- The symbol latency of 13 core_clk cycles counts from the sample buffer read,
-  which is not visible at the ports. The project's latency check
-  (``make check-latency``) measures it on the data path alone: 11 cycles at
-  FARROW_ORDER 2, counted from the pass's first read slot with its two
-  priming reads.
-- An LLR beat in the first cycle after a core reset cannot be sent, because
-  the decoder holds no pass and no credit then. The first beat after a reset
-  is sent as soon as the first pass after it has been returned.
-- The block's own LLR queue is never full. The mapper takes a beat in every
-  cycle in which the queue holds one, so the queue holds at most one beat,
-  even for a decoder that ignores its credits. test=stalls exhausts the
-  decoder's credit count instead, which is what a decoder can see.
-- The correlation magnitude never saturates. At FARROW_ORDER = 3 a derotated
-  value is at most about 905 (8-bit samples, a cubic overshoot of 1.25 and a
-  gain of 4), and a soft symbol is at most 96 on each axis. Over 448
-  symbols the magnitude therefore stays below about 11,100, against the
-  saturation point of 32,767. A model burst of clipped full-scale samples
-  gave 8,788. For the same reason the 12-bit saturation of the derotator is
-  not reached.
-- test_mode is held at 0, so the reset bypass is never used.
-- Both slots never ask for a pass in the same cycle. A slot asks for its
-  next pass only after its LLRs are back, and the decoder returns passes in
-  order, so in every run the requests came one at a time.
-- The writer's parser never leaves its six state codes, and the estimator's
-  slot registers never see a clock edge that is not a load, a pass end or
-  their own update, because their clock gate opens for nothing else.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Case
+     - Decision
+     - Test or rule
+   * - Symbol latency of 13 core_clk cycles from the sample buffer read,
+       which is not visible at the ports
+     - reachable
+     - ``make check-latency`` measures it on the data path alone, 11 cycles
+       at FARROW_ORDER 2 from the pass's first read slot with its two
+       priming reads. Its self-test adds two stages and must fail.
+   * - An LLR beat in the first cycle after a core reset
+     - ruled out
+     - Interface specification, section LLRs. The decoder holds no credit
+       when core_rst_n is released and sends a beat only while it holds one.
+       The first beat after a reset is sent as soon as the first pass after
+       it has been returned.
+   * - The block's own LLR queue full
+     - ruled out
+     - Interface specification, section LLRs. A beat is sent only against a
+       credit, and there are eight credits for eight places. The mapper also
+       takes a beat in every cycle in which the queue holds one, so at most
+       one beat waits even for a decoder that ignores its credits.
+       test=stalls exhausts the decoder's credit count instead, which is
+       what a decoder can see.
+   * - Correlation magnitude saturated at 32,767
+     - ruled out
+     - Interface specification, section Sample stream (8-bit I and Q, at
+       most 448 symbols), and the datapath arithmetic note, sections
+       Derotator and Soft mapper (gain 4, soft symbols at most 96 on each
+       axis). A rotated symbol is at most 904 in magnitude, or 1,006 at
+       FARROW_ORDER 4, so the magnitude stays below 11,100, or 12,300.
+   * - y after the derotator saturated at 12 bits
+     - ruled out
+     - The same rules keep the rotated I and Q within 904, or 1,006 at
+       FARROW_ORDER 4, against the limit of 2,047.
+   * - y' after the derotator saturated at 12 bits
+     - reachable
+     - Full-scale samples of alternating sign give 2,873 after the derotator
+       at mu = 255 and an eighth of a turn, at FARROW_ORDER 2. Covered by
+       the saturation cases of tb_chain at orders 2 and 4 and by the four
+       bursts of tags 67 to 70 in test=limits, which put 252 values at the
+       limits. Order 3 never saturates.
+   * - test_mode at 1, with the reset bypass
+     - reachable
+     - test=limits starts in test mode and makes eight port checks with
+       both clocks stopped. It then enters functional mode inside both
+       resets, and the rest of its traffic must match the model. The
+       interface specification, section Ports, gives test_mode no function
+       outside scan shift, so no traffic runs in test mode.
+   * - Both slots asking for a pass in the same cycle
+     - reachable
+     - A burst loaded into the idle slot finishes its load as the other
+       slot's LLRs end. Covered by tb_sched (three ties, the older burst in
+       either slot) and by the descriptor timing of test=limits. A count on
+       the scheduler's candidates, made once outside the bench, found three
+       ties in test=limits, and the coverage check now reaches the choice
+       between two waiting slots. The interface specification, section
+       Symbols, leaves the order of the two slots' passes free. The
+       scheduler sends the older burst's pass first, and the tests accept
+       either order but require the other pass next, with its own fields.
+   * - The writer's parser outside its six state codes, and the estimator's
+       slot registers clocked for other than a load, a pass end or their
+       update
+     - ruled out
+     - Interface specification, section Ports. Another state code needs a
+       scan shift and another clock edge needs scan_en at 1, and the
+       interface gives the block no function in scan shift. In functional
+       operation the parser's state register is reset and every transition
+       leads to one of the six codes, and the slot registers' clock gate
+       opens for nothing else.
 
 Six mutants survived the draw before this bench was extended. Mutant 100
 (carrier 15's settings gate opened by an inverted reset) is now caught by
@@ -321,8 +439,10 @@ inputs that the interface allows:
        reset ends. Only a core_rst_n pulse shorter than a core_clk period
        with the bridge bypassed (test_mode at 1) would show a false full
        buffer. test=reset_fill resets the core while every fill toggle is at
-       1, and passes with the mutant in place.
-   * - 28
+       1, and passes with the mutant in place. test=limits pulses core_rst_n
+       in test mode only before any burst, and the functional reset that
+       follows clears the second stage through the bridge.
+   * - 26
      - u_writer: wen_q not reset
      - The parser state is reset together with wen_q, so wen_q is cleared at
        the first chan_clk edge of the reset. Before that edge the buffer
@@ -341,10 +461,13 @@ inputs that the interface allows:
 Results
 -------
 
-All runs were made on the RTL with FARROW_ORDER at its default of 3, in
+All runs were made on the RTL with FARROW_ORDER at its default of 2, in
 Verilator 5.046 at core_clk 8.333 ns. They were repeated from random start
 states (``--x-initial unique``, seeds 2 and 3, and all ones), and once more in
 the simulator of the team's own flow. Every run passed in each of them.
+test=limits, with its start in test mode, also passed on the routed netlist of
+the base revision at RTL freeze, in the team's simulator with the kit's cell
+models.
 
 .. list-table::
    :header-rows: 1
@@ -355,12 +478,12 @@ the simulator of the team's own flow. Every run passed in each of them.
      - Removed by reset
      - Symbols checked
    * - test=workload
-     - pass, burst_cycles 2,943
+     - pass, burst_cycles 2,940
      - 16
      - 0
      - 43,008
    * - test=slow_decoder
-     - pass, 3,135 cycles per burst
+     - pass, 3,132 cycles per burst
      - 16
      - 0
      - 43,008
@@ -373,12 +496,12 @@ the simulator of the team's own flow. Every run passed in each of them.
      - pass
      - 5
      - 13
-     - 2,953
+     - 2,958
    * - test=reset_both
      - pass
      - 7
      - 6
-     - 2,619
+     - 2,622
    * - test=stalls
      - pass, 42,912 cycles waiting for a credit
      - 16
@@ -395,34 +518,38 @@ the simulator of the team's own flow. Every run passed in each of them.
      - 0
      - 2,144
    * - test=limits
-     - pass, 2 estimates with status 3
-     - 7
+     - pass, 8 test-mode checks, 9 descriptors timed, 2 estimates with
+       status 3
+     - 21
      - 0
-     - 15,072
+     - 17,280
    * - test=est_resync
      - pass, 6 estimates cut
      - 4
      - 14
-     - 6,320
+     - 6,323
    * - test=llr_reset
      - pass
      - 4
      - 14
-     - 3,199
+     - 3,200
    * - test=reset_fill
      - pass, 24 fill handshakes, 3 resets with every buffer held
      - 22
      - 38
-     - 3,442
+     - 3,452
 
-The eleven runs take about 3.1 s together in Verilator. The figure of 2,943
-cycles per burst meets the goal of 3,072 with 129 cycles to spare.
+The twelve runs take about 3.6 s together in Verilator. The figure of 2,940
+cycles per burst meets the goal of 3,072 with 132 cycles to spare.
 
-With all eleven runs the mutants check caught 26 of the 30 mutants of the
-whole design and 19 of the 20 in control logic, against 26 and 18 before.
-The runs covered 1,006 of the RTL's 1,008 lines (99.8%) and 395 of its 400
-branches (98.75%), against 98.8% and 97.0% before. The lines and branches
-left are those of the list above.
+With all twelve runs the mutants check caught 26 of the 30 mutants of the
+whole design and 19 of the 20 in control logic. The runs covered 1,000 of
+the RTL's 1,002 lines (99.8%) and 395 of its 398 branches (99.2%). The
+derotator's limits and the scheduler's choice between two waiting slots are
+now reached. The lines and branches left are the saturation of the
+correlation magnitude, the estimator's slot registers clocked for none of
+their three events, and the parser's default state, which the list above
+rules out.
 
 We checked that each check fails on a bad input. The ports of the real top
 were wrapped with injected faults (one flipped symbol bit, one lost and one
@@ -431,6 +558,33 @@ desc_ready high in reset, smp_ready forced low), and each fault failed its run
 with the expected first error. A missing case file and an unknown test name
 also fail. test=reset_fill failed on 40 of the 45 mutants that the other runs
 catch, among them a fill toggle seen as flipped after reset.
+
+The directed tests of the list above were seen to fail with
+``tests/unit/selftest.sh``, each on a copy of the RTL with its fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Test
+     - First error
+   * - positive limit of the derotator wraps
+     - tb_chain, saturation case
+     - MISMATCH 0 derivative values at the limits, model 448
+   * - positive limit of the derotator wraps
+     - test=limits
+     - record 7 (tag 67) pass 2 symbol 0: sym_data 490b91bd, model 4900600e
+   * - no pass issued when both slots ask
+     - tb_sched
+     - 2 of the two passes not issued within 200 cycles after both slots
+       asked at 326
+   * - no pass issued when both slots ask
+     - test=limits
+     - watchdog: no transfer for 40000 core_clk cycles
+   * - reset bridges ignore test_mode
+     - test=limits
+     - test mode, both resets released: desc_ready is 0
 
 Misses
 ------
@@ -443,7 +597,7 @@ Other checks
 The sign-off command reruns every run on the synthesized and the routed
 netlist from three random start states and from all ones, and measures
 coverage and mutants. The project's own checks cover what it does not: the
-scan shift through every chain of the routed netlist, a four-state reset
-simulation of the RTL and of the synthesized netlist, the symbol latency,
-and the clock, utilization and pin targets of the layout. Their records are
-the checks_*.rst files in runs/.
+unit tests, the scan shift through every chain of the routed netlist, a
+four-state reset simulation of the RTL and of the synthesized netlist, the
+symbol latency, and the clock, utilization and pin targets of the layout.
+Their records are the checks_*.rst files in runs/.

@@ -29,6 +29,7 @@ OUTCOME_BURST_DROPPED = 1
 OUTCOME_DESC_DROPPED = 2
 OUTCOME_NONE = 3
 FAULT_KINDS = {"early": 1, "extra": 2}
+ALTERNATING_WORD = 0x80807F7F  # I and Q at +127 in the even sample, -128 in the odd
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -97,7 +98,7 @@ class Scenario:
     # or both reset drops the rest of the packet from the stream.
     def burst(self, tag, carrier, length, tau=None, theta=None, coarse=None, send=True,
               descriptor=True, desc_length=None, desc_carrier=None, header_error=False,
-              truncate=None, cut=None, llr_faults=None):
+              truncate=None, cut=None, llr_faults=None, payload=None):
         ordinal = len(self.records)
         record = Record(ordinal, tag, carrier, length)
         record.llr_faults = dict(llr_faults or {})
@@ -108,9 +109,10 @@ class Scenario:
         if theta is None:
             theta = float(self.rng.uniform(0.0, 2.0 * math.pi))
         carrier_config = self.carriers[carrier]
-        payload, _ = stimulus.burst_payload(
-            self.rng, length, carrier_config.modulation, carrier_config.pilot_symbol,
-            carrier_config.pilot_spacing, carrier_config.rate, tau, theta)
+        if payload is None:
+            payload, _ = stimulus.burst_payload(
+                self.rng, length, carrier_config.modulation, carrier_config.pilot_symbol,
+                carrier_config.pilot_spacing, carrier_config.rate, tau, theta)
         if coarse is None:
             coarse = stimulus.coarse_estimate(self.rng, tau, theta)
         self.truth[ordinal] = (tau, theta, self.global_config, carrier_config)
@@ -492,6 +494,19 @@ def limits():
     scenario.config(5, GlobalConfig(8, 4, 1), CarrierConfig(1, 3, 2, -128))
     scenario.burst(65, 5, 448, tau=7.9, coarse=(8191, 4095), llr_faults={4: ("early", 1)})
     scenario.burst(66, 3, 448, tau=-7.9, coarse=(-8192, 0))
+
+    # Full-scale samples of alternating sign at mu = 255 drive y' to 2,873 at
+    # an eighth of a turn, so the first pass saturates I' and Q' at both
+    # limits in turn.
+    scenario.config(6, GlobalConfig(3, 4, 1), CarrierConfig(0, 0, 16, 0))
+    for tag, phase in ((67, 512), (68, 1536), (69, 2560), (70, 3584)):
+        scenario.burst(tag, 6, 64, tau=0.0, theta=0.0, coarse=(-1, phase),
+                       payload=[ALTERNATING_WORD] * 64)
+
+    # Short bursts of three passes, whose descriptors the bench times against
+    # the LLRs of the other slot.
+    for tag in range(71, 81):
+        scenario.burst(tag, 6, 48)
     return scenario
 
 

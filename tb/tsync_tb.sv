@@ -53,6 +53,8 @@ module tsync_tb;
   logic        est_valid;
   logic        est_ready;
   logic [7:0]  scan_out;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
 
   tsync dut (
     .core_clk   (core_clk),
@@ -76,8 +78,8 @@ module tsync_tb;
     .est_data   (est_data),
     .est_valid  (est_valid),
     .est_ready  (est_ready),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
   );
@@ -94,11 +96,15 @@ module tsync_tb;
   int    credit_delay = 0;
   bit    credit_hoard = 1'b0;
   bit    initial_reset = 1'b1;
+  bit    test_mode_start = 1'b0;   // start in test mode with both clocks stopped
+  bit    desc_timed = 1'b0;        // descriptors timed against the other slot's LLR return
+  bit    clocks_held = 1'b0;
   bit    settings_read = 1'b0;
   bit    decoder_enable = 1'b0;
 
   // ERRORS
   int error_count = 0;
+  int test_mode_checks = 0;
 
   function automatic void fail(input string message);
     error_count++;
@@ -270,6 +276,11 @@ module tsync_tb;
       smp_gap_percent = 15;
     if (test_name == "reset_both")
       initial_reset = 1'b0;
+    if (test_name == "limits") begin
+      test_mode_start = 1'b1;
+      clocks_held = 1'b1;
+      desc_timed = 1'b1;
+    end
   endtask
 
   // DECODER STAND-IN
@@ -424,7 +435,9 @@ module tsync_tb;
   assign #(HOLD_NS) desc_valid = desc_valid_reg;
   assign #(HOLD_NS) desc_data = desc_data_reg;
 
-  function automatic bit desc_may_go(input int d);
+  int   desc_released = -1;
+
+  function automatic bit desc_in_reach(input int d);
     int ordinal;
     if (d >= desc_limit || d >= desc_count)
       return 1'b0;
@@ -434,6 +447,10 @@ module tsync_tb;
     if (desc_mem[d][63:48] == 16'hFFFF)
       return 1'b1;
     return stream_ordinal_reached >= ordinal || stream_index >= stream_count;
+  endfunction
+
+  function automatic bit desc_may_go(input int d);
+    return desc_in_reach(d) && (!desc_timed || d == desc_released);
   endfunction
 
   always @(posedge core_clk) begin
@@ -528,10 +545,14 @@ module tsync_tb;
   logic        sym_ready_prev = 1'b0;
   logic [31:0] sym_data_prev = '0;
   logic        sym_last_prev = 1'b0;
+  int  returning_length [$];       // passes sent and not yet returned by the stand-in
+  bit  returning_open [$];         // another pass of the same burst follows
 
   task automatic clear_symbol_state();
     sym_in_pass = 1'b0;
     sym_record = -1;
+    returning_length.delete();
+    returning_open.delete();
     for (int s = 0; s < 2; s++) begin
       slot_busy[s] = 1'b0;
       slot_record[s] = -1;
@@ -628,6 +649,8 @@ module tsync_tb;
         if (slot_next_pass[slot] >= record_passes(sym_record))
           slot_busy[slot] = 1'b0;
       end
+      returning_length.push_back(sym_index);
+      returning_open.push_back(sym_record >= 0 && slot_busy[slot] && pass_fault_kind == 0);
     end
   endtask
 
@@ -764,6 +787,48 @@ module tsync_tb;
       fail($sformatf("record %0d estimated after %0d of its %0d passes", found,
                      record_passes_seen[found], record_passes(found)));
   endtask
+
+  // DESCRIPTOR TIMING
+  // A burst loaded into an idle slot asks for its first pass 20 cycles after
+  // its descriptor is taken, and a slot asks for its next pass 4 cycles after
+  // the last LLR beat of its previous one. In test=limits a descriptor is
+  // therefore held, while one burst alone is in the block, until the only
+  // pass still out, when another pass of its burst follows, is TIE_BEATS
+  // beats from its end, give or take one beat in turn, so that both slots ask
+  // for a pass in the same cycle.
+  localparam int TIE_BEATS = 19;
+  localparam int TIE_WAIT = 2000;
+
+  int desc_held_cycles = 0;
+  int desc_timed_releases = 0;
+
+  always @(posedge core_clk) begin
+    bit release_now;
+    release_now = 1'b0;
+    if (desc_timed && core_quiet && desc_released != desc_index && desc_in_reach(desc_index)) begin
+      desc_held_cycles <= desc_held_cycles + 1;
+      if (returning_length.size() == 1 && returning_open[0] && llr_valid === 1'b1 && llr_last === 1'b0
+          && desc_accepted - estimates_received == 1
+          && beats_in_pass == returning_length[0] - TIE_BEATS + desc_index % 3 - 1) begin
+        release_now = 1'b1;
+        desc_timed_releases <= desc_timed_releases + 1;
+      end else if (!slot_busy[0] && !slot_busy[1] && returning_length.size() == 0) begin
+        release_now = 1'b1;
+      end else if (desc_held_cycles >= TIE_WAIT) begin
+        release_now = 1'b1;
+      end
+    end
+    if (release_now) begin
+      desc_released <= desc_index;
+      desc_held_cycles <= 0;
+    end
+  end
+
+  always @(posedge core_clk)
+    if (core_rst_n && decoder_enable && llr_valid === 1'b1 && llr_last === 1'b1 && returning_length.size() > 0) begin
+      void'(returning_length.pop_front());
+      void'(returning_open.pop_front());
+    end
 
   // PROGRESS AND WATCHDOG
   longint last_progress_cycle = 0;
@@ -1019,6 +1084,10 @@ module tsync_tb;
       "llr_reset":
         if (hits_llr == 0)
           fail("llr_reset never reset during an LLR pass");
+      "limits":
+        if (test_mode_checks != 8 || desc_timed_releases < 6)
+          fail($sformatf("limits made %0d of 8 test mode checks and timed %0d descriptors against an LLR return",
+                         test_mode_checks, desc_timed_releases));
       default: ;
     endcase
   endtask
@@ -1143,6 +1212,9 @@ module tsync_tb;
       $display("resets at %0d fill handshakes, %0d cut bursts, %0d mid-pass, %0d releases, %0d mid-estimate, %0d LLR passes, %0d buffers held, %0d timed out",
                hits_fill, hits_mid_fill, hits_mid_pass, hits_release, hits_mid_estimate, hits_llr, hits_full,
                phases_timed_out);
+    if (test_mode_start || desc_timed)
+      $display("test mode checks %0d; descriptors timed against an LLR return %0d",
+               test_mode_checks, desc_timed_releases);
     $display("estimates by status: %0d, %0d, %0d, %0d, %0d; decoder faults %0d of %0d",
              est_status_count[0], est_status_count[1], est_status_count[2], est_status_count[3],
              est_status_count[4], faults_applied, fault_count);
@@ -1172,6 +1244,65 @@ module tsync_tb;
       $display("burst cycles %0d at a turnaround of %0d", span / (est_done_count - first), turnaround);
   endtask
 
+  // TEST MODE START
+  // With test_mode and scan_en at 1 the reset bridges are passed straight
+  // through, so each reset port must reach its registers with both clocks
+  // stopped. The ready outputs show the bridge outputs directly.
+  task automatic expect_ports(input string when, input logic core_ready, input logic chan_ready);
+    test_mode_checks++;
+    if (desc_ready !== core_ready)
+      fail($sformatf("test mode, %s: desc_ready is %b", when, desc_ready));
+    if (smp_ready !== chan_ready)
+      fail($sformatf("test mode, %s: smp_ready is %b", when, smp_ready));
+    if ({llr_credit, sym_valid, est_valid} !== 3'b000)
+      fail($sformatf("test mode, %s: llr_credit, sym_valid and est_valid are %b", when,
+                     {llr_credit, sym_valid, est_valid}));
+  endtask
+
+  task automatic run_test_mode_start();
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    #(20.0);
+
+    // both resets from the start state, then again once the readies are high
+    for (int round = 0; round < 2; round++) begin
+      core_rst_n = 1'b0;
+      chan_rst_n = 1'b0;
+      #(1.0);
+      expect_ports(round == 0 ? "both resets low" : "both resets low again", 1'b0, 1'b0);
+      #(40.0);
+      core_rst_n = 1'b1;
+      chan_rst_n = 1'b1;
+      #(1.0);
+      expect_ports(round == 0 ? "both resets released" : "both resets released again", 1'b1, 1'b1);
+      #(10.0);
+    end
+
+    // each reset alone
+    core_rst_n = 1'b0;
+    #(1.0);
+    expect_ports("core_rst_n low alone", 1'b0, 1'b1);
+    core_rst_n = 1'b1;
+    #(1.0);
+    expect_ports("core_rst_n released", 1'b1, 1'b1);
+    chan_rst_n = 1'b0;
+    #(1.0);
+    expect_ports("chan_rst_n low alone", 1'b1, 1'b0);
+    chan_rst_n = 1'b1;
+    #(1.0);
+    expect_ports("chan_rst_n released", 1'b1, 1'b1);
+
+    // Functional mode is entered inside both resets, which then last their
+    // minimum length with the clocks running.
+    core_rst_n = 1'b0;
+    chan_rst_n = 1'b0;
+    #(1.0);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    #(5.0);
+    clocks_held = 1'b0;
+  endtask
+
   // MAIN SEQUENCE
   task automatic run_main();
     $timeformat(-9, 3, " ns", 0);
@@ -1186,6 +1317,9 @@ module tsync_tb;
     clear_symbol_state();
     for (int n = 0; n < 8; n++)
       est_status_count[n] = 0;
+
+    if (test_mode_start)
+      run_test_mode_start();
 
     if (initial_reset) begin
       core_rst_n = 1'b0;
@@ -1262,13 +1396,18 @@ module tsync_tb;
 
   // CLOCK GENERATION
   initial begin
-    while (!settings_read)
+    while (!settings_read || clocks_held)
       #(0.001);
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
     #(CHAN_PHASE_NS);
+    if (clocks_held) begin
+      while (clocks_held)
+        #(0.001);
+      #(CHAN_PHASE_NS);
+    end
     forever #(CHAN_PERIOD_NS / 2.0) chan_clk = ~chan_clk;
   end
 

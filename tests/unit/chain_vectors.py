@@ -13,6 +13,28 @@ def sample_word(rng, amplitude):
     return value
 
 
+def derivative_limits(words, length, timing, rate, cos, sin, order):
+    limit = 1 << (dp.OUT_BITS - 1)
+    count = 0
+    for k in range(length):
+        n, mu = dp.split_position(dp.symbol_position(timing, rate, k))
+        samples = dp.window(words, length, dp.top_word(n))
+        _, _, der_i, der_q = dp.symbol_value(samples, n, mu, cos, sin, order)
+        count += (der_i in (limit - 1, -limit)) + (der_q in (limit - 1, -limit))
+    return count
+
+
+def alternating_case(order, quadrant):
+    """Full-scale samples of alternating sign at the mu of the largest y' and
+    an eighth of a turn into the quadrant, which drive y' beyond 12 bits."""
+    taps = len(dp.TAPS[order])
+    best = max((abs(dp.interpolate([(127, -128)[(i + start) % 2] for i in range(taps)], mu, order)[1]), mu)
+               for mu in range(256) for start in (0, 1))
+    timing = 4 * best[1]
+    phase = 8192 + 16384 * quadrant
+    return timing, phase
+
+
 def write_hex(path, values, digits):
     path.write_text("".join(f"{v & ((1 << (4 * digits)) - 1):0{digits}x}\n" for v in values))
 
@@ -21,6 +43,7 @@ def main():
     out = Path(sys.argv[1])
     order = int(sys.argv[2])
     seed = int(sys.argv[3])
+    saturate = len(sys.argv) > 4
     rng = random.Random(seed)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -35,6 +58,15 @@ def main():
     gain_phase = rng.randint(0, 7)
     amplitude = rng.choice([20, 60, 127])
     words = [sample_word(rng, amplitude) for _ in range(length)]
+
+    # SATURATION CASE
+    if saturate:
+        length = 448
+        timing, phase = alternating_case(order, int(sys.argv[4]))
+        rate = 0
+        gain_timing = 4
+        words = [0x80807F7F] * length
+
     early = rng.random() < 0.3
     fill = rng.randint(1, length - 1) if early else length
     beats = [rng.getrandbits(32) for _ in range(fill)]
@@ -49,8 +81,13 @@ def main():
                          soft_words=soft, fill=fill)
     after1 = dp.update(second.sums, after0.timing, after0.phase, gain_timing, gain_phase)
 
+    saturated = (derivative_limits(words, length, slot.timing, rate, slot.cos, slot.sin, order)
+                 + derivative_limits(words, length, after0.timing, rate, after0.cos, after0.sin, order))
+    if saturate and saturated == 0:
+        sys.exit(f"saturation case at order {order} reaches no limit")
+
     params = [length, timing & 0xffff, rate & 0xff, phase, mod, spacing, pilot_bits, gain_timing,
-              gain_phase, fill]
+              gain_phase, fill, saturated]
     write_hex(out / "params.hex", params, 8)
     write_hex(out / "words.hex", words, 8)
     write_hex(out / "beats.hex", beats + [0] * (length - fill), 8)

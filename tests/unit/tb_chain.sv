@@ -12,7 +12,7 @@ module tb_chain;
 
     // STIMULUS FILES
 
-    logic [31:0] params [0:9];
+    logic [31:0] params [0:10];
     logic [31:0] words [0:447];
     logic [31:0] beats [0:447];
     logic [32:0] expect0 [0:447];
@@ -254,6 +254,17 @@ module tb_chain;
         sym_ready <= ($urandom % 8) < 5;
     end
 
+    // y' beyond 12 bits must come out at the derotator's limits, as often as
+    // the model has it
+    int saturated = 0;
+
+    always @(posedge core_clk) begin
+        if (rst_n && rot_valid) begin
+            saturated <= saturated + int'(rot_di == 12'sd2047 || rot_di == -12'sd2048)
+                                   + int'(rot_dq == 12'sd2047 || rot_dq == -12'sd2048);
+        end
+    end
+
     initial begin
         if (!$value$plusargs("vectors=%s", folder)) begin
             folder = "build/unit/vectors";
@@ -264,7 +275,7 @@ module tb_chain;
         $readmemh({folder, "/pass0.hex"}, expect0);
         $readmemh({folder, "/pass1.hex"}, expect1);
         $readmemh({folder, "/estimates.hex"}, estimates);
-        if ($isunknown(params[0]) || params[0] < 32 || params[0] > 448) begin
+        if ($isunknown(params[0]) || params[0] < 32 || params[0] > 448 || $isunknown(params[10])) begin
             $display("BENCH FAIL no vectors in %s", folder);
             $finish;
         end
@@ -312,6 +323,12 @@ module tb_chain;
         if (slot_llr_err[0] != (params[9] != params[0])) begin
             errors = errors + 1;
             $display("MISMATCH slot_llr_err %b", slot_llr_err[0]);
+        end
+        if (saturated != int'(params[10])) begin
+            errors = errors + 1;
+            $display("MISMATCH %0d derivative values at the limits, model %0d", saturated, params[10]);
+        end else if (saturated != 0) begin
+            $display("%0d derivative values at the limits", saturated);
         end
         if (errors == 0) begin
             $display("BENCH PASS");

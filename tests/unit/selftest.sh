@@ -1,0 +1,80 @@
+#!/bin/sh
+set -e
+cd "$(dirname "$0")/../.."
+out=${UNIT_OUT:-build/unit}/selftest
+jobs=${UNIT_JOBS:-4}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+status=0
+mkdir -p $out
+
+# $1 fault name, $2 RTL file, $3 line to replace, $4 its replacement
+fault() {
+    rm -rf $out/$1
+    mkdir -p $out/$1
+    cp rtl/*.sv $out/$1/
+    python3 - "$out/$1/$2" "$3" "$4" <<'EOF'
+import sys
+
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(f"{path}: the line to replace is not found exactly once")
+open(path, "w").write(text.replace(old, new))
+EOF
+}
+
+# $1 test, $2 log, $3 expected error
+expect_failure() {
+    if ! grep -q "BENCH FAIL" $2 || grep -q "BENCH PASS" $2; then
+        echo "$1: no failure with the fault in place"
+        status=1
+    elif ! grep -q -e "$3" $2; then
+        echo "$1: failed, but not with: $3"
+        status=1
+    else
+        echo "$1: fails as expected: $(grep -m 1 -e "$3" $2)"
+    fi
+}
+
+top_bench() {
+    files=$(sed "s#^rtl/#$out/$1/#" rtl/files.f)
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j $jobs --top-module tsync_tb -Mdir $out/$1/top $files \
+        $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+        $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        tb/cells/sg13g2_slgcp_1.v tb/tsync_tb_decoder.sv tb/tsync_tb.sv > $out/$1/top_build.log 2>&1
+    timeout 300 $out/$1/top/Vtsync_tb +test=limits +period_ns=8.333 > $out/$1/limits.log 2>&1 || true
+}
+
+# DERIVATIVE SATURATION
+# The positive limit wraps instead of saturating.
+fault derivative_wrap tsync_derot.sv "            return 12'sd2047;" "            return scaled[11:0];"
+d=$out/derivative_wrap
+verilator --binary --timing -Wno-fatal -Wno-WIDTH -GFARROW_ORDER=2 --top-module tb_chain -Mdir $d/chain -j $jobs \
+    tests/unit/tb_chain.sv $d/tsync_reader.sv $d/tsync_interp.sv $d/tsync_derot.sv $d/tsync_symq.sv \
+    $d/tsync_softmap.sv $d/tsync_em.sv $d/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v > $d/chain_build.log 2>&1
+python3 tests/unit/chain_vectors.py $d/vectors 2 1 1
+timeout 300 $d/chain/Vtb_chain +vectors=$d/vectors > $d/chain.log 2>&1 || true
+expect_failure "unit saturation case" $d/chain.log "derivative values at the limits"
+top_bench derivative_wrap
+expect_failure "test=limits, derivative wraps" $d/limits.log "record 7 (tag 67) pass 2"
+
+# BOTH SLOTS ASKING AT ONCE
+# A tie between the slots issues no pass.
+fault tie_stall tsync_sched.sv "    assign issue = !pass_req_q && candidate != 2'b00;" \
+    "    assign issue = !pass_req_q && (candidate == 2'b01 || candidate == 2'b10);"
+d=$out/tie_stall
+verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module tb_sched -Mdir $d/sched -j $jobs tests/unit/tb_sched.sv \
+    $d/tsync_sched.sv $d/tsync_sync.sv $d/tsync_descq.sv $d/tsync_estq.sv $d/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v \
+    > $d/sched_build.log 2>&1
+timeout 300 $d/sched/Vtb_sched > $d/sched.log 2>&1 || true
+expect_failure "unit scheduler" $d/sched.log "not issued within 200 cycles"
+top_bench tie_stall
+expect_failure "test=limits, tie issues no pass" $d/limits.log "watchdog"
+
+# RESET BYPASS
+# The reset bridges ignore test_mode.
+fault no_bypass tsync_rst_sync.sv "    assign rst_out_n = test_mode ? rst_in_n : stage2;" "    assign rst_out_n = stage2;"
+top_bench no_bypass
+expect_failure "test=limits, no reset bypass" $out/no_bypass/limits.log "test mode, both resets released"
+
+exit $status
