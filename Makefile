@@ -149,12 +149,15 @@ record-pictures:
 
 # SIGN-OFF
 # Both revisions are built to their final DEF and GDS, reported, held to
-# the floorplan targets, and judged one after the other. The reduced
-# revision needs the base revision's scan-inserted netlist and pins. From a
-# clean checkout this rebuilds synthesis and both layouts. A failing
-# revision does not stop the other.
+# the floorplan targets, handed off (the committed views are compared with
+# the hand-off's) and judged one after the other. The project's own checks
+# then run on the same layouts and on the sign-off's parasitics and supply
+# currents. The reduced revision needs the base revision's scan-inserted
+# netlist and pins. From a clean checkout this rebuilds synthesis and both
+# layouts. A failing revision does not stop the other.
 SIGNOFF_ARGS ?=
 REVISIONS = base reduced
+REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top
 
 signoff:
 	$(MAKE) --no-print-directory final REVISION=base
@@ -164,8 +167,9 @@ signoff:
 	  $(MAKE) --no-print-directory report-route REVISION=$$revision || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan REVISION=$$revision \
 	    CHECK_DEF=$(BUILD_ROOT)/$$revision/final.def || status=1; \
+	  $(MAKE) --no-print-directory handoff REVISION=$$revision || status=1; \
 	  signoff run signoff/tsync.toml -j $(THREADS) -D variant=$$revision $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory check-clock REVISION=$$revision || status=1; \
+	  $(MAKE) --no-print-directory -k $(REVISION_CHECKS) REVISION=$$revision || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k check-utilization check-latency check-scan check-xreset \
 	  check-xreset-netlist check-pins REVISION=base || status=1; \
@@ -234,6 +238,17 @@ views:
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/*
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL)) $(VIEWS_DIR)/
+
+# UNIT BENCHES
+# The chain and scheduler benches, and their self-test, which plants a
+# fault in a copy of the RTL for each directed case and expects a failure.
+.PHONY: unit unit-selftest
+
+unit:
+	bash tests/unit/run.sh
+
+unit-selftest:
+	bash tests/unit/selftest.sh
 
 # CI
 # The sign-off command's source checks (lock, design, bench, mutants and

@@ -13,6 +13,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+.PHONY: check-fill-margin fill-margin-selftest
 .PHONY: checks check-clock check-utilization check-latency check-scan check-xreset check-xreset-netlist check-pins \
   checks-selftest decap-capacitance decap-capacitance-selftest
 
@@ -147,6 +148,44 @@ check-views:
 	  grep -q '^VIEWS CHECK PASS' $(VIEWS_WORK)/views_$$corner.txt || status=1; \
 	done; \
 	exit $$status
+
+# FILL COUPLING MARGIN
+# The extraction reads the DEF, which has no metal fill, so the sign-off's
+# parasitics leave the fill out. The check times the final layout with
+# every capacitance of the sign-off's slow and fast parasitics raised by
+# FILL_CAP_PCT, setup at the slow corner and hold at the fast one, and
+# fails on a negative slack.
+FILL_CAP_PCT  ?= 10
+MARGIN_DB     ?= $(RESULTS)/6_final.odb
+PARASITICS    ?= $(BUILD_ROOT)/signoff/tsync-$(REVISION)/parasitics
+MARGIN_DIR     = $(CHECK_DIR)/fill_margin_$(REVISION)
+MARGIN_FACTOR  = $(shell python3 -c "print(1 + $(FILL_CAP_PCT) / 100)")
+
+check-fill-margin:
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -s $(PARASITICS)/$$corner.spef || { echo "check-fill-margin: $(PARASITICS)/$$corner.spef is missing, the sign-off run writes it" >&2; exit 1; }; \
+	done
+	mkdir -p $(MARGIN_DIR)
+	python3 checks/scale_spef.py $(PARASITICS)/slow_1p08V_125C.spef $(MARGIN_DIR)/slow.spef $(MARGIN_FACTOR)
+	python3 checks/scale_spef.py $(PARASITICS)/fast_1p32V_m40C.spef $(MARGIN_DIR)/fast.spef $(MARGIN_FACTOR)
+	$(call run_margin_check,slow,$(PARASITICS)/slow_1p08V_125C.spef,$(MARGIN_DIR)/slow_extracted.txt,margin_slow_extracted)
+	$(call run_margin_check,slow,$(MARGIN_DIR)/slow.spef,$(MARGIN_DIR)/slow_filled.txt,margin_slow_filled)
+	$(call run_margin_check,fast,$(PARASITICS)/fast_1p32V_m40C.spef,$(MARGIN_DIR)/fast_extracted.txt,margin_fast_extracted)
+	$(call run_margin_check,fast,$(MARGIN_DIR)/fast.spef,$(MARGIN_DIR)/fast_filled.txt,margin_fast_filled)
+	@cat $(MARGIN_DIR)/slow_extracted.txt $(MARGIN_DIR)/slow_filled.txt $(MARGIN_DIR)/fast_extracted.txt \
+	  $(MARGIN_DIR)/fast_filled.txt | tee $(CHECK_DIR)/fill_margin_$(REVISION).txt
+	@awk '$$1 == "FILL" && $$2 == "MARGIN" { seen++; if ($$5 + 0 < 0) bad++ } \
+	  END { if (seen != 4 || bad) print "FILL MARGIN CHECK FAIL"; else print "FILL MARGIN CHECK PASS ($(FILL_CAP_PCT)% more capacitance)" }' \
+	  $(CHECK_DIR)/fill_margin_$(REVISION).txt > $(MARGIN_DIR)/verdict.txt
+	@cat $(MARGIN_DIR)/verdict.txt | tee -a $(CHECK_DIR)/fill_margin_$(REVISION).txt
+	@grep -q '^FILL MARGIN CHECK PASS' $(MARGIN_DIR)/verdict.txt
+
+# Five times the capacitance must break setup at the slow corner.
+fill-margin-selftest:
+	mkdir -p $(SELFTEST_DIR)
+	$(call expect_failure,check-fill-margin,FILL_CAP_PCT=400,FILL MARGIN CHECK FAIL)
+	$(call expect_failure,check-fill-margin,PARASITICS=$(SELFTEST_DIR)/no_parasitics,is missing)
+	@echo "fill margin failed on every bad input"
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail with the expected
