@@ -56,3 +56,15 @@ views_session = VIEWS_SIDE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY=$(3) VIEWS_HANDO
   VIEWS_WORK=$(4) timeout $(CHECK_TIMEOUT) $(ORFS_RUN) NUM_CORES=$(CHECK_THREADS) \
   LOG_DIR=$(4) REPORTS_DIR=$(4) OBJECTS_DIR=$(4) \
   RUN_SCRIPT=$(CURDIR)/checks/views_timing.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2) run > /dev/null 2>&1
+
+# $(1) corner (slow or fast), $(2) SPEF, $(3) report, $(4) log name
+define run_margin_check
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	MARGIN_CORNER=$(1) MARGIN_DB=$(abspath $(MARGIN_DB)) MARGIN_SDC=$(abspath $(FLOW_SDC)) \
+	  MARGIN_SPEF=$(abspath $(2)) MARGIN_REPORT=$(3) \
+	  timeout $(CHECK_TIMEOUT) $(ORFS_RUN) NUM_CORES=$(CHECK_THREADS) \
+	  LOG_DIR=$(dir $(3)) REPORTS_DIR=$(dir $(3)) OBJECTS_DIR=$(dir $(3)) \
+	  RUN_SCRIPT=$(CURDIR)/checks/fill_margin.tcl RUN_LOG_NAME_STEM=$(4) run > /dev/null 2>&1 \
+	  || { tail -n 20 $(dir $(3))/$(4).log; exit 1; }
+endef
