@@ -150,11 +150,13 @@ export ANTENNA_RATIO_MARGIN   = 30
 # core_clk cycle at the sign-off power (34 mW at 1.2 V and 120 MHz, about
 # 200 pF). Clock drivers of drive 8 and more get a window of 15 um to each
 # side, one row up and down; each SRAM gets a 15 um band along its pin edge.
+# The rest fills the free sites of the densest 50 um bins of logic.
 export DECAP_TCL             = $(FLOW_DIR)/decap_cells.tcl
 export DECAP_CELLS           = sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792
 export DECAP_TOTAL_PF        = 1000
 export DECAP_CLOCK_WINDOW_UM = 15 1
 export DECAP_SRAM_BAND_UM    = 15
+export DECAP_BIN_UM          = 50
 
 # DETAILED ROUTING
 # Decap and fill go in before detailed routing so that the router sees them.

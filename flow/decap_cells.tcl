@@ -1,9 +1,9 @@
 # Decap goes where supply current switches: around the clock trunk and the
-# large tree drivers, along the pin edge of every SRAM, and then where the
-# supply drop is worst, which is the densest logic. It is placed before
-# detailed routing, so the router sees it, and before the fill cells.
+# large tree drivers, along the pin edge of every SRAM, and in the densest
+# logic. It is placed before detailed routing, so the router sees it, and
+# before the fill cells.
 # Hooks are sourced inside a procedure, so the procedures below share these.
-global block db occupied decap_masters decap_caps decap_count added dry_run
+global block db occupied decap_masters decap_caps decap_count added
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,12 +66,11 @@ proc free_spans { row_box x0 x1 } {
 
 # WINDOW FILL
 # Fills every free span of the rows inside a window with the widest decap
-# that fits, on the site grid; what is left goes to the fill cells. A dry
-# run only counts.
+# that fits, on the site grid; what is left goes to the fill cells.
 set decap_count 0
 set added [dict create]
 proc fill_window { region x0 y0 x1 y1 } {
-  global block db occupied decap_masters decap_caps decap_count added dry_run
+  global block db occupied decap_masters decap_caps decap_count added
   set cap 0.0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -85,14 +84,12 @@ proc fill_window { region x0 y0 x1 y1 } {
       foreach name $decap_masters {
         set width [[$db findMaster $name] getWidth]
         while { $a + $width <= $b } {
-          if { !$dry_run } {
-            set inst [odb::dbInst_create $block [$db findMaster $name] "decap_window_$decap_count"]
-            incr decap_count
-            $inst setOrient [$row getOrient]
-            $inst setLocation $a [$row_box yMin]
-            $inst setPlacementStatus PLACED
-            dict incr added "$region $name"
-          }
+          set inst [odb::dbInst_create $block [$db findMaster $name] "decap_$decap_count"]
+          incr decap_count
+          $inst setOrient [$row getOrient]
+          $inst setLocation $a [$row_box yMin]
+          $inst setPlacementStatus PLACED
+          dict incr added "$region $name"
           dict lappend occupied [$row_box yMin] [list $a [expr { $a + $width }]]
           set cap [expr { $cap + [dict get $decap_caps $name] }]
           incr a $width
@@ -161,57 +158,51 @@ proc place_windows {} {
   return [list $clock_cap $sram_cap $clock_drivers]
 }
 
-# WORST DROP
-# The decap for the worst drop of VDD, whose places are the densest logic,
-# goes in first, because the insertion refuses a layout that already has
-# decap. Its target is DECAP_TOTAL_PF less what the windows will take, as
-# counted by a dry run.
+# DENSEST LOGIC
+# The remainder up to DECAP_TOTAL_PF goes into the free sites of the
+# densest bins of logic, DECAP_BIN_UM on a side, densest first. The kit's
+# insertion by static drop put it into the empty rows of the west strip.
 read_occupancy
-set dry_run 1
-lassign [place_windows] clock_cap sram_cap
-set remainder [expr { $::env(DECAP_TOTAL_PF) - $clock_cap - $sram_cap }]
-if { $remainder > 0 } {
-  analyze_power_grid -net VDD
-  insert_decap -target_cap $remainder -cells $::env(DECAP_CELLS) -net VDD
-}
-
-read_occupancy
-set dry_run 0
 lassign [place_windows] clock_cap sram_cap clock_drivers
 utl::info FLW 1011 [format "decap: %.1f pF beside %d clock drivers" $clock_cap $clock_drivers]
 utl::info FLW 1012 [format "decap: %.1f pF along the SRAM pin edges" $sram_cap]
-global_connect
-set placed_cap [expr { $clock_cap + $sram_cap }]
 
-set total_cap 0.0
-set totals [dict create]
+set bin [expr { round($::env(DECAP_BIN_UM) * $dbu) }]
+set core [$block getCoreArea]
+set logic_area [dict create]
 foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if { [dict exists $decap_caps $name] } {
-    set total_cap [expr { $total_cap + [dict get $decap_caps $name] }]
-    dict incr totals $name
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]] \
+    || [dict exists $decap_caps $name] } {
+    continue
   }
+  set box [$inst getBBox]
+  set key [list [expr { ([$box xCenter] - [$core xMin]) / $bin }] [expr { ([$box yCenter] - [$core yMin]) / $bin }]]
+  dict incr logic_area $key [expr { [$box dx] * [$box dy] }]
 }
-foreach name [dict keys $decap_caps] {
-  set placed 0
-  foreach region {clock sram} {
-    if { [dict exists $added "$region $name"] } {
-      incr placed [dict get $added "$region $name"]
-    }
+set logic_cap 0.0
+set logic_bins 0
+set remainder [expr { $::env(DECAP_TOTAL_PF) - $clock_cap - $sram_cap }]
+foreach entry [lsort -integer -decreasing -index 1 [lmap { key area } $logic_area { list $key $area }]] {
+  if { $logic_cap >= $remainder } {
+    break
   }
-  if { [dict exists $totals $name] && [dict get $totals $name] > $placed } {
-    dict set added "drop $name" [expr { [dict get $totals $name] - $placed }]
-  }
+  lassign [lindex $entry 0] column row
+  set x0 [expr { [$core xMin] + $column * $bin }]
+  set y0 [expr { [$core yMin] + $row * $bin }]
+  set logic_cap [expr { $logic_cap + [fill_window logic $x0 $y0 [expr { $x0 + $bin }] [expr { $y0 + $bin }]] }]
+  incr logic_bins
 }
-set drop_cap [expr { $total_cap - $placed_cap }]
-utl::info FLW 1013 [format "decap: %.1f pF at the worst drop" $drop_cap]
+utl::info FLW 1013 [format "decap: %.1f pF in the %d densest bins of logic" $logic_cap $logic_bins]
 global_connect
 
+set total_cap [expr { $clock_cap + $sram_cap + $logic_cap }]
 set report [open $::env(REPORTS_DIR)/decap.txt w]
 puts $report "# region cell count"
 dict for { key count } $added {
   puts $report "$key $count"
 }
-puts $report [format "total_pf %.1f clock_pf %.1f sram_pf %.1f drop_pf %.1f" \
-  $total_cap $clock_cap $sram_cap $drop_cap]
+puts $report [format "total_pf %.1f clock_pf %.1f sram_pf %.1f logic_pf %.1f logic_bins %d" \
+  $total_cap $clock_cap $sram_cap $logic_cap $logic_bins]
 close $report

@@ -145,10 +145,13 @@ for { set index 0 } { $index < $cluster_count } { incr index } {
 # Cells go side by side from the point, on the site grid, and are fixed so
 # that placement and repair work around them.
 set site_width [[[lindex $rows 0] getSite] getWidth]
+set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
+puts $report "# cluster x_um y_um, lower left corner of its first cell"
 for { set cluster 0 } { $cluster < $cluster_count } { incr cluster } {
   lassign [lindex $chosen $cluster] x row
   set row_box [$row getBBox]
   set x [expr { [$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width }]
+  puts $report [format "%d %.2f %.2f" $cluster [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]]]
   set names {}
   foreach group {0 1 2} {
     lappend names [spare_name $cluster tie_$group]
@@ -167,4 +170,5 @@ for { set cluster 0 } { $cluster < $cluster_count } { incr cluster } {
     incr x [[$inst getMaster] getWidth]
   }
 }
+close $report
 utl::info FLW 1006 "spare cells: [llength $spares] cells in $cluster_count clusters of [ord::dbu_to_microns $cluster_width] um"
