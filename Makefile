@@ -67,8 +67,17 @@ final: $(RUN_DIR)/final.def $(RUN_DIR)/final.gds
 $(RUN_DIR)/final.def: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.def $@
 
-$(RUN_DIR)/final.gds: $(RESULTS)/6_final.gds
-	cp $< $@
+# METAL FILL
+# The flow's GDS gets fill in its top cell on every layer that the kit's
+# density rules cover, TopMetal2 only between the chip's strap channels.
+PYTHON_EXE ?= python3
+FILL_ARGS   = --chip-straps $(CHIP_STRAP_OFFSET_UM) $(CHIP_STRAP_PITCH_UM) $(CHIP_STRAP_WIDTH_UM) $(CHIP_STRAP_CLEARANCE_UM)
+
+$(RUN_DIR)/final.gds: $(RESULTS)/6_final.gds flow/metal_fill.py flow/chip_grid.mk
+	rm -f $@ $@.part
+	$(PYTHON_EXE) flow/metal_fill.py --gds $< --top tsync --out $@.part $(FILL_ARGS) \
+	  --report $(REPORTS)/fill_density.txt > $(LOGS)/metal_fill.log 2>&1 || { tail -n 5 $(LOGS)/metal_fill.log; exit 1; }
+	mv $@.part $@
 
 # CHECKS
 check: $(RESULTS)/3_3_place_gp.odb
@@ -148,14 +157,16 @@ record-pictures:
 	convert $(BUILD_ROOT)/base/reports/6_final.png -resize 480x -colors 64 PNG8:doc/layout_base.png
 
 # SIGN-OFF
-# Both revisions are built to their final DEF and GDS, reported, held to
-# the floorplan targets, handed off (the committed views are compared with
-# the hand-off's) and judged one after the other. The project's own checks
-# then run on the same layouts and on the sign-off's parasitics and supply
-# currents. The reduced revision needs the base revision's scan-inserted
-# netlist and pins. From a clean checkout this rebuilds synthesis and both
-# layouts. A failing revision does not stop the other.
+# Both revisions are built to their final DEF and GDS, one after the other,
+# since the reduced revision needs the base revision's scan-inserted netlist
+# and pins. Each is then reported, held to the floorplan targets, handed off
+# (the committed views are compared with the hand-off's) and judged, the two
+# side by side with SIGNOFF_JOBS threads each. The project's own checks run
+# on the same layouts and on the sign-off's parasitics and supply currents.
+# From a clean checkout this rebuilds synthesis and both layouts. A failing
+# revision does not stop the other.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
 REVISIONS = base reduced
 REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top
 
@@ -163,16 +174,19 @@ signoff:
 	$(MAKE) --no-print-directory final REVISION=base
 	$(MAKE) --no-print-directory final REVISION=reduced
 	status=0; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory report-route REVISION=$$revision || status=1; \
-	  $(MAKE) --no-print-directory check-floorplan REVISION=$$revision \
-	    CHECK_DEF=$(BUILD_ROOT)/$$revision/final.def || status=1; \
-	  $(MAKE) --no-print-directory handoff REVISION=$$revision || status=1; \
-	  signoff run signoff/tsync.toml -j $(THREADS) -D variant=$$revision $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory -k $(REVISION_CHECKS) REVISION=$$revision || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -j 2 -k $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
 	$(MAKE) --no-print-directory -k check-utilization check-latency check-scan check-xreset \
 	  check-xreset-netlist check-pins REVISION=base || status=1; \
+	exit $$status
+
+.PHONY: $(addprefix signoff-revision-,$(REVISIONS))
+$(addprefix signoff-revision-,$(REVISIONS)): signoff-revision-%:
+	status=0; \
+	$(MAKE) --no-print-directory report-route REVISION=$* || status=1; \
+	$(MAKE) --no-print-directory check-floorplan REVISION=$* CHECK_DEF=$(BUILD_ROOT)/$*/final.def || status=1; \
+	$(MAKE) --no-print-directory handoff REVISION=$* || status=1; \
+	signoff run signoff/tsync.toml -j $(SIGNOFF_JOBS) -D variant=$* $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(REVISION_CHECKS) REVISION=$* || status=1; \
 	exit $$status
 
 signoff-base signoff-reduced: signoff-%:

@@ -240,9 +240,7 @@ CHECK_CELL_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 
 # The chip's TopMetal2 straps over the block, as the sign-off's supply
 # points. The file is committed and included by the sign-off configuration.
-CHIP_STRAP_WIDTH_UM  = 10
-CHIP_STRAP_PITCH_UM  = 151.2
-CHIP_STRAP_OFFSET_UM = 75.6
+include flow/chip_grid.mk
 
 # The DEF is no prerequisite, so that the target never starts the flow.
 chip-feed:

@@ -1,7 +1,39 @@
 # LIBRARIES
 set start [clock milliseconds]
 read_lef $::env(TECH_LEF)
-read_lef $::env(TRIAL_LEF)
+
+# The grid generator makes no strap at all over an instance that
+# obstructs the strap's layer anywhere, so the session reads a copy of the
+# abstract without its TopMetal2 obstructions. Each strap must then keep
+# out of them, which shows that the chip grid fits the channels of the
+# block's TopMetal2 fill.
+set stream [open $::env(TRIAL_LEF)]
+set lines [split [read $stream] "\n"]
+close $stream
+set held {}
+set kept {}
+set layer ""
+foreach line $lines {
+  if { [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] } {
+    if { $layer == "TopMetal2" } {
+      continue
+    }
+  } elseif { [regexp {^\s*(OBS|END|PIN|PORT)\M} $line] } {
+    set layer ""
+  }
+  if { $layer == "TopMetal2" } {
+    if { ![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1] } {
+      utl::error FLW 1022 "cannot read the TopMetal2 obstruction line '$line'"
+    }
+    lappend held [list $x0 $y0 $x1 $y1]
+    continue
+  }
+  lappend kept $line
+}
+set stream [open $::env(TRIAL_DIR)/abstract_without_topmetal2.lef w]
+puts -nonewline $stream [join $kept "\n"]
+close $stream
+read_lef $::env(TRIAL_DIR)/abstract_without_topmetal2.lef
 
 set db [ord::get_db]
 set tech [$db getTech]
@@ -104,22 +136,12 @@ add_global_connection -net VSS -inst_pattern {^u_tsync$} -pin_pattern {^VSS$} -g
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# One VDD and one VSS strap in each pitch, the set centred over the length
-# of the block's TopMetal1 straps so that every strap crosses all of them.
-set strap_width 10.0
-set strap_pitch 151.2
+# The chip grid that the block requires: one VDD and one VSS strap in each
+# pitch, in the channels that the block's TopMetal2 fill leaves free.
+set strap_width $::env(CHIP_STRAP_WIDTH_UM)
+set strap_pitch $::env(CHIP_STRAP_PITCH_UM)
 set half_pitch [expr { $strap_pitch / 2 }]
-set low ""
-set high ""
-foreach mpin [[$master findMTerm VDD] getMPins] {
-  foreach box [$mpin getGeometry] {
-    if { $low == "" || [$box yMin] < $low } { set low [$box yMin] }
-    if { $high == "" || [$box yMax] > $high } { set high [$box yMax] }
-  }
-}
-set free [expr { [ord::dbu_to_microns [expr { $high - $low }]] - $strap_width }]
-set steps [expr { int(floor($free / $half_pitch)) }]
-set first [expr { $margin + [ord::dbu_to_microns $low] + $strap_width / 2 + ($free - $steps * $half_pitch) / 2 }]
+set first [expr { $margin + $::env(CHIP_STRAP_OFFSET_UM) - $strap_width / 2 }]
 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
@@ -127,6 +149,31 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -pitch $strap_pitc
 define_pdn_grid -macro -name block -instances {^u_tsync$} -starts_with POWER -halo {0 0 0 0}
 add_pdn_connect -grid block -layers {TopMetal1 TopMetal2}
 pdngen
+set origin [[$block findInst u_tsync] getLocation]
+set overlaps 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] || [[$sbox getTechLayer] getName] != "TopMetal2" } {
+        continue
+      }
+      foreach rect $held {
+        lassign [lmap value $rect { $block micronsToDbu $value }] x0 y0 x1 y1
+        set x0 [expr { $x0 + [lindex $origin 0] }]
+        set x1 [expr { $x1 + [lindex $origin 0] }]
+        set y0 [expr { $y0 + [lindex $origin 1] }]
+        set y1 [expr { $y1 + [lindex $origin 1] }]
+        if { [$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0 } {
+          incr overlaps
+        }
+      }
+    }
+  }
+}
+if { [llength $held] == 0 || $overlaps > 0 } {
+  utl::error FLW 1020 "[llength $held] TopMetal2 obstructions of the block, $overlaps supply strap pieces over them"
+}
+utl::info FLW 1021 "supply straps clear of the block's [llength $held] TopMetal2 obstructions"
 
 # ROUTING
 # Signals stay on Metal1 to Metal5, below the supply straps. Congestion is

@@ -78,6 +78,7 @@ export MACRO_PLACE_HALO    = 20 10
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 
 # POWER GRID
+include $(FLOW_DIR)/chip_grid.mk
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
 

@@ -27,6 +27,37 @@ if { $view == "abstract" } {
   read_db $::env(HANDOFF_DB)
   write_abstract_lef -bloat_occupied_layers $out_dir/tsync.lef
 
+  # TOPMETAL2 OBSTRUCTION
+  # The GDS carries TopMetal2 fill between the channels of the chip's
+  # supply straps, so the abstract obstructs TopMetal2 outside them.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set top [ord::dbu_to_microns [$die yMax]]
+  set half [expr { $::env(CHIP_STRAP_WIDTH_UM) / 2.0 + $::env(CHIP_STRAP_CLEARANCE_UM) }]
+  set bands {}
+  set low 0.0
+  for { set y $::env(CHIP_STRAP_OFFSET_UM) } { $y <= $top } { set y [expr { $y + $::env(CHIP_STRAP_PITCH_UM) / 2.0 }] } {
+    if { $y - $half > $low } {
+      lappend bands [format "     RECT  0 %.3f %.3f %.3f ;" $low $width [expr { $y - $half }]]
+    }
+    set low [expr { $y + $half }]
+  }
+  if { $low < $top } {
+    lappend bands [format "     RECT  0 %.3f %.3f %.3f ;" $low $width $top]
+  }
+  set stream [open $out_dir/tsync.lef]
+  set text [read $stream]
+  close $stream
+  set obstruction "  OBS\n    LAYER TopMetal2 ;\n[join $bands \n]\n"
+  if { [string first "\n  OBS\n" $text] < 0 } {
+    utl::error FLW 988 "tsync.lef has no OBS section"
+  }
+  set text [string map [list "\n  OBS\n" "\n$obstruction"] $text]
+  set stream [open $out_dir/tsync.lef w]
+  puts -nonewline $stream $text
+  close $stream
+
   # Fill and decap cells are left out of the netlist. The antenna diodes
   # stay in, because the parasitics name their pins and load the nets.
   set spacers {}

@@ -11,6 +11,11 @@ synth = "$build/synth/tsync.v"
 def = "$build/$variant/final.def"
 gds = "$build/$variant/final.gds"
 
+# DECKS
+# The GDS carries metal and front-end fill, so the kit's density rules run.
+[decks]
+density = true
+
 # SRAMS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
