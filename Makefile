@@ -148,13 +148,22 @@ picture: $(RESULTS)/$(PICTURE_STAGE).odb
 
 # RECORD PICTURES
 # The routed layout of each revision, drawn from its DEF and scaled down for
-# runs/ and the README.
+# runs/ and the README, and a map of its spare cells and decap.
+RECORD_NAME ?= closure
+MAP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+
 record-pictures:
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final REVISION=base
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final REVISION=reduced
-	convert $(BUILD_ROOT)/base/reports/6_final.png -resize 900x -colors 128 PNG8:runs/freeze_base.png
-	convert $(BUILD_ROOT)/reduced/reports/6_final.png -resize 900x -colors 128 PNG8:runs/freeze_reduced.png
+	convert $(BUILD_ROOT)/base/reports/6_final.png -resize 900x -colors 128 PNG8:runs/$(RECORD_NAME)_base.png
+	convert $(BUILD_ROOT)/reduced/reports/6_final.png -resize 900x -colors 128 PNG8:runs/$(RECORD_NAME)_reduced.png
 	convert $(BUILD_ROOT)/base/reports/6_final.png -resize 480x -colors 64 PNG8:doc/layout_base.png
+	for revision in $(REVISIONS); do \
+	  python3 flow/cell_map.py --def $(BUILD_ROOT)/$$revision/results/6_final.def $(addprefix --lef ,$(MAP_LEFS)) \
+	    --width 900 --png runs/$(RECORD_NAME)_cells_$$revision.png || exit 1; \
+	done
 
 # SIGN-OFF
 # Both revisions are built to their final DEF and GDS, one after the other,

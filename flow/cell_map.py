@@ -4,6 +4,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tempfile
 
 import numpy
 
@@ -111,10 +112,10 @@ def main():
         image[max(0, y - 1):y + 2, max(0, x - 6):x + 6] = COLOURS["spare"]
 
     header = f"P6 {args.width} {height} 255\n".encode()
-    ppm = args.png.rsplit(".", 1)[0] + ".ppm"
-    with open(ppm, "wb") as out:
-        out.write(header + image.tobytes())
-    subprocess.run(["convert", ppm, "-colors", "16", "PNG8:" + args.png], check=True)
+    with tempfile.NamedTemporaryFile(suffix=".ppm") as ppm:
+        ppm.write(header + image.tobytes())
+        ppm.flush()
+        subprocess.run(["convert", ppm.name, "-colors", "16", "PNG8:" + args.png], check=True)
     print(f"cell_map: {len(cells)} cells, {len(spares)} spare cells drawn into {args.png}")
 
 

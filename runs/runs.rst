@@ -132,6 +132,26 @@ core.
      - 0
      - 623,192 um2, 54.7%
      - signoff_freeze.rst
+   * - signoff_closure, base
+     - frozen RTL, spare cells, decap, fill, chip feed
+     - sign-off with density, SIGNOFF PASS
+     - +0.476
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 628,795 um2, 49.3%
+     - signoff_closure.rst, closure_layout.rst
+   * - signoff_closure, reduced
+     - as base, netlist frozen to the base's
+     - sign-off with density and frozen logic, SIGNOFF PASS
+     - +0.752
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 624,887 um2, 54.7%
+     - signoff_closure.rst, closure_layout.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,

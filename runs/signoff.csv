@@ -1,29 +1,29 @@
 name,figure,value
 tsync-base,bench_burst_cycles,2940
-tsync-base,cell_area_um2,623818
+tsync-base,cell_area_um2,628795
 tsync-base,core_area_um2,2.86513e+06
 tsync-base,die_area_um2,2.99988e+06
 tsync-base,excepted_endpoints,6546
 tsync-base,exceptions,14
-tsync-base,hold_slack_ns,0.093688
+tsync-base,hold_slack_ns,0.104113
 tsync-base,max_delays_ns,58.749
 tsync-base,period_ns,8.333
-tsync-base,power_mw,34.0679
-tsync-base,setup_slack_ns,0.466749
+tsync-base,power_mw,34.5734
+tsync-base,setup_slack_ns,0.47621
 tsync-base,synth_cells,30806
 tsync-base,timed_endpoints,24251
-tsync-base,wire_length_um,1.92342e+06
+tsync-base,wire_length_um,1.93595e+06
 tsync-reduced,bench_burst_cycles,2940
-tsync-reduced,cell_area_um2,623192
+tsync-reduced,cell_area_um2,624887
 tsync-reduced,core_area_um2,2.57314e+06
 tsync-reduced,die_area_um2,2.70359e+06
 tsync-reduced,excepted_endpoints,6542
 tsync-reduced,exceptions,14
-tsync-reduced,hold_slack_ns,0.095544
+tsync-reduced,hold_slack_ns,0.081769
 tsync-reduced,max_delays_ns,58.749
 tsync-reduced,period_ns,8.333
-tsync-reduced,power_mw,34.5479
-tsync-reduced,setup_slack_ns,0.630913
+tsync-reduced,power_mw,34.3249
+tsync-reduced,setup_slack_ns,0.752386
 tsync-reduced,synth_cells,30806
 tsync-reduced,timed_endpoints,24249
-tsync-reduced,wire_length_um,1.94136e+06
+tsync-reduced,wire_length_um,1.95828e+06
