@@ -146,3 +146,80 @@ verification plan.
      - high
      - The queue counts the symbol on sym_issue against its free entries.
      - test=stalls at simulator seed 3, which fails on the old queue
+   * - R-1
+     - Neither layout had a decap cell, so the supply had only the cells'
+       own capacitance against the current of the clock drivers, the SRAMs
+       and the logic. The flow's settings said decap broke the kit's rule
+       M1.b, with no run to show it.
+     - medium
+     - Decap goes in before detailed routing, around clock drivers of drive
+       8 and more, along each SRAM's pin edge and in the densest logic,
+       1,000 pF in all.
+     - sign-off drc on both revisions (no M1.b marker); decap per region in
+       the closure run record
+   * - R-2
+     - The abstract obstructs every metal layer over the outline, so the
+       chip's fill cannot enter the block, and the block's GDS had no fill.
+       The kit's density rules had never run on it.
+     - high
+     - The GDS is filled on every layer that the density rules cover, and
+       the sign-off runs them.
+     - sign-off drc with density on both revisions; ``make
+       check-fill-margin`` for the coupling that the extraction does not see
+   * - R-3
+     - A late change of the burst detector's correlator would need a new
+       placement, because the layout held no spare logic.
+     - medium
+     - 320 spare cells in 32 clusters, created before the scan stitch in the
+       base revision and carried by the netlist into the reduced one.
+     - sign-off equiv, rtl, structure and frozen on both revisions; cluster
+       list in the integration notes
+   * - R-4
+     - The static drop was judged with ideal sources on all 32 straps of
+       each rail, which no chip gives, and current density was not judged.
+     - medium
+     - The sign-off feeds each rail at the crossings of a chip TopMetal2 grid
+       (10 um straps, 151.2 um per net) with the block's straps, and an own
+       check holds every supply segment to the LEF's DC current limits.
+     - sign-off ir with power.sources; ``make check-current``
+   * - R-5
+     - The clock trunk's non-default rule (double width and spacing) is not
+       judged by the sign-off, which holds such nets to the LEF's spacing.
+     - low
+     - An own check on the routed DEF.
+     - ``make check-trunk``
+   * - R-6
+     - The README gave about 15 minutes for ``make ci`` where the run took 4
+       to 5, and the integration notes and the README gave different clock
+       figures for the same run.
+     - low
+     - Every figure names the run that made it, and both documents take the
+       closure run's figures.
+     - README results table, integration notes
+   * - R-7
+     - CI only checked that NumPy was present, and printed a fixed summary
+       line.
+     - low
+     - CI installs NumPy where it is missing and counts the steps that
+       passed.
+     - ``bash .ci/run`` on a clean checkout with an empty HOME
+   * - R-8
+     - The hand-off SDC sourced the sign-off helper by its install path to
+       find the mean clock arrival, which an integrator does not have.
+     - high
+     - The hand-off writes one SDC per corner with every port delay as a
+       number, for both modes.
+     - ``make handoff-check``, which reads each SDC where the helper is
+       missing, and shows the project SDC failing there
+   * - R-9
+     - The Liberty views and the abstract had been read back but never used
+       in a top.
+     - medium
+     - The views are timed as a black box against flat timing at every
+       corner, and the abstract is placed and routed in a trial top.
+     - ``make check-views``; ``make trial-top``
+   * - R-10
+     - The integration notes were written in the first person.
+     - low
+     - Rewritten impersonally, with the closure work added.
+     - integration notes
