@@ -1,0 +1,90 @@
+tsync release 1.0
+=================
+
+Release 1.0 delivers the block in both outline revisions, ``base`` and
+``reduced``, from the frozen RTL at FARROW_ORDER 2. The two revisions carry
+the same scan-inserted netlist up to sizing and buffering, with 320 spare
+cells for a metal-only change, 1,000 pF of decap, and metal and front-end
+fill on every layer of the kit's density rules.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die (um)
+     - Verdict
+     - Setup, hold (ns)
+     - Static drop VDD, VSS
+   * - base
+     - 2,449.44 x 1,224.72
+     - SIGNOFF PASS, 30 checks
+     - +0.476, +0.104
+     - 0.070%, 0.057%
+   * - reduced
+     - 2,449.44 x 1,103.76
+     - SIGNOFF PASS, 31 checks (frozen logic included)
+     - +0.752, +0.082
+     - 0.089%, 0.068%
+
+The figures are those of the closure sign-off at commit f9065e9 (run
+record Sign-off of both revisions at closure), which built both revisions
+from an empty build folder and recorded ``runs/signoff.csv``. Setup is
+core_clk at the slow corner with OCV and uncertainty, hold the worst
+corner, the drop at the typical corner fed from the chip grid. The release
+itself is judged from a clean checkout of the release commit with an empty
+build folder, by ``make signoff SIGNOFF_ARGS=--release``, which also writes
+the hand-off views of both revisions. Its record is Release 1.0 sign-off.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - RTL, testbench, reference model, case files
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/``
+   * - Constraints by mode
+     - ``constraints/tsync.sdc`` (func and shift)
+   * - Synthesis, scan, floorplan, power grid, placement, clock tree,
+       routing, decap, spare-cell and fill scripts
+     - ``tools/``, ``flow/``
+   * - Sign-off configuration and limits
+     - ``signoff/``
+   * - Abstract, timing views at three corners, hand-off SDCs, pin list
+     - ``views/base/``, ``views/reduced/`` (committed), and
+       ``build/REVISION/handoff/`` after ``make handoff``
+   * - Routed databases, GDS, netlist, SPEF
+     - ``build/REVISION/results/`` and ``build/REVISION/handoff/``, rebuilt
+       by ``make signoff`` and ``make handoff``
+   * - Pin order files
+     - ``views/REVISION/tsync_pins.txt``
+   * - Macro moves that the north strip forced
+     - implementation plan, section Floorplan
+   * - Integration notes
+     - ``doc/integration.rst``
+
+Known limits and weaknesses
+---------------------------
+
+- The static drop uses ideal sources at the chip grid's crossings. The
+  chip's TopMetal2, TopVia2 and package resistance come on top, within the
+  1.8% per rail that the integration notes leave to the chip.
+- The extraction does not see the metal fill. Its coupling is covered by a
+  10% rise of every capacitance in ``make check-fill-margin``, which is an
+  estimate.
+- The chip's TopMetal2 straps must run in the channels that the block's
+  TopMetal2 fill leaves open (integration notes, section Chip supply feed
+  and current density).
+- The clock trunk's wires are not checked for current density, because the
+  technology LEF gives no AC limits.
+- Timing, power and the drop through the SRAMs rest on the kit's Liberty
+  views of the SRAMs and are estimates as good as those.
+- No metal-only change has been made with the spare cells, and no chip
+  has placed the abstract beyond the trial top.
+- Five mutants survive, each argued equivalent in the verification plan,
+  section Weaknesses.
