@@ -209,7 +209,7 @@ decap-capacitance-selftest:
 	$(call expect_failure,decap-capacitance,DECAP_CELLS=sg13g2_fill_4,no capacitance)
 	@echo "decap capacitance failed on every bad input"
 
-checks-selftest: decap-capacitance-selftest
+checks-selftest: decap-capacitance-selftest power-checks-selftest fill-margin-selftest check-views-selftest
 	mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,check-clock,CLOCK_DB=$(CLOCK_BAD_DB),no clock tree)
 	$(call expect_failure,check-utilization,UTIL_DB=$(UTIL_BAD_DB),FAIL utilization)

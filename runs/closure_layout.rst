@@ -38,6 +38,11 @@ first placement failed on 32 flop clock pins without a clock, so the spare
 flop's clock pin is on core_clk and only its data, scan and reset inputs
 are tied.
 
+The sign-off's equiv, rtl, structure and frozen checks passed on both
+netlists with the spares in, and the configuration holds no ``[[allow]]``
+entry for them. The spare outputs are open, so no net of theirs carries a
+constant.
+
 .. list-table::
    :header-rows: 1
 

@@ -157,6 +157,30 @@ against +0.082 ns); the 10% case is judged against its own figure. More
 capacitance slows the launching paths more than the capture clocks at the
 fast corner, so hold improves in both revisions.
 
+Self-tests
+----------
+
+Each of the closure's own checks was run once more on a bad input after
+the sign-off, on the base revision's closure layout, and failed as it
+must:
+
+- ``make fill-margin-selftest``: at five times the capacitance,
+  ``FILL MARGIN slow max -7.9189 ns`` and ``FILL MARGIN CHECK FAIL``; with
+  no parasitics, ``slow_1p08V_125C.spef is missing``.
+- ``make power-checks-selftest``: currents twenty times the solution's fail
+  with ``OVER``; an unreadable current, ``cannot read``; a trunk wire
+  narrowed, ``FAIL width``; a trunk wire moved two tracks north,
+  ``FAIL clock_trunk_net_1 to smp_data[2]``.
+- ``make trial-top-selftest``: a pin moved into the obstruction, a missing
+  abstract and a removed core_clk wire each give ``TRIAL TOP FAIL``
+  (``FAIL core_clk: unrouted``).
+- ``make check-views-selftest``: the fast view against slow flat timing,
+  ``28 of 28 figures outside the tolerance``.
+- ``make handoff-selftest``: a budget line that the rewrite cannot read,
+  ``cannot rewrite line 151``; arrivals that differ between the modes,
+  ``core_clk arrives at 0.8393 0.9276 ns in func and 0.8393 0.9286 ns in
+  shift``.
+
 What was not checked
 --------------------
 
