@@ -151,40 +151,54 @@ check-views:
 
 # FILL COUPLING MARGIN
 # The extraction reads the DEF, which has no metal fill, so the sign-off's
-# parasitics leave the fill out. The check times the final layout with
-# every capacitance of the sign-off's slow and fast parasitics raised by
-# FILL_CAP_PCT, setup at the slow corner and hold at the fast one, and
-# fails on a negative slack.
-FILL_CAP_PCT  ?= 10
+# parasitics leave the fill out. The check extracts the final layout twice
+# by the same rules, as it is and with the GDS's metal fill added as a
+# grounded net, which bounds the coupling of the floating fill from above,
+# and raises every net of the sign-off's slow and fast parasitics by its
+# own growth. It then times setup at the slow corner and hold at the fast
+# one, and fails on a negative slack. FILL_CAP_PCT raises every net by one
+# share instead.
+FILL_CAP_PCT  ?=
+FILL_GDS      ?= $(BUILD_ROOT)/$(REVISION)/final.gds
+FILL_DEF_IN   ?= $(BUILD_ROOT)/$(REVISION)/final.def
 MARGIN_DB     ?= $(RESULTS)/6_final.odb
 PARASITICS    ?= $(BUILD_ROOT)/signoff/tsync-$(REVISION)/parasitics
 MARGIN_DIR     = $(CHECK_DIR)/fill_margin_$(REVISION)
-MARGIN_FACTOR  = $(shell python3 -c "print(1 + $(FILL_CAP_PCT) / 100)")
+MARGIN_SCALE   = $(if $(FILL_CAP_PCT),--factor $(shell python3 -c "print(1 + $(FILL_CAP_PCT) / 100)"),--plain $(MARGIN_DIR)/plain.spef --filled $(MARGIN_DIR)/filled.spef)
+MARGIN_NAME    = $(if $(FILL_CAP_PCT),$(FILL_CAP_PCT)% more capacitance on every net,each net raised by its growth with grounded fill)
 
 check-fill-margin:
 	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  test -s $(PARASITICS)/$$corner.spef || { echo "check-fill-margin: $(PARASITICS)/$$corner.spef is missing, the sign-off run writes it" >&2; exit 1; }; \
 	done
+	rm -rf $(MARGIN_DIR)
 	mkdir -p $(MARGIN_DIR)
-	python3 checks/scale_spef.py $(PARASITICS)/slow_1p08V_125C.spef $(MARGIN_DIR)/slow.spef $(MARGIN_FACTOR)
-	python3 checks/scale_spef.py $(PARASITICS)/fast_1p32V_m40C.spef $(MARGIN_DIR)/fast.spef $(MARGIN_FACTOR)
+ifeq ($(FILL_CAP_PCT),)
+	$(PYTHON_EXE) checks/fill_def.py $(FILL_GDS) $(FILL_DEF_IN) $(MARGIN_DIR)/filled.def
+	$(call run_fill_extract,$(FILL_DEF_IN),$(MARGIN_DIR)/plain.spef,extract_plain)
+	$(call run_fill_extract,$(MARGIN_DIR)/filled.def,$(MARGIN_DIR)/filled.spef,extract_filled)
+endif
+	python3 checks/scale_spef.py $(PARASITICS)/slow_1p08V_125C.spef $(MARGIN_DIR)/slow.spef $(MARGIN_SCALE) | tee $(MARGIN_DIR)/scale.txt
+	python3 checks/scale_spef.py $(PARASITICS)/fast_1p32V_m40C.spef $(MARGIN_DIR)/fast.spef $(MARGIN_SCALE)
 	$(call run_margin_check,slow,$(PARASITICS)/slow_1p08V_125C.spef,$(MARGIN_DIR)/slow_extracted.txt,margin_slow_extracted)
 	$(call run_margin_check,slow,$(MARGIN_DIR)/slow.spef,$(MARGIN_DIR)/slow_filled.txt,margin_slow_filled)
 	$(call run_margin_check,fast,$(PARASITICS)/fast_1p32V_m40C.spef,$(MARGIN_DIR)/fast_extracted.txt,margin_fast_extracted)
 	$(call run_margin_check,fast,$(MARGIN_DIR)/fast.spef,$(MARGIN_DIR)/fast_filled.txt,margin_fast_filled)
-	@cat $(MARGIN_DIR)/slow_extracted.txt $(MARGIN_DIR)/slow_filled.txt $(MARGIN_DIR)/fast_extracted.txt \
-	  $(MARGIN_DIR)/fast_filled.txt | tee $(CHECK_DIR)/fill_margin_$(REVISION).txt
+	@cat $(MARGIN_DIR)/scale.txt $(MARGIN_DIR)/slow_extracted.txt $(MARGIN_DIR)/slow_filled.txt \
+	  $(MARGIN_DIR)/fast_extracted.txt $(MARGIN_DIR)/fast_filled.txt | tee $(CHECK_DIR)/fill_margin_$(REVISION).txt
 	@awk '$$1 == "FILL" && $$2 == "MARGIN" { seen++; if ($$5 + 0 < 0) bad++ } \
-	  END { if (seen != 4 || bad) print "FILL MARGIN CHECK FAIL"; else print "FILL MARGIN CHECK PASS ($(FILL_CAP_PCT)% more capacitance)" }' \
+	  END { if (seen != 4 || bad) print "FILL MARGIN CHECK FAIL"; else print "FILL MARGIN CHECK PASS ($(MARGIN_NAME))" }' \
 	  $(CHECK_DIR)/fill_margin_$(REVISION).txt > $(MARGIN_DIR)/verdict.txt
 	@cat $(MARGIN_DIR)/verdict.txt | tee -a $(CHECK_DIR)/fill_margin_$(REVISION).txt
 	@grep -q '^FILL MARGIN CHECK PASS' $(MARGIN_DIR)/verdict.txt
 
-# Five times the capacitance must break setup at the slow corner.
+# Five times the capacitance must break setup at the slow corner, and the
+# flow's GDS, which has no fill, must stop the extraction with fill.
 fill-margin-selftest:
 	mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,check-fill-margin,FILL_CAP_PCT=400,FILL MARGIN CHECK FAIL)
 	$(call expect_failure,check-fill-margin,PARASITICS=$(SELFTEST_DIR)/no_parasitics,is missing)
+	$(call expect_failure,check-fill-margin,FILL_GDS=$(RESULTS)/6_final.gds,has no Metal1 fill)
 	@echo "fill margin failed on every bad input"
 
 # SELF-TESTS

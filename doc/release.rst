@@ -74,9 +74,10 @@ Known limits and weaknesses
 - The static drop uses ideal sources at the chip grid's crossings. The
   chip's TopMetal2, TopVia2 and package resistance come on top, within the
   1.8% per rail that the integration notes leave to the chip.
-- The extraction does not see the metal fill. Its coupling is covered by a
-  10% rise of every capacitance in ``make check-fill-margin``, which is an
-  estimate.
+- The extraction does not see the metal fill. ``make check-fill-margin``
+  bounds its coupling with an extraction in which the fill is grounded and
+  raises each net by its own growth: setup stays at +0.319 ns (base) and
+  +0.597 ns (reduced). No extraction with floating fill was run.
 - The chip's TopMetal2 straps must run in the channels that the block's
   TopMetal2 fill leaves open (integration notes, section Chip supply feed
   and current density).

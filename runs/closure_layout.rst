@@ -107,8 +107,9 @@ in a run of drc, lvs, routing and placement alone (1,465 s for drc).
 Metal and front-end fill
 ------------------------
 
-``flow/metal_fill.py`` fills the top cell of the flow's GDS in tiles, with
-KLayout's region fill, on every layer that the kit's density rules cover.
+``flow/metal_fill.py`` fills the top cell of the flow's GDS with KLayout's
+region fill, polygon by polygon of the free area, on every layer that the
+kit's density rules cover.
 Activ keeps out of the cell outlines, and the lower metals keep out of the
 SRAMs. The sign-off now runs the density rules (``decks.density``).
 
@@ -157,10 +158,19 @@ in the base revision, and Activ 38.8% and Metal2 37.9% in the reduced one.
 GatPoly (24.6%, at least 15%) needs no fill.
 
 The extraction reads the DEF, which has no fill, so the sign-off's
-parasitics leave the fill's coupling out. ``make check-fill-margin`` times
-each final layout again with every capacitance of the sign-off's slow and
-fast parasitics raised by a stated share, as the closure sign-off record
-gives.
+parasitics leave the fill's coupling out. To bound it, the fill of the GDS
+was added to a copy of the DEF as one grounded net and the layout was
+extracted again by the same rules; grounded fill couples more than the
+real, floating fill. On the layouts at RTL freeze the wire capacitance of
+the whole base design grew by 18.0% (reduced 17.2%), the median net by
+10%, and the worst net by 106% (smp_data[24], 1.6 fF). By layer, with fill
+on one layer at a time, Metal4 added 6.2% and every other layer less. A
+uniform rise of 18% left base setup at +0.081 ns there, and 30% failed it,
+so no single share both bounds every net and passes. ``make
+check-fill-margin`` therefore raises every net of the sign-off's slow and
+fast parasitics by its own growth and times the layout again; the closure
+sign-off record gives its figures. The first version of the check raised
+every net by 10%, less than the design's mean growth, and was replaced.
 
 Chip supply feed
 ----------------

@@ -133,9 +133,12 @@ Project checks
    * - ``check-trunk``, narrowest and closest trunk wire (rule 0.40, 0.42 um)
      - 0.400 um, 0.495 um (Metal5)
      - 0.400 um, 0.495 um (Metal5)
-   * - ``check-fill-margin``, 10% more capacitance, setup slow and hold fast
-     - +0.351 and +0.125 ns (extracted +0.475 and +0.105)
-     - +0.695 and +0.078 ns (extracted +0.749 and +0.071)
+   * - ``check-fill-margin``, each net raised by its growth with grounded
+       fill, setup slow and hold fast
+     - +0.319 and +0.138 ns (extracted +0.475 and +0.105); median net
+       growth 1.093, largest 2.014
+     - +0.597 and +0.110 ns (extracted +0.749 and +0.071); median 1.090,
+       largest 1.934
    * - ``check-views``, view against flat timing at three corners
      - 0 of 28 figures outside the tolerance at each corner
      - 0 of 28 at each corner
@@ -153,9 +156,14 @@ Project checks
 
 The fill-margin check's own timing of the extracted parasitics reads the
 fast hold of the reduced revision 11 ps below the sign-off's (+0.071
-against +0.082 ns); the 10% case is judged against its own figure. More
-capacitance slows the launching paths more than the capture clocks at the
-fast corner, so hold improves in both revisions.
+against +0.082 ns); the case with fill is judged against its own figure.
+More capacitance slows the launching paths more than the capture clocks at
+the fast corner, so hold improves in both revisions. In this run the check
+still raised every net by a uniform 10%, which gave +0.351 and +0.125 ns
+(base) and +0.695 and +0.078 ns (reduced). That share is below the
+design's mean growth with fill (record "Closure of the layout"), so the
+check now raises each net by its own growth. The figures in the table come
+from that version, run afterwards on the same layouts.
 
 Self-tests
 ----------
@@ -166,7 +174,8 @@ must:
 
 - ``make fill-margin-selftest``: at five times the capacitance,
   ``FILL MARGIN slow max -7.9189 ns`` and ``FILL MARGIN CHECK FAIL``; with
-  no parasitics, ``slow_1p08V_125C.spef is missing``.
+  no parasitics, ``slow_1p08V_125C.spef is missing``; with the flow's
+  unfilled GDS, ``has no Metal1 fill``.
 - ``make power-checks-selftest``: currents twenty times the solution's fail
   with ``OVER``; an unreadable current, ``cannot read``; a trunk wire
   narrowed, ``FAIL width``; a trunk wire moved two tracks north,
@@ -184,7 +193,7 @@ must:
 What was not checked
 --------------------
 
-- The extraction does not see the fill. The coupling margin rests on the
-  10% rise of every capacitance in ``check-fill-margin``, an estimate and
-  not an extraction with fill.
+- The sign-off's extraction does not see the fill. The margin rests on an
+  extraction with the fill grounded, which bounds the floating fill from
+  above, and no extraction with floating fill was run.
 - Chip-level DRC and LVS of a top with the block.
