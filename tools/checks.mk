@@ -68,3 +68,15 @@ define run_margin_check
 	  RUN_SCRIPT=$(CURDIR)/checks/fill_margin.tcl RUN_LOG_NAME_STEM=$(4) run > /dev/null 2>&1 \
 	  || { tail -n 20 $(dir $(3))/$(4).log; exit 1; }
 endef
+
+# $(1) DEF, $(2) SPEF, $(3) log name, in the folder of the SPEF
+define run_fill_extract
+	mkdir -p $(dir $(2))
+	rm -f $(2)
+	EXTRACT_DEF=$(abspath $(1)) EXTRACT_SPEF=$(abspath $(2)) \
+	  timeout $(CHECK_TIMEOUT) $(ORFS_RUN) NUM_CORES=$(CHECK_THREADS) \
+	  LOG_DIR=$(dir $(abspath $(2))) REPORTS_DIR=$(dir $(abspath $(2))) OBJECTS_DIR=$(dir $(abspath $(2))) \
+	  RUN_SCRIPT=$(CURDIR)/checks/fill_extract.tcl RUN_LOG_NAME_STEM=$(3) run > /dev/null 2>&1 \
+	  || { tail -n 20 $(dir $(abspath $(2)))/$(3).log; exit 1; }
+	test -s $(2)
+endef
