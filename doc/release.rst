@@ -36,7 +36,8 @@ core_clk at the slow corner with OCV and uncertainty, hold the worst
 corner, the drop at the typical corner fed from the chip grid. The release
 itself is judged from a clean checkout of the release commit with an empty
 build folder, by ``make signoff SIGNOFF_ARGS=--release``, which also writes
-the hand-off views of both revisions. Its record is Release 1.0 sign-off.
+the hand-off views of both revisions. Its record is Release 1.0 sign-off:
+both revisions passed, with the same GDS and figures as the closure run.
 
 Deliverables
 ------------

@@ -152,6 +152,16 @@ core.
      - 0
      - 624,887 um2, 54.7%
      - signoff_closure.rst, closure_layout.rst
+   * - release_1_0, base and reduced
+     - release commit 9d46516 from a clean checkout
+     - sign-off --release, SIGNOFF PASS on both
+     - +0.476, +0.752
+     - 0
+     - +0.104, +0.082
+     - 0
+     - 0
+     - as signoff_closure (same GDS)
+     - release_1_0.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
