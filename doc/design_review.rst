@@ -223,3 +223,101 @@ verification plan.
      - low
      - Rewritten impersonally, with the closure work added.
      - integration notes
+   * - R-11
+     - The kit's full DRC deck, run on the block's GDS outside the sign-off,
+       marks metal1_pin_Offgrid inside the four 512x16 SRAM layouts, which a
+       chip integrator will see.
+     - low
+     - Stated in the integration notes with the rule, count and cells; they
+       lie in the kit's SRAM layouts, which the block does not change.
+     - the kit's off-grid rules on base_eco1's GDS (run record eco1)
+   * - R-12
+     - The README named a tag v1.0 that the repository does not carry.
+     - low
+     - Every release and figure is named by its commit.
+     - README, release notes
+   * - R-13
+     - The LLR beat queue pops whenever it holds a beat, so it never holds
+       more than one, and a beat sent without a credit is taken, not
+       dropped. The interface said that the block drops such a beat when its
+       queue is full.
+     - low
+     - The interface text is corrected. The seven unused entries are listed
+       in the plan as a candidate for area recovery; no RTL change now.
+     - interface specification, LLRs; plan, Late change 1
+
+Late change 1
+-------------
+
+The plan's section on the first late change was reviewed by reading,
+against the requirements and the released RTL, netlist and layout, for the
+same kinds of fault. The first version of the change, an LLR overrun flag
+in estimate word 0, fell at LC-1 and was replaced by the final-pass flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LC-1
+     - The LLR beat queue never holds more than one beat, so an overrun
+       flag would always read 0.
+     - high
+     - The overrun flag was withdrawn; the change is the final-pass flag.
+     - none, the change was withdrawn
+   * - LC-2
+     - The fill lives only in the final GDS. Filling the metal layers alone
+       again leaves Activ under 35% and TopMetal2 empty, and the frozen
+       check reads the DEF, not the fill.
+     - medium
+     - The release's fill step runs unchanged on every layer. A layer by
+       layer comparison of the release and ECO GDS lists the changed
+       masks, and only Metal1 to Metal5 and their vias may differ.
+     - DRC with density in both ECO sign-offs; ``make eco1-gds-compare``
+       (run record eco1)
+   * - LC-5
+     - A NOR2_1 beside the scheduler driving about 1.2 mm to the symbol port
+       register reaches about 2.6 ns of rise transition at the slow corner.
+     - medium
+     - Every net between the scheduler's cluster and the symbol queue is
+       driven by a spare BUF_2; each NOR2 drives only the wire to its
+       BUF_2 in the same cluster.
+     - electrical check of both ECO sign-offs
+   * - LC-6
+     - The bench compares every symbol with case files of the release
+       model, so a flagged symbol fails every run.
+     - high
+     - make regenerates the case files from the patched model into the ECO
+       copy, whose design description names it; the bench keeps its twelve
+       runs.
+     - bench and gate simulation of both ECO sign-offs
+   * - LC-7
+     - A specification change only in the patched copy leaves the
+       delivered interface at "31 reserved".
+     - medium
+     - The interface specification is edited in place: reserved in release
+       1.0, the final-pass flag from release 1.1, with the early-end case.
+     - interface specification, Symbols; release notes 1.1
+   * - LC-8
+     - Spares found by query in each revision can be different instances,
+       so the two ECO netlists differ beyond sizing and buffering.
+     - medium
+     - The spares are chosen once, on the base revision, and the reduced
+       revision wires the instances of its list.
+     - ``make eco1-frozen-logic``: reduced_eco1 against base_eco1's netlist
+   * - LC-9
+     - A spare flop stitched into a chain lengthens it, so the scan check
+       fails against the release's chain list.
+     - low
+     - The change needs no register; sym_data[31]'s register is reused in
+       its chain.
+     - ``make check-scan`` on both ECO layouts with the release's chains
+
+A decoder that ends a pass early, with llr_last before it has taken the
+pass's last symbol, can see bit 31 change on symbols still waiting. The
+plan accepts it as a stated case under status 3. The specification lists
+it, and test=errors holds a directed case for it.

@@ -384,7 +384,7 @@ per symbol, and sym_last is high with the last one.
    * - 30
      - first symbol of the pass
    * - 31
-     - reserved, 0
+     - final pass (from release 1.1; reserved, 0, in release 1.0)
 
 sym_valid never waits for sym_ready: a symbol is offered as soon as it leaves
 the pipeline, and once sym_valid is high it stays high, with sym_data and
@@ -395,6 +395,19 @@ the scheduler chooses; symbols of two passes never mix.
 
 With sym_ready high and no other pass waiting, the first symbol of a pass
 leaves at most 13 core_clk cycles after the sample buffer is read for it.
+
+Bit 31 is 1 on every symbol of the burst's last pass, whose pass number
+equals the burst's pass count, and 0 on the symbols of every earlier pass.
+With a pass count of 1 every symbol carries it. The decoder uses it to
+deliver its decoded bits once, after the last pass. Like the other bits it
+is stable from the cycle sym_valid rises until the symbol is taken, and it
+has no meaning while sym_valid is low. Release 1.0 drives bit 31 at 0.
+
+A decoder that ends a pass early, with llr_last before it has taken the
+pass's last symbol (see LLRs), lets the block issue the burst's next pass
+while symbols of the old one still wait at the port. Bit 31 of those
+waiting symbols is then undefined and may change while they wait. The
+burst's estimate reports status 3 for such a pass.
 
 LLRs
 ----
@@ -429,8 +442,10 @@ Credits: the block has an eight-beat LLR queue. When core_rst_n is released
 it pulses llr_credit once in each of eight cycles, and afterwards once for
 each beat that leaves the queue. The decoder may send a beat only while it
 holds a credit, and its credit count is zero when core_rst_n is released. A
-beat that arrives without a credit is an error of the decoder; the block
-drops it when its queue is full.
+beat that arrives without a credit is an error of the decoder. The queue
+passes each beat on in the cycle after it arrives, so it never holds more
+than one beat, and such a beat is taken like any other, not dropped. A
+decoder must still keep to its credits, which later releases may rely on.
 
 Turnaround: the first beat of a pass comes at most 64 core_clk cycles after
 that pass's sym_last was taken, and later beats of the pass come one per cycle

@@ -375,6 +375,140 @@ The RTL is frozen at the version that both revisions were signed off with.
 Later changes, if any, are ECOs: scripts on the frozen design's database,
 with any RTL change as a patch that make applies to a copy.
 
+Late change 1: final-pass flag
+------------------------------
+
+The decoder cannot tell which pass of a burst is its last, because the pass
+count reaches only this block. From release 1.1, symbol word bit 31 carries
+that flag (interface specification, Symbols). The change is made as a
+metal-only ECO on the routed databases of release 1.0, with the spare cells
+that both revisions carry, and writes the revisions ``base_eco1`` and
+``reduced_eco1``. rtl/, flow/, constraints/ and the release 1.0 sign-off
+configuration stay as they are, so make still builds release 1.0.
+
+Logic
+~~~~~
+
+The scheduler already compares, for each slot, its passes issued with the
+selected burst's pass count, bit by bit. Synthesis ANDs the comparisons of
+bits 1 to 3 in one NAND3 and keeps bit 0 as a mismatch (an XOR), both
+feeding the slot's next-state logic. A spare NOR2 of the NAND3 output and
+the bit-0 mismatch is the slot's four-input AND, high while the slot's
+current pass is its last. A spare MUX2, selected by the D net of
+sym_data[26] (the slot bit of the word being loaded or held), feeds the D
+pin of sym_data[31]'s existing register, which release 1.0 loads with 0. No
+register is added, and the register stays in its scan chain.
+
+The flag is right while a symbol waits, because a slot's count and pass
+count cannot change while symbols of its current pass are in the symbol
+queue or the port register. Its next pass is issued only after the last
+LLR beat of the current pass has returned. The patched RTL (``eco/``)
+states the same structure: the scheduler's ``final_pass`` per slot, and a
+port register of bit 31 loaded in every cycle with the flag of the slot
+in the next bit 26. The sixteen bit-31 registers of the symbol queue's
+storage stay in the netlist, loaded with 0, and now drive only the old
+input cone of the port register, whose last gate is left unloaded.
+
+Nets and spares
+~~~~~~~~~~~~~~~
+
+The ECO script (``eco/final_pass.tcl``) finds the nets by query: from each
+slot's ``slot_issued_q`` registers to the XOR or XNOR gates whose other
+input comes from the ``g_info[*].global_q`` registers of the same bit, then
+to the NAND3 that the three upper comparisons share. It stops with an error
+where the netlist differs from that structure. The nets have the same names
+in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Loads before and after
+   * - ``_26104_``
+     - slot 0, bits 1 to 3 equal, low active (NAND3)
+     - 1, 2
+   * - ``_26098_``
+     - slot 0, bit 0 differs (XOR)
+     - 1, 2
+   * - ``_04852_``
+     - slot 1, bits 1 to 3 equal, low active (NAND3)
+     - 1, 2
+   * - ``_04840_``
+     - slot 1, bit 0 differs (XNOR of the inverted count bit)
+     - 1, 2
+   * - ``_24680_``
+     - D of sym_data[26], the next slot bit
+     - 1, 2
+   * - ``_24749_``
+     - old D of sym_data[31], left with its driver alone
+     - 1, 0
+
+The spares are chosen once, on the base revision: the MUX2 nearest the
+flag register and the slot bit's driver, for each slot the NOR2 nearest its
+two taps, and for each NOR2 the BUF_2 that keeps the NOR2's own wire short
+and the way to the MUX2 shortest. The list that the base revision writes
+names the same instances for the reduced revision. Each NOR2 drives only
+the few microns to its BUF_2 in the same cluster, and the BUF_2 drives the
+wire to the MUX2 beside the symbol queue, which is the wire that a NOR2_1
+alone would not drive within the slew limit. Places are cell centres in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Spare
+     - base
+     - reduced
+   * - slot 0 AND
+     - ``spare_16_nor2_1`` (sg13g2_nor2_1)
+     - 1348.32, 618.03
+     - 1282.56, 587.79
+   * - slot 1 AND
+     - ``spare_26_nor2_1`` (sg13g2_nor2_1)
+     - 1348.32, 856.17
+     - 1282.56, 814.59
+   * - slot 0 driver
+     - ``spare_16_buf_0`` (sg13g2_buf_2)
+     - 1362.00, 618.03
+     - 1296.24, 587.79
+   * - slot 1 driver
+     - ``spare_26_buf_0`` (sg13g2_buf_2)
+     - 1362.00, 856.17
+     - 1296.24, 814.59
+   * - select by slot
+     - ``spare_19_mux2_0`` (sg13g2_mux2_1)
+     - 2074.08, 618.03
+     - 1972.32, 587.79
+
+The new nets are ``eco1_final_pass_0`` and ``_1`` (NOR2 to BUF_2),
+``eco1_final_pass_far_0`` and ``_far_1`` (BUF_2 to MUX2) and
+``eco1_sym_final`` (MUX2 to the register). Every tapped net keeps within
+the fanout limit of 8, and no instance is added, removed, moved or resized.
+
+Routing and bound
+~~~~~~~~~~~~~~~~~
+
+The script opens incremental global routing, rewires the spares, destroys
+the wires of every touched net, closes the incremental routing and runs the
+detailed router, which cures antennas with metal bridges alone and adds no
+cell. The touched nets are 16: the five taps, the old D net, the five ties
+that lose inputs, and the five new nets. The bound on rerouted nets is 32,
+which leaves as many again for neighbours that the router moves aside. The
+flow's final report and GDS merge then run on the result, and the release's
+metal fill runs unchanged on every layer it fills. Only Metal1 to Metal5
+and Via1 to Via4 may differ from release 1.0's GDS, and a layer-by-layer
+comparison lists the masks that do.
+
+Area recovery
+~~~~~~~~~~~~~
+
+The soft mapper's LLR beat queue pops in every cycle in which it holds a
+beat, so it never holds more than one, and seven of its eight entries are
+never used (its comment on dropped beats is wrong for the same reason). It
+is a candidate for area recovery in a later netlist change, not in this
+metal-only one.
+
 Levels
 ------
 
