@@ -22,15 +22,22 @@ SCAN_NETLIST ?= $(RUN_DIR)/results/tsync_scan.v
 else ifeq ($(REVISION),reduced)
 NETLIST      ?= $(BUILD_ROOT)/base/results/tsync_scan.v
 SCAN_NETLIST ?= $(NETLIST)
+else ifneq ($(filter $(REVISION),base_eco1 reduced_eco1),)
+# An ECO revision is a metal-only change of a release revision's routed
+# database, and places no netlist.
+ECO_OF       := $(REVISION:%_eco1=%)
 else
-$(error REVISION must be base or reduced)
+$(error REVISION must be base, reduced, base_eco1 or reduced_eco1)
 endif
+
+# The release revision whose floorplan, pins and settings a revision keeps.
+FLOW_REVISION = $(or $(ECO_OF),$(REVISION))
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan_start.tcl flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/spare_cells.tcl flow/scan_stitch.tcl
 
 .PHONY: all synth floorplan global-place place cts global-route route final report-place report-route check check-floorplan check-selftest eqcheck-place early picture ci clean
-.PHONY: signoff signoff-base signoff-reduced signoff-quick record-pictures ci-signoff
+.PHONY: signoff signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-quick record-pictures ci-signoff
 
 all: place
 
@@ -43,6 +50,7 @@ include tools/synth.mk
 endif
 
 include tools/flow.mk
+include eco/eco.mk
 
 # PROJECT CHECKS
 include tools/checks.mk
@@ -86,14 +94,15 @@ check: $(RESULTS)/3_3_place_gp.odb
 
 CHECK_DEF ?= $(RESULTS)/3_place.def
 # The reduced revision keeps the base revision's chains and must keep its
-# west, south and east pins.
-ifeq ($(REVISION),reduced)
+# west, south and east pins. An ECO revision keeps those of its release
+# revision.
+ifeq ($(FLOW_REVISION),reduced)
 BASE_PINS = --base-pins $(BUILD_ROOT)/base/results/tsync_pins.txt $(if $(wildcard $(BUILD_ROOT)/base/final.def),--base-def $(BUILD_ROOT)/base/final.def)
 endif
 check-floorplan:
 	python3 flow/checks/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
-	  --revision $(REVISION) --chains $(BUILD_ROOT)/base/results/scan_chains.txt \
-	  --pins $(RESULTS)/tsync_pins.txt $(BASE_PINS) --report $(REPORTS)/floorplan_check.txt
+	  --revision $(FLOW_REVISION) --chains $(BUILD_ROOT)/base/results/scan_chains.txt \
+	  --pins $(BUILD_ROOT)/$(FLOW_REVISION)/results/tsync_pins.txt $(BASE_PINS) --report $(REPORTS)/floorplan_check.txt
 
 # Each check must be seen to fail: a sample pin moved into the north strip,
 # and a constraint that names a port the netlist lacks.
@@ -166,26 +175,39 @@ record-pictures:
 	done
 
 # SIGN-OFF
-# Both revisions are built to their final DEF and GDS, one after the other,
-# since the reduced revision needs the base revision's scan-inserted netlist
-# and pins. Each is then reported, held to the floorplan targets, handed off
-# (the committed views are compared with the hand-off's) and judged, the two
-# side by side with SIGNOFF_JOBS threads each. The project's own checks run
-# on the same layouts and on the sign-off's parasitics and supply currents.
-# From a clean checkout this rebuilds synthesis and both layouts. A failing
-# revision does not stop the other.
+# The release revisions are built to their final DEF and GDS, one after the
+# other, since the reduced revision needs the base revision's scan-inserted
+# netlist and pins. The ECO revisions follow, each from its release
+# revision's routed database, base first because it chooses the spares.
+# Each revision is then reported, held to the floorplan targets, handed off
+# (the committed views are compared with the hand-off's) and judged, all
+# four side by side with SIGNOFF_JOBS threads each. The project's own checks
+# run on the same layouts and on the sign-off's parasitics and supply
+# currents, and the ECO's own checks last. From a clean checkout this
+# rebuilds synthesis and every layout. A failing revision does not stop the
+# others. ECO_SIGNOFF_ARGS go to the ECO revisions alone.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
-REVISIONS = base reduced
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_JOBS ?= 4
+RELEASE_REVISIONS = base reduced
+ECO_REVISIONS = base_eco1 reduced_eco1
+REVISIONS = $(RELEASE_REVISIONS) $(ECO_REVISIONS)
 REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top
+
+signoff_config = $(if $(filter $(ECO_REVISIONS),$(1)),signoff/tsync_eco1.toml,signoff/tsync.toml)
+signoff_args = $(if $(filter $(ECO_REVISIONS),$(1)),$(ECO_SIGNOFF_ARGS),$(SIGNOFF_ARGS))
 
 signoff:
 	$(MAKE) --no-print-directory final REVISION=base
 	$(MAKE) --no-print-directory final REVISION=reduced
+	$(MAKE) --no-print-directory final REVISION=base_eco1
+	$(MAKE) --no-print-directory final REVISION=reduced_eco1
+	$(MAKE) --no-print-directory eco1-source eco1-synth
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 -k $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
+	$(MAKE) --no-print-directory -j 4 -k $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
 	$(MAKE) --no-print-directory -k check-utilization check-latency check-scan check-xreset \
 	  check-xreset-netlist check-pins REVISION=base || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	exit $$status
 
 .PHONY: $(addprefix signoff-revision-,$(REVISIONS))
@@ -194,20 +216,26 @@ $(addprefix signoff-revision-,$(REVISIONS)): signoff-revision-%:
 	$(MAKE) --no-print-directory report-route REVISION=$* || status=1; \
 	$(MAKE) --no-print-directory check-floorplan REVISION=$* CHECK_DEF=$(BUILD_ROOT)/$*/final.def || status=1; \
 	$(MAKE) --no-print-directory handoff REVISION=$* || status=1; \
-	signoff run signoff/tsync.toml -j $(SIGNOFF_JOBS) -D variant=$* $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(call signoff_config,$*) -j $(SIGNOFF_JOBS) -D variant=$* $(call signoff_args,$*) || status=1; \
 	$(MAKE) --no-print-directory -k $(REVISION_CHECKS) REVISION=$* || status=1; \
 	exit $$status
 
-signoff-base signoff-reduced: signoff-%:
-	$(MAKE) --no-print-directory final REVISION=base
-	$(MAKE) --no-print-directory final REVISION=$*
+# Each revision with the revisions that it starts from.
+BUILT_BEFORE_base         = base
+BUILT_BEFORE_reduced      = base reduced
+BUILT_BEFORE_base_eco1    = base base_eco1
+BUILT_BEFORE_reduced_eco1 = base reduced base_eco1 reduced_eco1
+
+signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1: signoff-%:
+	for revision in $(BUILT_BEFORE_$*); do $(MAKE) --no-print-directory final REVISION=$$revision || exit 1; done
+	$(if $(filter $(ECO_REVISIONS),$*),$(MAKE) --no-print-directory eco1-source eco1-synth)
 	$(MAKE) --no-print-directory report-route REVISION=$*
 	$(MAKE) --no-print-directory check-floorplan REVISION=$* CHECK_DEF=$(BUILD_ROOT)/$*/final.def
-	signoff run signoff/tsync.toml -j $(THREADS) -D variant=$* $(SIGNOFF_ARGS)
+	signoff run $(call signoff_config,$*) -j $(THREADS) -D variant=$* $(call signoff_args,$*)
 
 # Timing, limits and clocks alone, between layouts.
 signoff-quick: final
-	signoff run signoff/tsync.toml -j $(THREADS) -D variant=$(REVISION) --only slack,electrical,clocks $(SIGNOFF_ARGS)
+	signoff run $(call signoff_config,$(REVISION)) -j $(THREADS) -D variant=$(REVISION) --only slack,electrical,clocks $(SIGNOFF_ARGS)
 
 # HAND-OFF
 # The views of a revision's final layout for chip integration, written to

@@ -48,9 +48,15 @@ check-utilization: $(UTIL_DB)
 	cat $(CHECK_DIR)/utilization.txt
 	grep -q '^UTILIZATION CHECK PASS' $(CHECK_DIR)/utilization.txt
 
+# SOURCES
+# The RTL checks read the repository's sources, or those of a patched copy
+# when CHECK_SOURCES names its folder (with a trailing slash).
+CHECK_SOURCES ?=
+
 # SYMBOL LATENCY
-LATENCY_SOURCES = checks/latency_tb.sv rtl/tsync_reader.sv rtl/tsync_interp.sv rtl/tsync_derot.sv \
-                  rtl/tsync_symq.sv rtl/tsync_softmap.sv rtl/tsync_em.sv rtl/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v
+LATENCY_SOURCES = $(addprefix $(CHECK_SOURCES),checks/latency_tb.sv rtl/tsync_reader.sv rtl/tsync_interp.sv \
+                  rtl/tsync_derot.sv rtl/tsync_symq.sv rtl/tsync_softmap.sv rtl/tsync_em.sv rtl/tsync_cg.sv \
+                  tb/cells/sg13g2_slgcp_1.v)
 LATENCY_PARAMS ?= $(if $(FARROW_ORDER),FARROW_ORDER=$(FARROW_ORDER))
 
 check-latency: $(LATENCY_SOURCES)
@@ -72,18 +78,19 @@ check-scan: $(SCAN_CHECK_NETLIST) $(SCAN_CHAIN_LIST) checks/scan_shift_tb.sv
 	grep -q '^BENCH PASS' $(CHECK_DIR)/scan_shift.log
 
 # FOUR-STATE RESET
-TOP_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' rtl/files.f)
+TOP_SOURCES = $(addprefix $(CHECK_SOURCES),$(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(CHECK_SOURCES)rtl/files.f))
+XRESET_BENCH = $(CHECK_SOURCES)checks/xreset_tb.sv
 
-check-xreset: checks/xreset_tb.sv $(TOP_SOURCES)
-	$(call simulate,xreset_tb,checks/xreset_tb.sv $(TOP_SOURCES) $(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v,$(XRESET_PARAMS),,$(CHECK_DIR)/xreset.log)
+check-xreset: $(XRESET_BENCH) $(TOP_SOURCES)
+	$(call simulate,xreset_tb,$(XRESET_BENCH) $(TOP_SOURCES) $(SRAM_MODELS) $(CHECK_SOURCES)tb/cells/sg13g2_slgcp_1.v,$(XRESET_PARAMS),,$(CHECK_DIR)/xreset.log)
 	grep -E '^(checked|traffic)' $(CHECK_DIR)/xreset.log
 	grep -q '^BENCH PASS' $(CHECK_DIR)/xreset.log
 
 # The same run on the synthesized netlist, with the kit's cell models.
 XRESET_NETLIST ?= build/synth/tsync.v
 
-check-xreset-netlist: checks/xreset_tb.sv $(XRESET_NETLIST)
-	$(call simulate_netlist,xreset_tb,checks/xreset_tb.sv $(XRESET_NETLIST) $(SRAM_MODELS),$(XRESET_PARAMS),,$(CHECK_DIR)/xreset_netlist.log)
+check-xreset-netlist: $(XRESET_BENCH) $(XRESET_NETLIST)
+	$(call simulate_netlist,xreset_tb,$(XRESET_BENCH) $(XRESET_NETLIST) $(SRAM_MODELS),$(XRESET_PARAMS),,$(CHECK_DIR)/xreset_netlist.log)
 	grep -E '^(checked|traffic)' $(CHECK_DIR)/xreset_netlist.log
 	grep -q '^BENCH PASS' $(CHECK_DIR)/xreset_netlist.log
 
@@ -227,7 +234,7 @@ checks-selftest: decap-capacitance-selftest power-checks-selftest fill-margin-se
 	mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,check-clock,CLOCK_DB=$(CLOCK_BAD_DB),no clock tree)
 	$(call expect_failure,check-utilization,UTIL_DB=$(UTIL_BAD_DB),FAIL utilization)
-	$(call expect_failure,check-latency,LATENCY_PARAMS="$(LATENCY_PARAMS) EXTRA_STAGES=2",exceeds 13)
+	$(call expect_failure,check-latency,LATENCY_PARAMS="$(LATENCY_PARAMS) EXTRA_STAGES=3",exceeds 13)
 	awk '$$1 == 3 { $$3 = $$3 + 1 } { print }' $(SCAN_CHAIN_LIST) > $(SELFTEST_DIR)/scan_chains_long3.txt
 	$(call expect_failure,check-scan,SCAN_CHAIN_LIST=$(SELFTEST_DIR)/scan_chains_long3.txt,chain 3: the pattern)
 	$(call expect_failure,check-xreset,XRESET_PARAMS=APPLY_RESETS=0,[1-9][0-9]* unknown samples)

@@ -7,6 +7,11 @@ words of every pass and the estimate words of every burst, with no notion of
 clock cycles. The testbench compares the RTL against these words, and the
 testbench's decoder stand-in closes the loop exactly as the model does.
 
+Release 1.1 adds bit 31 (final pass) to the symbol words. The model in
+model/ is release 1.0's, and eco/final_pass.patch adds the flag to a copy of
+it, from which make writes the case files of the ECO revisions. This note
+describes the model with the flag.
+
 The model runs on Python 3.11 with NumPy and nothing else. It is split by
 unit:
 
@@ -103,7 +108,8 @@ and sine are computed from that phase. Pass p then runs as follows:
 
 1. The burst is interpolated at the slot's timing and the carrier's rate, and
    derotated by the slot's phase. The resulting symbol words are the pass's
-   sym_data.
+   sym_data. Bit 31 (final pass) is set on every symbol of the last pass,
+   where p equals the burst's pass count, and clear on every earlier pass.
 2. The estimator correlates each symbol with the soft symbol of pass p - 1 at
    the same index, or with the known pilot at a pilot position. In the first
    pass only the pilots count.
@@ -221,9 +227,10 @@ of zeros and a count of 0 in the header.
        tags away), mismatched descriptors, the tag wrap, a saturated
        discarded count, sync words in place of a configuration packet's
        global word and check word, a burst on carrier 15 set at the start of
-       the stream, and three decoder faults (an early end in a first pass,
-       extra beats in a final pass, and an early end on a mismatched
-       descriptor)
+       the stream, and five decoder faults (an early end in a first pass,
+       extra beats in a final pass, an early end on a mismatched descriptor,
+       an early end in a final pass followed by bursts of three passes, and
+       an early end in the second pass of the last of them)
    * - limits
      - limits
      - pass counts 1 and 8, 32-symbol bursts, 448-symbol bursts at coarse
@@ -375,9 +382,10 @@ burst while it was being filled.
 sym.hex holds the symbol words of every record with outcome 0, in ordinal
 order, then pass by pass and symbol by symbol. Symbol k of pass p of record r
 is at line offset(r) + p length(r) + k. Bit 26 (the slot) is 0 in the file and
-must be masked, and sym_last must be high on k = length - 1 alone. Because
-first passes leave in pairing order, the n-th first pass belongs to the n-th
-record with outcome 0 that no reset removed.
+must be masked, and sym_last must be high on k = length - 1 alone. Bit 31 is
+the model's final-pass flag, also in a pass that a decoder fault ends early.
+Because first passes leave in pairing order, the n-th first pass belongs to
+the n-th record with outcome 0 that no reset removed.
 
 Estimates may leave in another order than the records, because drops are
 reported at pairing time and the slots can finish out of order. The bench
@@ -468,6 +476,8 @@ or raises.
 - Stand-in beats match hand-computed values.
 - A decoder fault sets status 3. Extra beats change nothing else, and an
   early end changes the update after the next pass.
+- Bit 31 is set on every symbol of the last pass and on no other, at pass
+  counts 1, 3 and 8.
 - For each Farrow order the interpolator and its derivative match exact
   Lagrange interpolation of random taps within order / 2 LSB, the bound of
   the Horner rounding.

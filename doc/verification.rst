@@ -10,10 +10,19 @@ estimate word against them. The design stands once, as ``dut``, with its
 parameters at their defaults and scan_in held at 0. scan_en and test_mode are
 0 except at the start of test=limits.
 
+This note describes the bench of release 1.1, with the final-pass flag of
+symbol bit 31. Release 1.0's bench, model and cases stay in tb/, model/ and
+tests/ as they were. The bench, model and unit bench changes of release 1.1
+are in eco/final_pass.patch, which make applies to a copy of them in
+build/eco1/src, where the case files are made again from the patched model.
+The ECO revisions' sign-off runs the bench from that copy.
+
 Each run is one plusargs entry. The sign-off command builds the bench in
 Verilator and adds ``+period_ns`` with the core_clk period, which the bench
-uses for core_clk. chan_clk always runs at 10.416 ns, started 3.137 ns after
-core_clk so that the two clocks drift through every phase.
+uses for core_clk. The case folders are read from tests/cases unless
+``+cases=DIR`` names another root, and the bench prints the folder it read.
+chan_clk always runs at 10.416 ns, started 3.137 ns after core_clk so that
+the two clocks drift through every phase.
 
 Bench
 -----
@@ -35,6 +44,13 @@ The bench is made of drivers, a decoder stand-in and monitors.
   that pass early with llr_last on beat m and sends no more of it, or sends m
   extra beats after the pass's last one and moves llr_last to the final
   extra beat.
+- In test=errors an early end is sent while the rest of its pass waits. The
+  stand-in stops taking symbols after symbol m, returns beats 1 to m, waits
+  400 cycles after the llr_last, and then takes the rest of the pass, one
+  symbol every 16 cycles, without returning beats for them.
+- In test=stalls sym_ready is held low for 2,500 cycles at symbol 200 of the
+  final pass of every fourth burst, so that a symbol with bit 31 set waits
+  while the other slot moves on.
 - In test=stalls the stand-in sees each credit pulse 12 cycles late, as a
   decoder behind a long credit path would. Until est_ready is first held
   low it also holds back until it counts all eight credits, then sends back
@@ -69,8 +85,15 @@ Checks
    * - Check
      - Interface section
    * - Every symbol equals the model's word, with bit 26 (slot) masked.
-       sym_last is high on the last symbol of a pass alone.
+       sym_last is high on the last symbol of a pass alone. Bit 31 (final
+       pass) is compared like every other bit.
      - Symbols
+   * - When llr_last comes while the pass is still open at the symbol port,
+       the pass counts as ended there. Bit 31 of its symbols taken after that
+       edge is not judged, in the compare against the model and in the hold
+       check below, because the slot may move on under them. Every other bit
+       is judged.
+     - Symbols, LLRs
    * - A pass starts with bit 30 set, carries one slot and one pass number
        throughout, and the passes of a slot count up from 1 without a gap.
      - Symbols
@@ -143,9 +166,9 @@ Runs
    * - test=reset_core
      - reset_core
      - core_rst_n alone at its minimum length in mid-pass, in each phase of
-       the fill handshake and after an estimate's last word. The next
-       descriptor and est_ready are offered in the first cycle after the
-       reset ends.
+       the fill handshake and after an estimate's last word. The mid-pass
+       reset falls inside a final pass. The next descriptor and est_ready are
+       offered in the first cycle after the reset ends.
      - DR-4, DR-5
    * - test=reset_both
      - reset_both
@@ -161,8 +184,10 @@ Runs
        left for 3,000 cycles, which must happen within 35,000. Descriptors
        are sent ahead until the queue is full, with 10% gaps on smp_valid.
        Until the hold, the stand-in hoards its late credits and runs out of
-       them in mid-pass. The run fails if it saw no wait on sym_ready,
-       est_ready, desc_ready or an LLR credit.
+       them in mid-pass. Four stalls of 2,500 cycles hold a final-pass
+       symbol at the port. The run fails if it saw no wait on sym_ready,
+       est_ready, desc_ready or an LLR credit, or fewer than two long stalls
+       with the symbol waiting throughout.
      - DR-1, DR-2, LLRs
    * - test=stalls, simulator seed 3
      - workload
@@ -178,10 +203,14 @@ Runs
        configuration packet's global word, carrier word and check word, a
        lost descriptor, a lost burst, an extra descriptor and the tag wrap
        from 255 to 0. A burst on carrier 15 follows packets for other
-       carriers. Three passes have decoder faults: an early llr_last in a
-       first pass, five extra beats in a final pass, and an early llr_last
-       on a burst whose descriptor length differs (status 3 over 4).
-       smp_valid has 15% gaps.
+       carriers. Five passes have decoder faults: an early llr_last in a
+       first pass, five extra beats in a final pass, an early llr_last on a
+       burst whose descriptor length differs (status 3 over 4), and early
+       llr_last beats in a final pass and in the pass before a final one.
+       The early ends come while the rest of the pass waits. smp_valid has
+       15% gaps. The run fails unless every early end came while symbols of
+       its pass still waited, or when it saw no dropped burst, no dropped
+       descriptor or no estimate with status 3.
      - DR-6, DR-7, LLRs
    * - test=limits
      - limits
@@ -195,8 +224,11 @@ Runs
        and another ends on its first beat. Four bursts of full-scale samples
        of alternating sign saturate y' after the derotator at both limits of
        I' and Q'. Descriptors are timed against the LLRs of the other slot.
-       The run fails when it made fewer than eight test-mode checks or timed
-       fewer than six descriptors.
+       The pass count changes from 1 to 8 and from 8 to 3 between bursts,
+       and passes of both slots interleave with different pass counts. The
+       run fails when it made fewer than eight test-mode checks, timed fewer
+       than six descriptors, saw no pass count change or no such
+       interleaving, or judged no flagged symbol at a pass count of 1 or 8.
      - DR-8, LLRs, Ports, Symbols
    * - test=est_resync
      - reset_core
@@ -218,6 +250,42 @@ Runs
        bursts after the chan reset find a buffer only when the held
        estimates have been taken.
      - DR-4, DR-5, DR-14
+
+Every run compares bit 31 (final pass) of every symbol with the model and
+prints the counts of set and clear flags it judged, by pass count. The
+directed cases of the flag are held by the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Case
+     - Run
+     - Printed evidence
+   * - Pass count of 1, every symbol flagged
+     - test=limits
+     - ``final-pass flag at a pass count of 1``
+   * - Pass count of 8
+     - test=limits
+     - ``final-pass flag at a pass count of 8``
+   * - Both slots interleaved with different pass counts
+     - test=limits, test=reset_chan, test=errors
+     - ``passes beside another pass count``
+   * - Pass count changed by a configuration packet between bursts
+     - test=limits, test=reset_chan, test=errors and the reset runs
+     - ``pass count changes between bursts``
+   * - sym_ready held low for 2,500 cycles while a flagged symbol waits
+     - test=stalls, both seeds
+     - ``long sym_ready stalls``
+   * - Dropped burst and dropped descriptor before later bursts
+     - test=errors
+     - ``estimates by status``, codes 1 and 2
+   * - core_rst_n in mid-pass of a final pass
+     - test=reset_core
+     - ``mid-pass (N in a final pass)``
+   * - Early llr_last while symbols of the pass wait
+     - test=errors
+     - ``returned after M of N symbols`` for each such pass
 
 Resets
 ------
@@ -300,7 +368,8 @@ build threads and UNIT_RTL another RTL folder.
        into the quadrant.
      - Every symbol word and the slot registers after each update against the
        model, and the count of rotated y' values at -2048 or 2047 against
-       the model's count.
+       the model's count. The second pass is flagged as final, and slot 1
+       carries the opposite flag.
    * - tb_sched, pass scheduler
      - Six bursts in four buffers. Three times a burst is loaded into the idle
        slot while the other slot holds back the LLRs of a pass that is not
@@ -309,8 +378,9 @@ build threads and UNIT_RTL another RTL folder.
      - Slot, buffer, number, length and settings of every pass, request
        fields held until pass_ack, and after each tie the other slot's pass
        issued next, within 200 cycles. Every burst is estimated once with its
-       pass count and every buffer is released. The run fails when fewer than
-       three ties occurred.
+       pass count and every buffer is released. final_pass of each slot in
+       every cycle from pass_ack until its LLRs are back. The run fails when
+       fewer than three ties occurred.
 
 The scheduler bench drives slot_ready as the estimator does (datapath
 arithmetic note, section Pass handshake). It fills buffers and sends
@@ -321,8 +391,9 @@ only once the previous one has been read.
 directed test and fails unless the test then fails with the expected message.
 The faults are a derotator whose positive limit wraps (saturation case and
 test=limits), a scheduler that issues no pass when both slots ask
-(scheduler bench and test=limits), and reset bridges that ignore test_mode
-(test=limits).
+(scheduler bench and test=limits), reset bridges that ignore test_mode
+(test=limits), and final-pass flags swapped between the slots (scheduler
+bench and test=limits).
 
 Weaknesses
 ----------
@@ -405,12 +476,17 @@ test. Otherwise the rule that excludes it is named.
        operation the parser's state register is reset and every transition
        leads to one of the six codes, and the slot registers' clock gate
        opens for nothing else.
+   * - Bit 31 of the symbols that still wait when an early llr_last ends
+       their pass
+     - reachable, not judged
+     - The flag is undefined there, because the slot can take its next pass
+       or its next burst while the symbols wait. test=errors reaches the
+       case four times and prints how many flags it left unjudged and how
+       many of them differ from the model. Every other bit of those symbols
+       is still compared and held.
 
-Six mutants survived the draw before this bench was extended. Mutant 100
-(carrier 15's settings gate opened by an inverted reset) is now caught by
-test=errors, whose burst on carrier 15 follows packets for other carriers.
-The other five survive, because none of them changes an output under the
-inputs that the interface allows:
+Five mutants of the draw survive, because none of them changes an output
+under the inputs that the interface allows:
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +526,7 @@ inputs that the interface allows:
        that word's address. Its next burst writes every word from 0 before
        the buffer is handed over, and words at or past a burst's length are
        never read.
-   * - 92
+   * - 93
      - u_sched: pass_num loaded in every cycle, not only when a pass is
        issued
      - pass_num is read only with pass_ack. A request waits only while the
@@ -462,12 +538,9 @@ Results
 -------
 
 All runs were made on the RTL with FARROW_ORDER at its default of 2, in
-Verilator 5.046 at core_clk 8.333 ns. They were repeated from random start
-states (``--x-initial unique``, seeds 2 and 3, and all ones), and once more in
-the simulator of the team's own flow. Every run passed in each of them.
-test=limits, with its start in test mode, also passed on the routed netlist of
-the base revision at RTL freeze, in the team's simulator with the kit's cell
-models.
+Verilator 5.046 at core_clk 8.333 ns, through the sign-off command. The runs
+from random start states, in the simulator of the team's own flow and on the
+netlists have not been repeated since the final-pass flag was added.
 
 .. list-table::
    :header-rows: 1
@@ -477,87 +550,114 @@ models.
      - Estimates checked
      - Removed by reset
      - Symbols checked
+     - Flags set and clear
    * - test=workload
      - pass, burst_cycles 2,940
      - 16
      - 0
      - 43,008
+     - 7,168 and 35,840
    * - test=slow_decoder
      - pass, 3,132 cycles per burst
      - 16
      - 0
      - 43,008
+     - 7,168 and 35,840
    * - test=reset_chan
      - pass
      - 18
      - 0
      - 6,576
+     - 1,344 and 5,232
    * - test=reset_core
-     - pass
+     - pass, 1 mid-pass reset in a final pass
      - 5
      - 13
-     - 2,958
+     - 3,502
+     - 917 and 2,585
    * - test=reset_both
      - pass
      - 7
      - 6
-     - 2,622
+     - 2,623
+     - 816 and 1,807
    * - test=stalls
-     - pass, 42,912 cycles waiting for a credit
+     - pass, 42,880 cycles waiting for a credit, 4 long stalls with a
+       flagged symbol waiting
      - 16
      - 0
      - 43,008
+     - 7,168 and 35,840
    * - test=stalls, simulator seed 3
-     - pass
+     - pass, 4 long stalls with a flagged symbol waiting
      - 16
      - 0
      - 43,008
+     - 7,168 and 35,840
    * - test=errors
-     - pass, 3 estimates with status 3
-     - 22
+     - pass, 5 estimates with status 3, 4 early ends with 161 flags not
+       judged (29 of them differ from the model)
+     - 26
      - 0
-     - 2,144
+     - 2,912
+     - 1,287 and 1,464
    * - test=limits
      - pass, 8 test-mode checks, 9 descriptors timed, 2 estimates with
        status 3
      - 21
      - 0
      - 17,280
+     - 3,040 and 14,240
    * - test=est_resync
      - pass, 6 estimates cut
      - 4
      - 14
      - 6,323
+     - 2,451 and 3,872
    * - test=llr_reset
      - pass
      - 4
      - 14
      - 3,200
+     - 544 and 2,656
    * - test=reset_fill
      - pass, 24 fill handshakes, 3 resets with every buffer held
      - 22
      - 38
      - 3,452
+     - 1,520 and 1,932
 
-The twelve runs take about 3.6 s together in Verilator. The figure of 2,940
+The twelve runs take about 3.4 s together in Verilator. The figure of 2,940
 cycles per burst meets the goal of 3,072 with 132 cycles to spare.
 
 With all twelve runs the mutants check caught 26 of the 30 mutants of the
-whole design and 19 of the 20 in control logic. The runs covered 1,000 of
-the RTL's 1,002 lines (99.8%) and 395 of its 398 branches (99.2%). The
-derotator's limits and the scheduler's choice between two waiting slots are
-now reached. The lines and branches left are the saturation of the
-correlation magnitude, the estimator's slot registers clocked for none of
-their three events, and the parser's default state, which the list above
-rules out.
+whole design and 19 of the 20 in control logic. The runs covered 1,008 of
+the RTL's 1,010 lines (99.8%) and 399 of its 402 branches (99.3%). The lines
+and branches left are the saturation of the correlation magnitude, the
+estimator's slot registers clocked for none of their three events, and the
+parser's default state, which the list above rules out.
 
-We checked that each check fails on a bad input. The ports of the real top
-were wrapped with injected faults (one flipped symbol bit, one lost and one
-extra credit pulse, one changed estimate bit, sym_valid dropped while waiting,
-desc_ready high in reset, smp_ready forced low), and each fault failed its run
-with the expected first error. A missing case file and an unknown test name
-also fail. test=reset_fill failed on 40 of the 45 mutants that the other runs
-catch, among them a fill toggle seen as flipped after reset.
+Every run fails against the RTL of release 1.0, whose bit 31 is always 0,
+with the new case files. The first error of test=limits is::
+
+    record 0 (tag 60) pass 1 symbol 0: sym_data 4115f129, model c115f129, final-pass bit differs
+
+For release 1.0 we checked that each check fails on a bad input. The ports
+of the real top were wrapped with injected faults (one flipped symbol bit,
+one lost and one extra credit pulse, one changed estimate bit, sym_valid
+dropped while waiting, desc_ready high in reset, smp_ready forced low), and
+each fault failed its run with the expected first error. A missing case file
+and an unknown test name also fail. test=reset_fill failed on 40 of the 45
+mutants that the other runs catch, among them a fill toggle seen as flipped
+after reset.
+
+Two faults of the flag were made by hand in a copy of the RTL. With bit 31
+taken from slot 0's flag whatever the slot, test=limits, test=errors,
+test=workload and test=reset_chan each fail on a final-pass bit. With slot
+1's flag compared against the pass count of slot 0's buffer, test=limits and
+test=reset_chan fail on a final-pass bit, and test=workload and test=errors
+pass. A run started outside the repository without ``+cases`` fails on its
+first case file.
 
 The directed tests of the list above were seen to fail with
 ``tests/unit/selftest.sh``, each on a copy of the RTL with its fault:
@@ -585,11 +685,24 @@ The directed tests of the list above were seen to fail with
    * - reset bridges ignore test_mode
      - test=limits
      - test mode, both resets released: desc_ready is 0
+   * - final-pass flags swapped between the slots
+     - tb_sched
+     - slot 0 final_pass 0 during pass 2 of 2
+   * - final-pass flags swapped between the slots
+     - test=limits
+     - record 0 (tag 60) pass 1 symbol 0: sym_data 4115f129, model
+       c115f129, final-pass bit differs
 
 Misses
 ------
 
 No run fails on the current RTL, so tb/pending holds no row.
+
+The self-test of ``make check-latency`` adds two stages behind the symbol
+queue. At FARROW_ORDER 2 they give exactly 13 cycles, which the check
+accepts, so the self-test does not fail and ``make checks-selftest`` stops
+there. The release 1.0 RTL gives the same 11 and 13 cycles, and three stages
+give 14 and fail.
 
 Other checks
 ------------
@@ -601,3 +714,6 @@ unit tests, the scan shift through every chain of the routed netlist, a
 four-state reset simulation of the RTL and of the synthesized netlist, the
 symbol latency, and the clock, utilization and pin targets of the layout.
 Their records are the checks_*.rst files in runs/.
+
+The four-state reset simulation also requires bits 31 to 24 of every offered
+symbol to be known. With this change it has been run on the RTL alone.
