@@ -73,6 +73,15 @@ $(RESULTS)/6_1_fill.odb: $(ECO_RELEASE)/6_final.odb $(ECO_SCRIPTS) $(if $(filter
 	  RUN_SCRIPT=$(CURDIR)/eco/final_pass.tcl RUN_LOG_NAME_STEM=eco_final_pass run
 	cp $(ECO_RELEASE)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(ECO_RELEASE)/6_final.sdc $(RESULTS)/6_final.sdc
+
+# The same change on the base revision's scan-inserted netlist, the netlist
+# that both release revisions were placed from, as the reference of the
+# reduced ECO revision's frozen logic check.
+$(RESULTS)/tsync_scan.v: $(abspath $(BUILD_ROOT))/base/results/tsync_scan.v $(ECO_SCRIPTS) $(ECO_SPARES)
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS) $(OBJECTS)
+	ECO_NETLIST=$< ECO_OUT=$@ ECO_SPARES=$(ECO_SPARES) ECO_CHOOSE=0 \
+	  ECO_PLAN=$(REPORTS)/eco_plan_scan.txt $(ORFS_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/eco/final_pass.tcl RUN_LOG_NAME_STEM=eco_final_pass_scan run
 endif
 
 # CHANGED PATHS
@@ -133,9 +142,11 @@ eco1-gds-compare-selftest:
 	grep 'NOT ALLOWED' $(ECO_CHECK_DIR)/selftest/gds_activ_added.txt
 	grep 'COMPARISON FAIL' $(ECO_CHECK_DIR)/selftest/gds_activ_added.txt
 
-# The reduced ECO revision against the base ECO revision's netlist, in a run
-# of the frozen check alone, since a configuration holds one frozen table.
+# The reduced ECO revision against the base ECO revision's change on the
+# scan-inserted netlist, in a run of the frozen check alone, since a
+# configuration holds one frozen table.
 eco1-frozen-logic:
+	$(MAKE) --no-print-directory $(abspath $(BUILD_ROOT))/base_$(ECO_NAME)/results/tsync_scan.v REVISION=base_$(ECO_NAME)
 	signoff run signoff/tsync_eco1.toml -j $(THREADS) -D variant=reduced_eco1 -D part=_netlist \
 	  --only frozen --out $(BUILD_ROOT)/signoff/tsync-reduced_eco1-netlist
 

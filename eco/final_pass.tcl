@@ -1,6 +1,20 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_DB)
+
+# A routed database, or with ECO_NETLIST a netlist that gets the same
+# connections and no routing.
+set netlist_only [expr { [info exists ::env(ECO_NETLIST)] && $::env(ECO_NETLIST) != "" }]
+if { $netlist_only } {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(ECO_NETLIST)
+  link_design tsync
+} else {
+  read_db $::env(ECO_DB)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -317,8 +331,10 @@ foreach role $roles {
 }
 
 # EDITS
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if { !$netlist_only } {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
 
 set touched [list $old_flag_net $slot_net]
 foreach slot {0 1} {
@@ -384,6 +400,11 @@ foreach net [concat $touched [list $flag_net]] {
   plan_line $plan fanout [$net getName] $count
 }
 close $plan
+
+if { $netlist_only } {
+  write_verilog $::env(ECO_OUT)
+  exit
+}
 
 # ROUTING
 # Global routes for the touched nets alone, then the detailed router on
