@@ -1,5 +1,72 @@
-tsync release 1.0
-=================
+tsync releases
+==============
+
+Release 1.1
+-----------
+
+Release 1.1 adds the final-pass flag, symbol word bit 31 (interface
+specification, Symbols), as a metal-only change of both revisions of
+release 1.0. It delivers four revisions: ``base`` and ``reduced`` as in
+release 1.0, which make still builds byte for byte from rtl/, flow/ and
+constraints/, and ``base_eco1`` and ``reduced_eco1``, made from their
+routed databases by ``eco/``. The ECO revisions keep every cell in place
+and rewire five spare cells on Metal1 to Metal5. The masks to be made again
+are Metal2, Metal3, Metal4, Metal5 and Via1 to Via4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Setup, hold (ns)
+     - Nets rerouted
+   * - base_eco1
+     - SIGNOFF PASS, 31 checks (recorded)
+     - +0.476, +0.104
+     - 16 of a bound of 32
+   * - reduced_eco1
+     - SIGNOFF PASS, 31 checks (recorded), frozen logic against base's
+       change on the scan netlist
+     - +0.752, +0.082
+     - 17 of a bound of 32
+
+The figures are those of the run record eco1, made in the working build
+from commit 4bc3b95 and the reference fix that followed it, with the
+release revisions of release 1.0 rebuilt byte for byte. Release 1.0's
+revisions keep their release 1.0 sign-off (commit 9d46516).
+
+Not done for release 1.1: the sign-off of all four revisions by ``make
+signoff`` from a clean checkout with an empty build folder, the run without
+``--record`` that follows the recording run, and a completed ``--release``
+run of the ECO revisions. Until those pass, release 1.1 is not signed off.
+
+Deliverables added in release 1.1:
+
+- ``eco/``: the RTL, model, bench and unit bench patch, the change script,
+  the GDS comparison and the run's make include,
+- ``signoff/tsync_eco1.toml`` with ``base_eco1.toml``, ``reduced_eco1.toml``,
+  ``reduced_eco1_netlist.toml`` and the supply points of each ECO revision,
+- ``views/base_eco1/``, ``views/reduced_eco1/``.
+
+Known limits of release 1.1, beside those of release 1.0:
+
+- A decoder that ends a pass with llr_last before it has taken the pass's
+  last symbol sees bit 31 of the waiting symbols undefined (interface
+  specification, Symbols).
+- The equivalence reference of the ECO revisions is the release synthesis
+  with the changed register's cone from the patched RTL's synthesis, since
+  the sign-off could not decide the EM multipliers against the full
+  resynthesis. The rtl check against the patched RTL covers the whole
+  design, with 473 multiplier compare points on random runs, as in release
+  1.0.
+- Sixteen registers of the symbol queue's bit 31 stay in the netlist,
+  loaded with 0, and drive only the old input cone of the port register.
+- No drawn mutant falls in the flag's logic. The flag rests on the bench's
+  bit-by-bit compare, a unit self-test that swaps the slots' flags, and a
+  run of the release RTL against the new cases, which fails every run.
+
+Release 1.0
+-----------
 
 Release 1.0 delivers the block in both outline revisions, ``base`` and
 ``reduced``, from the frozen RTL at FARROW_ORDER 2. The two revisions carry
@@ -8,7 +75,7 @@ cells for a metal-only change, 1,000 pF of decap, and metal and front-end
 fill on every layer of the kit's density rules.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +107,7 @@ the hand-off views of both revisions. Its record is Release 1.0 sign-off:
 both revisions passed, with the same GDS and figures as the closure run.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +137,7 @@ Deliverables
      - ``doc/integration.rst``
 
 Known limits and weaknesses
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The static drop uses ideal sources at the chip grid's crossings. The
   chip's TopMetal2, TopVia2 and package resistance come on top, within the

@@ -2,7 +2,7 @@ Release 1.0 sign-off
 ====================
 
 The release was judged from a clean checkout of the release commit 9d46516
-(tag v1.0) with an empty build folder, by ``make signoff
+with an empty build folder, by ``make signoff
 SIGNOFF_ARGS=--release``. The target rebuilt synthesis and both layouts,
 wrote the hand-off views of each revision (``make handoff``), ran the
 sign-off command with ``--release`` on both side by side and then every

@@ -162,6 +162,27 @@ core.
      - 0
      - as signoff_closure (same GDS)
      - release_1_0.rst
+   * - eco1, base_eco1
+     - release 1.0 base with the final-pass flag from five spares, metal only
+     - sign-off with density and frozen layers, SIGNOFF PASS (recorded)
+     - +0.476
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 628,795 um2 (no cell added or moved, 16 nets rerouted)
+     - eco1.rst
+   * - eco1, reduced_eco1
+     - release 1.0 reduced with the same spares, metal only
+     - sign-off with density and frozen layers, frozen logic against base's
+       change on the scan netlist, SIGNOFF PASS (recorded)
+     - +0.752
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 624,887 um2 (no cell added or moved, 17 nets rerouted)
+     - eco1.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,

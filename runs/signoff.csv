@@ -13,6 +13,20 @@ tsync-base,setup_slack_ns,0.47621
 tsync-base,synth_cells,30806
 tsync-base,timed_endpoints,24251
 tsync-base,wire_length_um,1.93595e+06
+tsync-base_eco1,bench_burst_cycles,2940
+tsync-base_eco1,cell_area_um2,628795
+tsync-base_eco1,core_area_um2,2.86513e+06
+tsync-base_eco1,die_area_um2,2.99988e+06
+tsync-base_eco1,excepted_endpoints,6546
+tsync-base_eco1,exceptions,14
+tsync-base_eco1,hold_slack_ns,0.104113
+tsync-base_eco1,max_delays_ns,58.749
+tsync-base_eco1,period_ns,8.333
+tsync-base_eco1,power_mw,34.5734
+tsync-base_eco1,setup_slack_ns,0.476019
+tsync-base_eco1,synth_cells,30916
+tsync-base_eco1,timed_endpoints,24251
+tsync-base_eco1,wire_length_um,1.93887e+06
 tsync-reduced,bench_burst_cycles,2940
 tsync-reduced,cell_area_um2,624887
 tsync-reduced,core_area_um2,2.57314e+06
@@ -27,3 +41,17 @@ tsync-reduced,setup_slack_ns,0.752386
 tsync-reduced,synth_cells,30806
 tsync-reduced,timed_endpoints,24249
 tsync-reduced,wire_length_um,1.95828e+06
+tsync-reduced_eco1,bench_burst_cycles,2940
+tsync-reduced_eco1,cell_area_um2,624887
+tsync-reduced_eco1,core_area_um2,2.57314e+06
+tsync-reduced_eco1,die_area_um2,2.70359e+06
+tsync-reduced_eco1,excepted_endpoints,6542
+tsync-reduced_eco1,exceptions,14
+tsync-reduced_eco1,hold_slack_ns,0.081884
+tsync-reduced_eco1,max_delays_ns,58.749
+tsync-reduced_eco1,period_ns,8.333
+tsync-reduced_eco1,power_mw,34.326
+tsync-reduced_eco1,setup_slack_ns,0.752386
+tsync-reduced_eco1,synth_cells,30916
+tsync-reduced_eco1,timed_endpoints,24249
+tsync-reduced_eco1,wire_length_um,1.96106e+06
