@@ -415,7 +415,7 @@ test. Otherwise the rule that excludes it is named.
      - reachable
      - ``make check-latency`` measures it on the data path alone, 11 cycles
        at FARROW_ORDER 2 from the pass's first read slot with its two
-       priming reads. Its self-test adds two stages and must fail.
+       priming reads. Its self-test adds three stages and must fail.
    * - An LLR beat in the first cycle after a core reset
      - ruled out
      - Interface specification, section LLRs. The decoder holds no credit
@@ -698,11 +698,23 @@ Misses
 
 No run fails on the current RTL, so tb/pending holds no row.
 
-The self-test of ``make check-latency`` adds two stages behind the symbol
-queue. At FARROW_ORDER 2 they give exactly 13 cycles, which the check
-accepts, so the self-test does not fail and ``make checks-selftest`` stops
-there. The release 1.0 RTL gives the same 11 and 13 cycles, and three stages
-give 14 and fail.
+The self-test of ``make check-latency`` added two stages behind the symbol
+queue, which at FARROW_ORDER 2 give exactly 13 cycles, so the check
+accepted them and ``make checks-selftest`` stopped there, in release 1.0
+too. It now adds three, which give 14 cycles and fail ("symbol latency 14
+cycles exceeds 13").
+
+Weaknesses of the final-pass tests:
+
+- None of the 50 drawn mutants falls in the flag's logic. The flag rests on
+  the bit-by-bit compare in every run, the unit self-test that swaps the
+  slots' flags, two faults made by hand, and the run of the release RTL
+  against the new cases.
+- Only one core_rst_n in mid-pass falls inside a final pass (test=reset_core).
+- A flag of slot 1 taken from the pass count of slot 0's buffer is caught
+  by test=limits and test=reset_chan alone.
+- test=errors now sends its early ends while the rest of the pass waits;
+  an early end after the whole pass was taken remains only in test=limits.
 
 Other checks
 ------------
@@ -716,4 +728,5 @@ symbol latency, and the clock, utilization and pin targets of the layout.
 Their records are the checks_*.rst files in runs/.
 
 The four-state reset simulation also requires bits 31 to 24 of every offered
-symbol to be known. With this change it has been run on the RTL alone.
+symbol to be known. In the run record eco1 it passed on the patched RTL and
+on its synthesis.
