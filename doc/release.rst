@@ -35,10 +35,11 @@ from commit 4bc3b95 and the reference fix that followed it, with the
 release revisions of release 1.0 rebuilt byte for byte. Release 1.0's
 revisions keep their release 1.0 sign-off (commit 9d46516).
 
+After recording, both ECO revisions passed ``signoff run ... --release``
+in the same build (SIGNOFF PASS, 32 checks each, record check included).
 Not done for release 1.1: the sign-off of all four revisions by ``make
-signoff`` from a clean checkout with an empty build folder, the run without
-``--record`` that follows the recording run, and a completed ``--release``
-run of the ECO revisions. Until those pass, release 1.1 is not signed off.
+signoff`` from a clean checkout with an empty build folder. Until that
+passes, release 1.1 is not signed off as a release.
 
 Deliverables added in release 1.1:
 

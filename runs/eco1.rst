@@ -195,6 +195,20 @@ What failed on the way
 - The latency self-test added two stages, which reach exactly the 13-cycle
   limit and pass; it now adds three (14 cycles fails).
 
-Not run: the sign-off of the four revisions from a clean checkout with an
-empty build folder, and ``--release`` on the ECO revisions to completion
-(release 1.1 notes).
+Release bars
+------------
+
+After the recording run, ``signoff run signoff/tsync_eco1.toml -D
+variant=base_eco1 --release`` (and ``reduced_eco1``), each with its own
+``--out``, ran in the same build at commit 27e2cd4::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tsync-base_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS tsync-reduced_eco1: 32 passed; not applicable: levels, faults
+
+They took 16 and 13 minutes side by side. As in release 1.0, the release
+run's DRC leaves out the kit's extra rules for a block of over 10,000
+cells; the recording run included them (862 rules) and passed.
+
+Not run: the sign-off of the four revisions by ``make signoff`` from a
+clean checkout with an empty build folder (release 1.1 notes).

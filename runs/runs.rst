@@ -183,6 +183,16 @@ core.
      - 0
      - 624,887 um2 (no cell added or moved, 17 nets rerouted)
      - eco1.rst
+   * - eco1 release bars, base_eco1 and reduced_eco1
+     - commit 27e2cd4, working build
+     - sign-off --release, SIGNOFF PASS on both
+     - +0.476, +0.752
+     - 0
+     - +0.104, +0.082
+     - 0
+     - 0
+     - as eco1
+     - eco1.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
