@@ -278,7 +278,7 @@ in estimate word 0, fell at LC-1 and was replaced by the final-pass flag.
        layer comparison of the release and ECO GDS lists the changed
        masks, and only Metal1 to Metal5 and their vias may differ.
      - DRC with density in both ECO sign-offs; ``make eco1-gds-compare``
-       (run record eco1)
+       (run records eco1 and Release 1.1 sign-off)
    * - LC-5
      - A NOR2_1 beside the scheduler driving about 1.2 mm to the symbol port
        register reaches about 2.6 ns of rise transition at the slow corner.
@@ -308,7 +308,8 @@ in estimate word 0, fell at LC-1 and was replaced by the final-pass flag.
      - medium
      - The spares are chosen once, on the base revision, and the reduced
        revision wires the instances of its list.
-     - ``make eco1-frozen-logic``: reduced_eco1 against base_eco1's netlist
+     - ``make eco1-frozen-logic``: reduced_eco1 against base's change on
+       the scan-inserted netlist (run records eco1 and Release 1.1 sign-off)
    * - LC-9
      - A spare flop stitched into a chain lengthens it, so the scan check
        fails against the release's chain list.

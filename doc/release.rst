@@ -37,9 +37,15 @@ revisions keep their release 1.0 sign-off (commit 9d46516).
 
 After recording, both ECO revisions passed ``signoff run ... --release``
 in the same build (SIGNOFF PASS, 32 checks each, record check included).
-Not done for release 1.1: the sign-off of all four revisions by ``make
-signoff`` from a clean checkout with an empty build folder. Until that
-passes, release 1.1 is not signed off as a release.
+
+Release 1.1 is commit e704961. It was judged from a clean checkout of that
+commit with an empty build folder, by ``make signoff
+SIGNOFF_ARGS=--release`` (run record Release 1.1 sign-off): base, reduced,
+base_eco1 and reduced_eco1 gave SIGNOFF PASS with nothing open (31, 32, 32
+and 32 checks), every project check and the ECO's own checks passed, and
+the target ended with exit 0 after 71.5 minutes. The four final GDS are
+byte for byte those of run record eco1, and every sign-off figure equals
+that record's.
 
 Deliverables added in release 1.1:
 

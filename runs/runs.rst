@@ -193,6 +193,17 @@ core.
      - 0
      - as eco1
      - eco1.rst
+   * - release_1_1, base, reduced, base_eco1 and reduced_eco1
+     - commit e704961 from a clean checkout, empty build folder
+     - make signoff with sign-off --release, SIGNOFF PASS on all four,
+       every project check passed
+     - +0.476, +0.752, +0.476, +0.752
+     - 0
+     - +0.104, +0.082, +0.104, +0.082
+     - 0
+     - 0
+     - as eco1 (same GDS)
+     - release_1_1.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
