@@ -183,3 +183,5 @@ eco1-pictures:
 	    --new 'eco1_.*' --tapped $$(awk '$$1 == "tap" { print $$3 }' $$plan) \
 	    --spares $$(awk '$$1 == "spare" { print $$3 }' $$plan) --png runs/eco1_change_$$revision.png || exit 1; \
 	done
+
+include tools/eco1_equiv.mk
