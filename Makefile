@@ -16,6 +16,7 @@ OBJECTS     = $(abspath $(RUN_DIR))/objects
 # The base revision places the synthesized netlist. The reduced revision
 # places the base revision's scan-inserted netlist and never stitches again.
 FLOW_SDC ?= constraints/tsync.sdc
+LP_NETLIST = $(BUILD_ROOT)/lp/tsync.v
 ifeq ($(REVISION),base)
 NETLIST      ?= build/synth/tsync.v
 SCAN_NETLIST ?= $(RUN_DIR)/results/tsync_scan.v
@@ -26,18 +27,31 @@ else ifneq ($(filter $(REVISION),base_eco1 reduced_eco1),)
 # An ECO revision is a metal-only change of a release revision's routed
 # database, and places no netlist.
 ECO_OF       := $(REVISION:%_eco1=%)
+else ifeq ($(REVISION),base_lp)
+# The low-power revisions place the gated synthesis of the patched RTL in
+# the outlines of the release revisions, and stitch it once, in base_lp.
+LP_OF        := base
+NETLIST      ?= $(LP_NETLIST)
+SCAN_NETLIST ?= $(RUN_DIR)/results/tsync_scan.v
+else ifeq ($(REVISION),reduced_lp)
+LP_OF        := reduced
+NETLIST      ?= $(BUILD_ROOT)/base_lp/results/tsync_scan.v
+SCAN_NETLIST ?= $(NETLIST)
 else
-$(error REVISION must be base, reduced, base_eco1 or reduced_eco1)
+$(error REVISION must be base, reduced, base_eco1, reduced_eco1, base_lp or reduced_lp)
 endif
 
 # The release revision whose floorplan, pins and settings a revision keeps.
-FLOW_REVISION = $(or $(ECO_OF),$(REVISION))
+FLOW_REVISION = $(or $(ECO_OF),$(LP_OF),$(REVISION))
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan_start.tcl flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/spare_cells.tcl flow/scan_stitch.tcl
+ifneq ($(LP_OF),)
+FLOORPLAN_SCRIPTS += flow/scan_gates.tcl
+endif
 
 .PHONY: all synth floorplan global-place place cts global-route route final report-place report-route check check-floorplan check-selftest eqcheck-place early picture ci clean
-.PHONY: signoff signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-quick record-pictures ci-signoff
+.PHONY: signoff signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp signoff-quick record-pictures ci-signoff
 
 all: place
 
@@ -51,6 +65,8 @@ endif
 
 include tools/flow.mk
 include eco/eco.mk
+include power/power.mk
+include tools/power.mk
 
 # PROJECT CHECKS
 include tools/checks.mk
@@ -178,24 +194,35 @@ record-pictures:
 # The release revisions are built to their final DEF and GDS, one after the
 # other, since the reduced revision needs the base revision's scan-inserted
 # netlist and pins. The ECO revisions follow, each from its release
-# revision's routed database, base first because it chooses the spares.
-# Each revision is then reported, held to the floorplan targets, handed off
-# (the committed views are compared with the hand-off's) and judged, all
-# four side by side with SIGNOFF_JOBS threads each. The project's own checks
-# run on the same layouts and on the sign-off's parasitics and supply
-# currents, and the ECO's own checks last. From a clean checkout this
-# rebuilds synthesis and every layout. A failing revision does not stop the
-# others. ECO_SIGNOFF_ARGS go to the ECO revisions alone.
+# revision's routed database, base first because it chooses the spares,
+# then the low-power revisions from the gated netlist, base_lp first
+# because it stitches the chains. Each revision is then reported, held to
+# the floorplan targets, handed off (the committed views are compared with
+# the hand-off's) and judged, with SIGNOFF_JOBS threads each. The project's
+# own checks run on the same layouts and on the sign-off's parasitics and
+# supply currents, and the ECO's and the low-power revisions' own checks
+# last. From a clean checkout this rebuilds synthesis and every layout. A
+# failing revision does not stop the others. ECO_SIGNOFF_ARGS and
+# LP_SIGNOFF_ARGS go to the ECO and low-power revisions alone.
+#
+# A sign-off peaks at SIGNOFF_PEAK_GB of resident memory with its DRC, so
+# no more run side by side than the machine's memory holds with a tenth to
+# spare. Each run's peak is written to build/signoff/memory_REVISION.txt.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 4
+SIGNOFF_PEAK_GB ?= 12
+MEMORY_GB := $(shell awk '/^MemTotal/ { print int($$2 / 1048576) }' /proc/meminfo)
+SIGNOFF_PARALLEL ?= $(shell echo $(MEMORY_GB) $(SIGNOFF_PEAK_GB) | awk '{ n = int($$1 * 0.9 / $$2); print (n < 1 ? 1 : n) }')
 RELEASE_REVISIONS = base reduced
 ECO_REVISIONS = base_eco1 reduced_eco1
-REVISIONS = $(RELEASE_REVISIONS) $(ECO_REVISIONS)
+LP_REVISIONS = base_lp reduced_lp
+REVISIONS = $(RELEASE_REVISIONS) $(ECO_REVISIONS) $(LP_REVISIONS)
 REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top
 
-signoff_config = $(if $(filter $(ECO_REVISIONS),$(1)),signoff/tsync_eco1.toml,signoff/tsync.toml)
-signoff_args = $(if $(filter $(ECO_REVISIONS),$(1)),$(ECO_SIGNOFF_ARGS),$(SIGNOFF_ARGS))
+signoff_config = $(if $(filter $(ECO_REVISIONS),$(1)),signoff/tsync_eco1.toml,$(if $(filter $(LP_REVISIONS),$(1)),signoff/tsync_lp.toml,signoff/tsync.toml))
+signoff_args = $(if $(filter $(ECO_REVISIONS),$(1)),$(ECO_SIGNOFF_ARGS),$(if $(filter $(LP_REVISIONS),$(1)),$(LP_SIGNOFF_ARGS),$(SIGNOFF_ARGS)))
 
 signoff:
 	$(MAKE) --no-print-directory final REVISION=base
@@ -203,15 +230,21 @@ signoff:
 	$(MAKE) --no-print-directory final REVISION=base_eco1
 	$(MAKE) --no-print-directory final REVISION=reduced_eco1
 	$(MAKE) --no-print-directory eco1-source eco1-synth
+	$(MAKE) --no-print-directory final REVISION=base_lp
+	$(MAKE) --no-print-directory final REVISION=reduced_lp
+	@echo "sign-off: $(SIGNOFF_PARALLEL) runs side by side ($(MEMORY_GB) GB, $(SIGNOFF_PEAK_GB) GB a run)"
 	status=0; \
-	$(MAKE) --no-print-directory -j 4 -k $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) -k $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
 	$(MAKE) --no-print-directory -k check-utilization check-latency check-scan check-xreset \
 	  check-xreset-netlist check-pins REVISION=base || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
+	$(MAKE) --no-print-directory -k lp-checks || status=1; \
 	exit $$status
 
 .PHONY: $(addprefix signoff-revision-,$(REVISIONS))
 $(addprefix signoff-revision-,$(REVISIONS)): signoff-revision-%:
+	mkdir -p $(BUILD_ROOT)/signoff
+	python3 checks/memory_peak.py --pid $$$$ --out $(BUILD_ROOT)/signoff/memory_$*.txt & \
 	status=0; \
 	$(MAKE) --no-print-directory report-route REVISION=$* || status=1; \
 	$(MAKE) --no-print-directory check-floorplan REVISION=$* CHECK_DEF=$(BUILD_ROOT)/$*/final.def || status=1; \
@@ -225,8 +258,11 @@ BUILT_BEFORE_base         = base
 BUILT_BEFORE_reduced      = base reduced
 BUILT_BEFORE_base_eco1    = base base_eco1
 BUILT_BEFORE_reduced_eco1 = base reduced base_eco1 reduced_eco1
+BUILT_BEFORE_base_lp      = base_lp
+BUILT_BEFORE_reduced_lp   = base_lp reduced_lp
 
-signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1: signoff-%:
+signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp: signoff-%:
+	$(if $(filter $(LP_REVISIONS),$*),$(MAKE) --no-print-directory eco1-source eco1-synth)
 	for revision in $(BUILT_BEFORE_$*); do $(MAKE) --no-print-directory final REVISION=$$revision || exit 1; done
 	$(if $(filter $(ECO_REVISIONS),$*),$(MAKE) --no-print-directory eco1-source eco1-synth)
 	$(MAKE) --no-print-directory report-route REVISION=$*

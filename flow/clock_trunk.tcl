@@ -132,8 +132,11 @@ utl::info FLW 973 [format "core_clk trunk: %d buffers over %.0f um, tap at (%.1f
 
 # TREES BEHIND THE CLOCK GATES
 # Given a list of nets, the tree builder builds on those alone and does not
-# balance a gated branch against the rest. The gated trees are therefore
-# built first, so that the main trees count their delay behind each gate.
+# balance a gated branch against the rest. In the separate style the gated
+# trees are therefore built first, so that the main trees count their delay
+# behind each gate. In the together style the flow's call builds from the
+# clock ports through the trunk and every gate, so that gated sinks, free
+# sinks and SRAM clock pins are balanced against each other.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != $::env(CLOCK_GATE_CELL) } {
@@ -144,31 +147,33 @@ foreach inst [$block getInsts] {
     lappend gated_nets [$gated getName]
   }
 }
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+if { $::env(CLOCK_GATED_TREES) == "separate" } {
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
 
-# The later call marks only its own trees as clock trees, so the repairs
-# would take the gated trees' buffers for data buffers and remove them.
-# Every buffer behind a gate is therefore kept as built.
-set pending $gated_nets
-set kept 0
-while { [llength $pending] > 0 } {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-        lappend pending [[$output getNet] getName]
+  # The later call marks only its own trees as clock trees, so the repairs
+  # would take the gated trees' buffers for data buffers and remove them.
+  # Every buffer behind a gate is therefore kept as built.
+  set pending $gated_nets
+  set kept 0
+  while { [llength $pending] > 0 } {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+        continue
       }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pending [[$output getNet] getName]
+        }
+      }
+      set_dont_touch [get_cells [list [$inst getName]]]
+      incr kept
     }
-    set_dont_touch [get_cells [list [$inst getName]]]
-    incr kept
   }
+  utl::info FLW 974 "$kept clock buffers behind the gates kept as built"
 }
-utl::info FLW 974 "$kept clock buffers behind the gates kept as built"
 
 # MAIN TREES
 # The flow's own call builds below the tap and from the other clock ports.
@@ -181,4 +186,6 @@ foreach clock [all_clocks] {
     }
   }
 }
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
+if { $::env(CLOCK_GATED_TREES) == "separate" } {
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
+}

@@ -51,6 +51,16 @@ export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 endif
 
+# LOW-POWER REVISIONS
+# The gated netlist's clock gates join scan_en in the scan step, which
+# fails on a gate whose test enable stays tied.
+export LOW_POWER ?= 0
+ifeq ($(LOW_POWER),1)
+ifeq ($(REVISION),base)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_gates.tcl
+endif
+endif
+
 # SPARE CELLS
 # About 1% of the cells, in clusters on fixed row positions spread over the
 # rows, created in the base revision before global placement and the scan
@@ -107,6 +117,10 @@ export CLOCK_TRUNK_PORT    = core_clk
 export CLOCK_TRUNK_CELL    = sg13g2_buf_16
 export CLOCK_TRUNK_STEP_UM = 750
 export CLOCK_GATE_CELL     = sg13g2_slgcp_1
+# separate: the gated branches first, in a call of their own; together: one
+# call for every branch, so that gated and free sinks and the SRAM pins are
+# balanced against each other.
+export CLOCK_GATED_TREES  ?= $(if $(filter 1,$(LOW_POWER)),together,separate)
 ifeq ($(CLOCK_TRUNK),1)
 export CLOCK_TRUNK_TCL     = $(FLOW_DIR)/clock_trunk.tcl
 endif

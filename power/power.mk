@@ -1,0 +1,125 @@
+# Included by the Makefile at the repository root, after eco/eco.mk.
+
+# GATED NETLIST
+# The low-power revisions start from the synthesis of the patched RTL
+# (make eco1-synth writes it). Registers whose input cone holds them under
+# a condition that a shared net gives get a clock gate on that net, in
+# groups of at least CLOCK_GATE_MIN_BITS. The gates' test enables are tied
+# low here and joined to scan_en by the scan step.
+LP_DIR              = $(dir $(LP_NETLIST))
+LP_SOURCE           = $(ECO_DIR)/synth/tsync.v
+CLOCK_GATE_MIN_BITS ?= 4
+CLOCK_GATE_LIB      = $(IHP_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: lp-netlist
+
+lp-netlist: $(LP_NETLIST)
+
+$(LP_NETLIST): $(LP_SOURCE) flow/clock_gates.py
+	mkdir -p $(LP_DIR)
+	python3 flow/clock_gates.py --netlist $(LP_SOURCE) --liberty $(CLOCK_GATE_LIB) --min-bits $(CLOCK_GATE_MIN_BITS) \
+	  --out $@.part --report $(LP_DIR)/clock_gates.txt > $(LP_DIR)/clock_gates.log 2>&1 \
+	  || { tail -n 5 $(LP_DIR)/clock_gates.log; exit 1; }
+	head -n 12 $(LP_DIR)/clock_gates.txt
+	mv $@.part $@
+
+# SCAN SHIFT BEFORE PLACEMENT
+# The chains of the swapped and stitched netlist shift through every clock
+# gate before detailed placement starts. The reduced revision places the
+# same netlist and does not run it again.
+ifeq ($(REVISION),base_lp)
+$(RESULTS)/3_place.odb: $(RESULTS)/scan_shift.ok
+
+$(RESULTS)/scan_shift.ok: $(RESULTS)/3_3_place_gp.odb checks/scan_shift_tb.sv
+	rm -f $@
+	$(MAKE) --no-print-directory check-scan SCAN_CHECK_NETLIST=$(RESULTS)/tsync_scan.v \
+	  SCAN_CHAIN_LIST=$(RESULTS)/scan_chains.txt CHECK_DIR=$(CHECK_DIR)/before_place_$(REVISION)
+	touch $@
+endif
+
+# CLOCK TREE STOP
+# A gate adds about 0.3 ns to its branch, so the tree is checked on the
+# clock-tree database with estimated wires, and the run stops there above
+# CTS_SKEW_STOP_NS, before routing.
+CTS_SKEW_STOP_NS = 0.5
+
+ifneq ($(LP_OF),)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/clock_tree_cts.ok
+
+$(RESULTS)/clock_tree_cts.ok: $(RESULTS)/4_cts.odb
+	rm -f $@
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$< CLOCK_SPEF= SKEW_LIMIT_NS=$(CTS_SKEW_STOP_NS) \
+	  CHECK_DIR=$(CHECK_DIR)/cts_$(REVISION)
+	touch $@
+endif
+
+# SCAN STEP SELF-TEST
+# The floorplan of base_lp again, with the clock gates left as synthesis
+# tied them: the scan step must stop on their test enables.
+SCAN_GATES_SELFTEST = $(abspath $(BUILD_ROOT))/checks/scan_gates_selftest
+
+.PHONY: scan-gates-selftest
+
+scan-gates-selftest:
+	@test "$(REVISION)" = base_lp || { echo "scan-gates-selftest: run it with REVISION=base_lp" >&2; exit 1; }
+	@test -s $(RESULTS)/1_synth.odb || { echo "scan-gates-selftest: $(RESULTS)/1_synth.odb is missing, make floorplan REVISION=base_lp writes it" >&2; exit 1; }
+	rm -rf $(SCAN_GATES_SELFTEST)
+	mkdir -p $(SCAN_GATES_SELFTEST)
+	cp $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(SCAN_GATES_SELFTEST)/
+	if $(ORFS) RESULTS_DIR=$(SCAN_GATES_SELFTEST) LOG_DIR=$(SCAN_GATES_SELFTEST) REPORTS_DIR=$(SCAN_GATES_SELFTEST) \
+	  OBJECTS_DIR=$(SCAN_GATES_SELFTEST) SCAN_GATES_CONNECT=0 do-2_1_floorplan > $(SCAN_GATES_SELFTEST)/run.log 2>&1; then \
+	  echo "scan-gates-selftest: the scan step passed clock gates with tied test enables" >&2; exit 1; fi
+	grep -h 'FLW-0943' $(SCAN_GATES_SELFTEST)/*.log
+	@echo "the scan step stopped on tied clock gate test enables"
+
+# SAME ABSTRACT
+# Outline, pins and supply feed of a low-power revision against those of
+# release 1.1's revision of the same outline.
+LP_RELEASE_OF_base_lp    = base_eco1
+LP_RELEASE_OF_reduced_lp = reduced_eco1
+LP_CHECK_DIR             = $(abspath $(BUILD_ROOT))/checks/lp
+
+.PHONY: check-same-abstract check-same-abstract-selftest lp-checks
+
+check-same-abstract:
+	mkdir -p $(LP_CHECK_DIR)
+	python3 checks/same_abstract.py --def $(BUILD_ROOT)/$(REVISION)/final.def \
+	  --reference-def $(BUILD_ROOT)/$(LP_RELEASE_OF_$(REVISION))/final.def \
+	  --feed signoff/$(REVISION).feed.toml --reference-feed signoff/$(LP_RELEASE_OF_$(REVISION)).feed.toml \
+	  --report $(LP_CHECK_DIR)/same_abstract_$(REVISION).txt
+
+# A pin moved in a copy of the DEF must fail the comparison.
+check-same-abstract-selftest:
+	mkdir -p $(LP_CHECK_DIR)/selftest
+	python3 tests/cases/move_pin.py $(BUILD_ROOT)/$(REVISION)/final.def smp_valid 1200 > $(LP_CHECK_DIR)/selftest/moved_pin.def
+	if python3 checks/same_abstract.py --def $(LP_CHECK_DIR)/selftest/moved_pin.def \
+	  --reference-def $(BUILD_ROOT)/$(LP_RELEASE_OF_$(REVISION))/final.def \
+	  --feed signoff/$(REVISION).feed.toml --reference-feed signoff/$(LP_RELEASE_OF_$(REVISION)).feed.toml \
+	  --report $(LP_CHECK_DIR)/selftest/same_abstract.txt > /dev/null; then \
+	  echo "check-same-abstract passed a DEF with a moved pin" >&2; exit 1; fi
+	grep 'changed smp_valid' $(LP_CHECK_DIR)/selftest/same_abstract.txt
+
+# PROJECT CHECKS ON THE LOW-POWER REVISIONS
+# The release's checks on the low-power layouts, the patched RTL and the
+# gated netlist, with base_lp's scan chains, and the checks of this release.
+lp-checks:
+	status=0; \
+	$(MAKE) --no-print-directory lp-equiv || status=1; \
+	$(MAKE) --no-print-directory lp-equiv-selftest || status=1; \
+	$(MAKE) --no-print-directory scan-gates-selftest REVISION=base_lp || status=1; \
+	for revision in $(LP_REVISIONS); do \
+	  $(MAKE) --no-print-directory check-scan REVISION=$$revision CHECK_DIR=$(LP_CHECK_DIR)/$$revision \
+	    SCAN_CHAIN_LIST=$(BUILD_ROOT)/base_lp/results/scan_chains.txt || status=1; \
+	  $(MAKE) --no-print-directory check-same-abstract REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-same-abstract-selftest REVISION=base_lp || status=1; \
+	$(MAKE) --no-print-directory -k check-utilization check-xreset-netlist check-pins \
+	  REVISION=base_lp CHECK_DIR=$(LP_CHECK_DIR) CHECK_SOURCES=$(ECO_SRC)/ \
+	  UTIL_DB=$(BUILD_ROOT)/reduced_lp/results/6_final.odb XRESET_NETLIST=$(LP_NETLIST) \
+	  SCAN_CHAIN_LIST=$(BUILD_ROOT)/base_lp/results/scan_chains.txt \
+	  PIN_DEF_BASE=$(BUILD_ROOT)/base_lp/final.def PIN_DEF_REDUCED=$(BUILD_ROOT)/reduced_lp/final.def \
+	  PIN_LIST_BASE=$(BUILD_ROOT)/base_lp/results/tsync_pins.txt \
+	  PIN_LIST_REDUCED=$(BUILD_ROOT)/reduced_lp/results/tsync_pins.txt || status=1; \
+	exit $$status
+
+include tools/lp_equiv.mk
