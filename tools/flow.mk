@@ -15,7 +15,7 @@ endif
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
-  REVISION=$(REVISION) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  REVISION=$(or $(LP_OF),$(REVISION)) $(if $(LP_OF),LOW_POWER=1) SDC_FILE=$(abspath $(FLOW_SDC)) \
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(OBJECTS) \
   SCAN_NETLIST=$(abspath $(SCAN_NETLIST)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc

@@ -1,0 +1,40 @@
+# Included by power/power.mk, after tools/eco1_equiv.mk.
+
+# EQUIVALENCE OF THE GATED NETLIST
+# The low-power netlist against the patched RTL, with the stages of the
+# patched synthesis as hints. The self-test moves one inferred clock gate
+# onto the enable of another. The registers behind it then part from the
+# RTL's within a few cycles, and the checker ends with a difference (exit 1)
+# or finds no relation (exit 2); either fails the proof, a refused netlist
+# (exit 3) does not count.
+LP_EQ_DIR = build/eqcheck_lp
+LP_EQ_BAD = $(LP_EQ_DIR)/bad/tsync.v
+
+.PHONY: lp-equiv lp-equiv-selftest
+
+lp-equiv lp-equiv-selftest: ECO_EQ_STAGES = $(ECO_DIR)/synth/stages
+lp-equiv lp-equiv-selftest: ECO_EQ_JOB = tools/eqcheck/lp.yaml
+
+lp-equiv: $(LP_NETLIST) $(ECO_EQ_REF)
+	$(call eco1_equiv_job,$(LP_EQ_DIR)/proof,$(LP_NETLIST))
+	@status=$$(cat $(LP_EQ_DIR)/proof/exit_code); \
+	if [ "$$status" != 0 ]; then \
+	  echo "lp-equiv: $(LP_NETLIST) is not proved equal to the patched RTL (exit $$status)" >&2; exit 1; fi; \
+	echo "lp-equiv: $(LP_NETLIST) proved equal to the patched RTL ($(ECO_RTL))"
+
+lp-equiv-selftest: $(LP_NETLIST) $(ECO_EQ_REF)
+	mkdir -p $(dir $(LP_EQ_BAD))
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  gates = re.findall(r'sg13g2_slgcp_1 (clock_gate_\d+) \(\n    \.CLK\(core_clk\),\n    \.GATE\(([^)]*)\)', text); \
+	  first, second = [g for g in gates if not g[1].startswith('clock_gate')][:2]; \
+	  old = 'sg13g2_slgcp_1 %s (\n    .CLK(core_clk),\n    .GATE(%s)' % first; \
+	  sys.stdout.write(text.replace(old, 'sg13g2_slgcp_1 %s (\n    .CLK(core_clk),\n    .GATE(%s)' % (first[0], second[1]), 1)); \
+	  print('moved %s from %s to %s' % (first[0], first[1], second[1]), file=sys.stderr)" $(LP_NETLIST) > $(LP_EQ_BAD)
+	@changed=$$(diff $(LP_NETLIST) $(LP_EQ_BAD) | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "lp-equiv-selftest: $$changed lines changed, 1 expected" >&2; exit 1; fi
+	$(call eco1_equiv_job,$(LP_EQ_DIR)/selftest,$(LP_EQ_BAD))
+	@status=$$(cat $(LP_EQ_DIR)/selftest/exit_code); \
+	if [ "$$status" != 1 ] && [ "$$status" != 2 ]; then \
+	  echo "lp-equiv-selftest: the copy with a moved gate ended with exit $$status, 1 or 2 expected" >&2; exit 1; fi; \
+	grep -Eq 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(LP_EQ_DIR)/selftest/run.log; \
+	echo "lp-equiv-selftest: the copy with a moved gate was not proved (exit $$status)"
