@@ -112,13 +112,16 @@ CHECK_DEF ?= $(RESULTS)/3_place.def
 # The reduced revision keeps the base revision's chains and must keep its
 # west, south and east pins. An ECO revision keeps those of its release
 # revision.
+# The low-power revisions hold to base_lp's chains and pins in the same way.
+STITCHED = $(if $(LP_OF),base_lp,base)
+PINNED   = $(if $(LP_OF),$(REVISION),$(FLOW_REVISION))
 ifeq ($(FLOW_REVISION),reduced)
-BASE_PINS = --base-pins $(BUILD_ROOT)/base/results/tsync_pins.txt $(if $(wildcard $(BUILD_ROOT)/base/final.def),--base-def $(BUILD_ROOT)/base/final.def)
+BASE_PINS = --base-pins $(BUILD_ROOT)/$(STITCHED)/results/tsync_pins.txt $(if $(wildcard $(BUILD_ROOT)/$(STITCHED)/final.def),--base-def $(BUILD_ROOT)/$(STITCHED)/final.def)
 endif
 check-floorplan:
 	python3 flow/checks/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
-	  --revision $(FLOW_REVISION) --chains $(BUILD_ROOT)/base/results/scan_chains.txt \
-	  --pins $(BUILD_ROOT)/$(FLOW_REVISION)/results/tsync_pins.txt $(BASE_PINS) --report $(REPORTS)/floorplan_check.txt
+	  --revision $(FLOW_REVISION) --chains $(BUILD_ROOT)/$(STITCHED)/results/scan_chains.txt \
+	  --pins $(BUILD_ROOT)/$(PINNED)/results/tsync_pins.txt $(BASE_PINS) --report $(REPORTS)/floorplan_check.txt
 
 # Each check must be seen to fail: a sample pin moved into the north strip,
 # and a constraint that names a port the netlist lacks.

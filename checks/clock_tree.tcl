@@ -149,6 +149,7 @@ foreach clock { core_clk chan_clk } {
   set macro_latest -1.0
   set macro_earliest 1.0e9
   set macro_pins 0
+  set total 0.0
   set missing {}
   foreach iterm $sinks {
     set name [pin_name $iterm]
@@ -158,6 +159,7 @@ foreach clock { core_clk chan_clk } {
       continue
     }
     set delay [expr { $arrival - $port_arrival }]
+    set total [expr { $total + $delay }]
     if { $delay > $latest } {
       set latest $delay
       set latest_pin $name
@@ -182,6 +184,8 @@ foreach clock { core_clk chan_clk } {
   say $report [format "%s sinks %d (macro pins %d), tree cells %d, clock gates %d" \
     $clock [llength $sinks] $macro_pins $tree_cells $gates]
   say $report [format "%s macro pins from %.3f to %.3f ns" $clock $macro_earliest $macro_latest]
+  say $report [format "%s insertion earliest %.3f mean %.3f latest %.3f ns" $clock $earliest \
+    [expr { $total / [llength $sinks] }] $latest]
   set verdict [expr { $latest <= $insertion_limit ? "PASS" : "FAIL" }]
   if { $verdict == "FAIL" } {
     incr failures

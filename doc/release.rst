@@ -45,7 +45,21 @@ base_eco1 and reduced_eco1 gave SIGNOFF PASS with nothing open (31, 32, 32
 and 32 checks), every project check and the ECO's own checks passed, and
 the target ended with exit 0 after 71.5 minutes. The four final GDS are
 byte for byte those of run record eco1, and every sign-off figure equals
-that record's.
+that record's. Their sha256 checksums, from that release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - sha256 of final.gds
+   * - base
+     - dc063fa1ba55ec4cc7e4a36a69b8aa497ec17f588962b7030aa2429ac1da560a
+   * - reduced
+     - 6735739586fabb1342a41e714bbb64fa4ed11450a507a83222919ddf7ae4c100
+   * - base_eco1
+     - f8363dcf6c6731c9714cd969ca16b21f6bbd60a45bb624fb5362218678149c96
+   * - reduced_eco1
+     - ca6c8556543d0d36d02466ff05a23671193f6e6f9549a149466db5cad0240c49
 
 Deliverables added in release 1.1:
 

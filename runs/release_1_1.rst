@@ -16,7 +16,23 @@ nothing open, and the target ended with exit 0 after 71.5 minutes
 
 The final GDS of each of the four revisions is byte for byte the one of
 the working build of run record eco1, and every sign-off figure of the four
-reports equals that build's. The record check compared each revision with
+reports equals that build's. The checksums below were taken afterwards from
+the same release build folder, which had stayed untouched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - sha256 of final.gds
+   * - base
+     - dc063fa1ba55ec4cc7e4a36a69b8aa497ec17f588962b7030aa2429ac1da560a
+   * - reduced
+     - 6735739586fabb1342a41e714bbb64fa4ed11450a507a83222919ddf7ae4c100
+   * - base_eco1
+     - f8363dcf6c6731c9714cd969ca16b21f6bbd60a45bb624fb5362218678149c96
+   * - reduced_eco1
+     - ca6c8556543d0d36d02466ff05a23671193f6e6f9549a149466db5cad0240c49
+ The record check compared each revision with
 ``runs/signoff.csv`` as run record eco1 wrote it (base and reduced as the
 closure run wrote them), so this is also the run without ``--record`` that
 follows the recording run.
