@@ -83,8 +83,10 @@ endef
 # The hook before the tree turns the repairs' crosstalk cures off and then
 # runs the flow's own hook (the clock trunk). Left unbounded, the tree
 # builder spends skew on timing, so its bound leaves 0.2 ns of the
-# specification's 0.6 ns for routing.
-ORFS_BACKEND = $(ORFS) PRE_CTS_TCL=$(CURDIR)/tools/hooks/pre_cts.tcl CTS_TOOL_ARGS="-max_skew 0.4"
+# specification's 0.6 ns for routing. The low-power revisions are held to
+# 0.2 ns: at 0.4 ns reduced_lp's tree kept its SRAM clock pins 0.44 ns early
+# and took 0.45 mW more clock power than base_lp's balanced tree.
+ORFS_BACKEND = $(ORFS) PRE_CTS_TCL=$(CURDIR)/tools/hooks/pre_cts.tcl CTS_TOOL_ARGS="-max_skew $(if $(LP_OF),0.2,0.4)"
 
 CTS_SCRIPTS   = tools/hooks/pre_cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
 GRT_SCRIPTS   = flow/fastroute.tcl flow/macro_antennas.tcl flow/antennas.tcl
