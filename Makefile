@@ -208,16 +208,17 @@ record-pictures:
 # failing revision does not stop the others. ECO_SIGNOFF_ARGS and
 # LP_SIGNOFF_ARGS go to the ECO and low-power revisions alone.
 #
-# A sign-off peaks at SIGNOFF_PEAK_GB of resident memory with its DRC, so
-# no more run side by side than the machine's memory holds with a tenth to
-# spare. Each run's peak is written to build/signoff/memory_REVISION.txt.
+# A sign-off peaks at SIGNOFF_PEAK_GB of resident memory with its DRC
+# (14.48 GB measured, run record power_recovery), so no more run side by
+# side than the machine's memory holds with 3 GB left for the system. Each run's peak is written to build/signoff/memory_REVISION.txt,
+# and the checksums of the final GDS to build/signoff/final_gds.sha256.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 4
-SIGNOFF_PEAK_GB ?= 12
+SIGNOFF_PEAK_GB ?= 14.5
 MEMORY_GB := $(shell awk '/^MemTotal/ { print int($$2 / 1048576) }' /proc/meminfo)
-SIGNOFF_PARALLEL ?= $(shell echo $(MEMORY_GB) $(SIGNOFF_PEAK_GB) | awk '{ n = int($$1 * 0.9 / $$2); print (n < 1 ? 1 : n) }')
+SIGNOFF_PARALLEL ?= $(shell echo $(MEMORY_GB) $(SIGNOFF_PEAK_GB) | awk '{ n = int(($$1 - 3) / $$2); print (n < 1 ? 1 : n) }')
 RELEASE_REVISIONS = base reduced
 ECO_REVISIONS = base_eco1 reduced_eco1
 LP_REVISIONS = base_lp reduced_lp
@@ -242,6 +243,8 @@ signoff:
 	  check-xreset-netlist check-pins REVISION=base || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
+	sha256sum $(foreach revision,$(REVISIONS),$(BUILD_ROOT)/$(revision)/final.gds) \
+	  | tee $(BUILD_ROOT)/signoff/final_gds.sha256 || status=1; \
 	exit $$status
 
 .PHONY: $(addprefix signoff-revision-,$(REVISIONS))

@@ -38,11 +38,12 @@ def read_liberty(path):
     return {name: value for name, value in cells.items() if value}
 
 
+# Python's ~ binds tightest and works on unbounded integers, so the result
+# is exact once it is masked to the table's width.
 def compile_function(function):
     text = function.replace("!", "~").replace("*", "&").replace("+", "|")
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
-    body = re.sub(r"~", "__mask ^ ", text)
-    return names, compile(body, function, "eval")
+    return names, compile(text, function, "eval")
 
 # NETLIST
 
@@ -111,7 +112,6 @@ def truth_tables(nodes, leaves, drivers, functions, compiled):
             if not all(pins.get(name) in tables for name in names):
                 continue
             scope = {name: tables[pins[name]] for name in names}
-            scope["__mask"] = mask
             tables[node] = eval(code, {}, scope) & mask
             pending.remove(node)
             progress = True

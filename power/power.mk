@@ -8,7 +8,7 @@
 # low here and joined to scan_en by the scan step.
 LP_DIR              = $(dir $(LP_NETLIST))
 LP_SOURCE           = $(ECO_DIR)/synth/tsync.v
-CLOCK_GATE_MIN_BITS ?= 4
+CLOCK_GATE_MIN_BITS ?= 3
 CLOCK_GATE_LIB      = $(IHP_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: lp-netlist
