@@ -322,3 +322,89 @@ A decoder that ends a pass early, with llr_last before it has taken the
 pass's last symbol, can see bit 31 change on symbols still waiting. The
 plan accepts it as a stated case under status 3. The specification lists
 it, and test=errors holds a directed case for it.
+
+Power recovery (after release 1.1)
+----------------------------------
+
+The plan's section on power recovery was reviewed by reading, against the
+requirements, the released RTL, flow, sign-off configuration and run
+records, and the kit's Liberty. The review of release 1.1 itself added
+R-14 to R-16. Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A gate adds 0.26 to 0.36 ns to its branch, and branches built in
+       separate tree calls are not balanced against each other, so skew
+       would reach about 0.7 ns.
+     - high
+     - One tree call from the clock ports builds through the trunk and
+       every gate. The clock check on the clock-tree database stops the
+       run above 0.5 ns. The low-power revisions' tree is bounded at
+       0.2 ns.
+     - check-clock on the clock-tree and final databases of both
+       revisions (run record power_recovery)
+   * - PR-2
+     - Downsizing until setup is 0 leaves paths that fail the fill-margin
+       check, and gating checks start short.
+     - high
+     - No cell is downsized for power: a trial of power recovery above
+       0.3 ns of setup slack changed no cell, and was dropped.
+     - check-fill-margin on both revisions; the worst clock-gating check in
+       run record power_recovery
+   * - PR-3
+     - Fewer hold buffers would drop the 0.2 ns hold margin that hold into
+       the SRAM inputs needs.
+     - medium
+     - The 0.2 ns margin stays. Hold buffers are counted before and after.
+     - sign-off hold at the fast corner in both modes; hold buffer counts in
+       run record power_recovery
+   * - PR-4
+     - Inferred gates get no test pin connection, so the chains break in
+       shift.
+     - high
+     - The scan step joins the test enable of every clock gate, found by
+       master, to scan_en and stops on one that stays tied. A shift
+       simulation of the stitched netlist runs before detailed placement.
+     - ``make scan-gates-selftest`` (the step stops on the synthesis's tied
+       gates); check-scan before placement and on both final layouts
+   * - PR-5
+     - Gates move each domain's insertion, which the chip balances against.
+     - medium
+     - Each domain's earliest, mean and latest insertion is compared with
+       release 1.1's in the integration notes, and the trial top runs with
+       the new views.
+     - check-clock figures against release 1.1's; check-views and trial-top
+   * - PR-6
+     - A 20% target was not supported by the held registers' clock power.
+     - medium
+     - The target is 15% (29.4 mW base_lp, 29.2 mW reduced_lp), as goals of
+       the sign-off.
+     - power goals of both sign-offs; the power record by class and unit
+   * - R-14
+     - The ECO revisions' equivalence reference was tied to the patched RTL
+       only by the rtl check's random compare.
+     - medium
+     - The spliced reference is proved equal to the patched RTL.
+     - ``make eco1-reference-equiv`` (1,824 of 1,824 compare points), and
+       its self-test on a copy with an XNOR for an XOR
+   * - R-15
+     - Four sign-offs side by side ran out of memory on a 47 GB machine.
+     - high
+     - Each run's peak memory is measured, and ``make signoff`` runs no more
+       side by side than the memory holds.
+     - build/signoff/memory_REVISION.txt of every sign-off run; the release
+       2.0 run from a clean checkout
+   * - R-16
+     - The release records gave no GDS checksums.
+     - low
+     - ``make signoff`` writes the sha256 of each final GDS, and the release
+       records and notes carry them.
+     - run records release_1_1 and power_recovery; release notes

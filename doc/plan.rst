@@ -509,6 +509,40 @@ never used (its comment on dropped beats is wrong for the same reason). It
 is a candidate for area recovery in a later netlist change, not in this
 metal-only one.
 
+Power recovery: release 2.0
+---------------------------
+
+Release 1.1 takes 34.57 mW (base) and 34.33 mW (reduced_eco1) on the
+sustained workload. Registers take 15.6 mW, the clock tree 6.6 mW, logic
+8.2 mW, the SRAMs 4.2 mW and leakage 0.03 mW. About 2,600 registers hold
+their value through a feedback path in nearly every cycle while their clock
+pins still toggle. Release 2.0 delivers both outlines with release 1.1's
+function at no more than 29.4 mW (``base_lp``) and 29.2 mW (``reduced_lp``),
+15% below release 1.1, with every other target unchanged. The RTL,
+bench, case files and model stay as in release 1.1, and make still builds
+releases 1.0 and 1.1 byte for byte.
+
+- Clock gating. Registers whose input cone holds them whenever one shared
+  net is at one level get a clock gate (sg13g2_slgcp_1) on that net, in
+  groups of four or more, in both domains. The gates' test enables are
+  joined to scan_en by the scan step, which stops on a gate whose test
+  enable stays tied. The gated netlist is proved equal to the patched RTL.
+- Clock trees. One tree call from the clock ports builds through the trunk
+  and every gate, so gated sinks, free sinks and SRAM clock pins are
+  balanced together. The clock check on the clock-tree database stops the
+  run above 0.5 ns of skew, before routing. Insertion stays within 2.7 ns
+  and skew within 0.6 ns, and each domain's earliest, mean and latest
+  insertion is compared with release 1.1's for the chip.
+- Repair keeps its 0.2 ns hold margin. No cell is downsized for power.
+- Layout. Outline, pins, supply pins, chip feed, macro places, power grid,
+  spares, decap and fill are those of release 1.1. base_lp stitches eight
+  new chains by location, and reduced_lp is held to base_lp's scan-inserted
+  netlist.
+
+RTL-level savings are left for a later change: the SRAMs are enabled while
+idle, the LLR beat queue uses one of its eight entries, and the keep policy
+holds constant registers.
+
 Levels
 ------
 
