@@ -123,3 +123,26 @@ lp-checks:
 	exit $$status
 
 include tools/lp_equiv.mk
+
+# CLOCK GATING PATHS
+# The worst setup and hold check at the enables of the clock gates, on the
+# final layout with the sign-off's parasitics, at the slow and fast corners.
+GATING_DIR = $(LP_CHECK_DIR)/gating_$(REVISION)
+
+.PHONY: report-gating
+
+# $(1) corner, $(2) parasitics
+define gating_paths
+	GATING_CORNER=$(1) GATING_DB=$(RESULTS)/6_final.odb GATING_SDC=$(abspath $(FLOW_SDC)) \
+	  GATING_SPEF=$(abspath $(BUILD_ROOT))/signoff/tsync-$(REVISION)/parasitics/$(2).spef \
+	  GATING_REPORT=$(GATING_DIR)/gating_$(1).txt timeout $(CHECK_TIMEOUT) $(ORFS_RUN) NUM_CORES=$(CHECK_THREADS) \
+	  LOG_DIR=$(GATING_DIR) REPORTS_DIR=$(GATING_DIR) OBJECTS_DIR=$(GATING_DIR) \
+	  RUN_SCRIPT=$(CURDIR)/power/report_gating.tcl RUN_LOG_NAME_STEM=gating_$(1) run > /dev/null 2>&1 \
+	  || { tail -n 20 $(GATING_DIR)/gating_$(1).log; exit 1; }
+endef
+
+report-gating:
+	mkdir -p $(GATING_DIR)
+	$(call gating_paths,slow,slow_1p08V_125C)
+	$(call gating_paths,fast,fast_1p32V_m40C)
+	cat $(GATING_DIR)/gating_slow.txt $(GATING_DIR)/gating_fast.txt
