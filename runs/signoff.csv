@@ -27,6 +27,20 @@ tsync-base_eco1,setup_slack_ns,0.476019
 tsync-base_eco1,synth_cells,30916
 tsync-base_eco1,timed_endpoints,24251
 tsync-base_eco1,wire_length_um,1.93887e+06
+tsync-base_lp,bench_burst_cycles,2940
+tsync-base_lp,cell_area_um2,631952
+tsync-base_lp,core_area_um2,2.86513e+06
+tsync-base_lp,die_area_um2,2.99988e+06
+tsync-base_lp,excepted_endpoints,6542
+tsync-base_lp,exceptions,14
+tsync-base_lp,hold_slack_ns,0.063493
+tsync-base_lp,max_delays_ns,58.749
+tsync-base_lp,period_ns,8.333
+tsync-base_lp,power_mw,28.469
+tsync-base_lp,setup_slack_ns,0.496311
+tsync-base_lp,synth_cells,30809
+tsync-base_lp,timed_endpoints,24337
+tsync-base_lp,wire_length_um,1.95566e+06
 tsync-reduced,bench_burst_cycles,2940
 tsync-reduced,cell_area_um2,624887
 tsync-reduced,core_area_um2,2.57314e+06
@@ -55,3 +69,17 @@ tsync-reduced_eco1,setup_slack_ns,0.752386
 tsync-reduced_eco1,synth_cells,30916
 tsync-reduced_eco1,timed_endpoints,24249
 tsync-reduced_eco1,wire_length_um,1.96106e+06
+tsync-reduced_lp,bench_burst_cycles,2940
+tsync-reduced_lp,cell_area_um2,629613
+tsync-reduced_lp,core_area_um2,2.57314e+06
+tsync-reduced_lp,die_area_um2,2.70359e+06
+tsync-reduced_lp,excepted_endpoints,6542
+tsync-reduced_lp,exceptions,14
+tsync-reduced_lp,hold_slack_ns,0.098212
+tsync-reduced_lp,max_delays_ns,58.749
+tsync-reduced_lp,period_ns,8.333
+tsync-reduced_lp,power_mw,28.3781
+tsync-reduced_lp,setup_slack_ns,0.810632
+tsync-reduced_lp,synth_cells,30809
+tsync-reduced_lp,timed_endpoints,24337
+tsync-reduced_lp,wire_length_um,1.99133e+06
