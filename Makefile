@@ -209,14 +209,14 @@ record-pictures:
 # LP_SIGNOFF_ARGS go to the ECO and low-power revisions alone.
 #
 # A sign-off peaks at SIGNOFF_PEAK_GB of resident memory with its DRC
-# (14.48 GB measured, run record power_recovery), so no more run side by
+# (15.87 GB measured, run record power_recovery), so no more run side by
 # side than the machine's memory holds with 3 GB left for the system. Each run's peak is written to build/signoff/memory_REVISION.txt,
 # and the checksums of the final GDS to build/signoff/final_gds.sha256.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 4
-SIGNOFF_PEAK_GB ?= 14.5
+SIGNOFF_PEAK_GB ?= 16
 MEMORY_GB := $(shell awk '/^MemTotal/ { print int($$2 / 1048576) }' /proc/meminfo)
 SIGNOFF_PARALLEL ?= $(shell echo $(MEMORY_GB) $(SIGNOFF_PEAK_GB) | awk '{ n = int(($$1 - 3) / $$2); print (n < 1 ? 1 : n) }')
 RELEASE_REVISIONS = base reduced

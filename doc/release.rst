@@ -1,6 +1,46 @@
 tsync releases
 ==============
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 delivers both outlines with release 1.1's function at 15% lower
+power, as the revisions ``base_lp`` and ``reduced_lp``. They have the outline,
+pins, supply pins, supply feed, macro places and power grid of base_eco1 and
+reduced_eco1. Synthesis of the patched RTL is followed by a step that puts
+a clock gate (sg13g2_slgcp_1) in front of every group of three or more
+registers that hold through a shared enable, 76 gates on 1,309 registers,
+proved equal to the patched RTL. The scan step joins every gate's test
+enable to scan_en, base_lp stitches eight new chains, and reduced_lp is
+held to base_lp's scan-inserted netlist. The clock trees are built in one
+call through every gate and are bounded at 0.2 ns of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Power (mW)
+     - Setup, hold (ns)
+   * - base_lp
+     - SIGNOFF PASS, 30 checks (recorded)
+     - 28.47, goal 29.4
+     - +0.496, +0.063
+   * - reduced_lp
+     - SIGNOFF PASS, 31 checks (recorded)
+     - 28.38, goal 29.2
+     - +0.811, +0.098
+
+The figures are those of run record power_recovery, made in the working
+build at commit eb7503c. Clock latency moved (integration notes, Low-power
+revisions): the chip must take the new views and balance its root against
+the new mean insertion.
+
+Not yet done, so release 2.0 has no release commit: the run of ``make
+signoff`` from a clean checkout with an empty build folder, which also
+rebuilds releases 1.0 and 1.1 and gives the GDS checksums of all six
+revisions, and the ``--release`` run of base_lp and reduced_lp.
+
 Release 1.1
 -----------
 

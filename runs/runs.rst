@@ -204,6 +204,28 @@ core.
      - 0
      - as eco1 (same GDS)
      - release_1_1.rst
+   * - power_recovery, first record, base_lp and reduced_lp
+     - gated netlist (groups of four, first gate step), tree bound 0.4 ns
+     - sign-off --record: base_lp SIGNOFF PASS at 28.74 mW, reduced_lp
+       SIGNOFF FAIL on its goal at 29.42 mW
+     - +0.388, +0.677
+     - 0
+     - +0.063, +0.115
+     - 0
+     - 0
+     - 631,805 um2, 631,778 um2
+     - power_recovery.rst
+   * - power_recovery, base_lp and reduced_lp
+     - gated netlist (groups of three, 76 gates), tree bound 0.2 ns, commit
+       eb7503c, working build
+     - sign-off --record, SIGNOFF PASS on both, 28.47 and 28.38 mW
+     - +0.496, +0.811
+     - 0
+     - +0.063, +0.098
+     - 0
+     - 0
+     - 631,952 um2, 629,610 um2
+     - power_recovery.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
