@@ -9,9 +9,11 @@ reduced_lp 31 with the frozen logic check against base_lp's scan-inserted
 netlist), met their power goals, and passed every revision check (clock,
 current density, clock trunk, fill margin, timing views, trial top).
 ``runs/signoff.csv`` holds their rows. A run of both without ``--record``
-followed in the same build, with its own output folders. The release run
-from a clean checkout and the ``--release`` run are not made yet (see the
-end of this record).
+followed in the same build (``signoff run signoff/tsync_lp.toml -D
+variant=... --out build/signoff/plain-...``): SIGNOFF PASS on base_lp (31
+checks) and reduced_lp (32), the record check comparing 16 of 16 figures
+with the recorded rows. The release run from a clean checkout is not made
+yet (see the end of this record).
 
 .. list-table::
    :header-rows: 1
