@@ -36,10 +36,11 @@ build at commit eb7503c. Clock latency moved (integration notes, Low-power
 revisions): the chip must take the new views and balance its root against
 the new mean insertion.
 
-Not yet done, so release 2.0 has no release commit: the run of ``make
-signoff`` from a clean checkout with an empty build folder, which also
-rebuilds releases 1.0 and 1.1 and gives the GDS checksums of all six
-revisions, and the ``--release`` run of base_lp and reduced_lp.
+In the same build both passed a run without ``--record`` and then
+``--release`` (SIGNOFF PASS, 31 and 32 checks, nothing open). Not yet done,
+so release 2.0 has no release commit: the run of ``make signoff`` from a
+clean checkout with an empty build folder, which also rebuilds releases 1.0
+and 1.1 and gives the GDS checksums of all six revisions.
 
 Release 1.1
 -----------

@@ -12,8 +12,10 @@ current density, clock trunk, fill margin, timing views, trial top).
 followed in the same build (``signoff run signoff/tsync_lp.toml -D
 variant=... --out build/signoff/plain-...``): SIGNOFF PASS on base_lp (31
 checks) and reduced_lp (32), the record check comparing 16 of 16 figures
-with the recorded rows. The release run from a clean checkout is not made
-yet (see the end of this record).
+with the recorded rows. Then ``--release`` on both in the same build
+(``--out build/signoff/release-...``): SIGNOFF PASS on base_lp (31 checks)
+and reduced_lp (32), nothing open. The release run from a clean checkout
+is not made yet (see the end of this record).
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +430,7 @@ Not done yet
 ------------
 
 ``make signoff`` from a clean checkout with an empty build folder has not
-been run for release 2.0, nor ``--release`` on base_lp and reduced_lp. With
+been run for release 2.0. With
 two sign-offs side by side the clean run takes three waves of about 65
 minutes each, besides 40 minutes of layout, so it did not fit in the time
 left after the recorded run. Release 1.0 and 1.1's byte-for-byte rebuild at

@@ -226,6 +226,17 @@ core.
      - 0
      - 631,952 um2, 629,610 um2
      - power_recovery.rst
+   * - power_recovery, plain and release bars, base_lp and reduced_lp
+     - as the row above, working build
+     - sign-off without --record, then --release, SIGNOFF PASS on both each
+       time
+     - +0.496, +0.811
+     - 0
+     - +0.063, +0.098
+     - 0
+     - 0
+     - as the row above
+     - power_recovery.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
