@@ -401,10 +401,12 @@ R-14 to R-16. Each row names the run that covers it.
      - Each run's peak memory is measured, and ``make signoff`` runs no more
        side by side than the memory holds.
      - build/signoff/memory_REVISION.txt of every sign-off run; the release
-       2.0 run from a clean checkout
+       2.0 run from a clean checkout (run record release_2_0: two side by
+       side, largest peak 11.59 GB, exit 0)
    * - R-16
      - The release records gave no GDS checksums.
      - low
      - ``make signoff`` writes the sha256 of each final GDS, and the release
        records and notes carry them.
-     - run records release_1_1 and power_recovery; release notes
+     - run records release_1_1 and release_2_0 (all six revisions);
+       release notes

@@ -1,8 +1,8 @@
 tsync releases
 ==============
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
 Release 2.0 delivers both outlines with release 1.1's function at 15% lower
 power, as the revisions ``base_lp`` and ``reduced_lp``. They have the outline,
@@ -37,10 +37,66 @@ revisions): the chip must take the new views and balance its root against
 the new mean insertion.
 
 In the same build both passed a run without ``--record`` and then
-``--release`` (SIGNOFF PASS, 31 and 32 checks, nothing open). Not yet done,
-so release 2.0 has no release commit: the run of ``make signoff`` from a
-clean checkout with an empty build folder, which also rebuilds releases 1.0
-and 1.1 and gives the GDS checksums of all six revisions.
+``--release`` (SIGNOFF PASS, 31 and 32 checks, nothing open).
+
+Release 2.0 is commit 79a7906. It was judged from a clean checkout of that
+commit with an empty build folder, by ``make signoff
+SIGNOFF_ARGS=--release`` (run record Release 2.0 sign-off), which rebuilt
+all six revisions: base_lp and reduced_lp gave SIGNOFF PASS with nothing
+open (31 and 32 checks) and the figures above to the last printed digit;
+base, reduced, base_eco1 and reduced_eco1 gave SIGNOFF PASS with nothing
+open and release 1.1's GDS byte for byte, so releases 1.0 and 1.1 still
+build at this commit. Every project check, the ECO's and the low-power
+revisions' own checks passed, and the target ended with exit 0 after 149.5
+minutes, running two sign-offs side by side (peak 11.59 GB each at most).
+In that run the lock check was not applicable on the first four revisions,
+because the checkout stood where the locked files were not beside it; it
+passed on each of them alone afterwards, and each passed a full
+``--release`` run again in the same build. The sha256 checksums of the
+final GDS, from that release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - sha256 of final.gds
+   * - base
+     - dc063fa1ba55ec4cc7e4a36a69b8aa497ec17f588962b7030aa2429ac1da560a
+   * - reduced
+     - 6735739586fabb1342a41e714bbb64fa4ed11450a507a83222919ddf7ae4c100
+   * - base_eco1
+     - f8363dcf6c6731c9714cd969ca16b21f6bbd60a45bb624fb5362218678149c96
+   * - reduced_eco1
+     - ca6c8556543d0d36d02466ff05a23671193f6e6f9549a149466db5cad0240c49
+   * - base_lp
+     - 724310739f02940218570504730e452cd73ca7c316309774f9e6f05323445757
+   * - reduced_lp
+     - 7f8762f643368fdbc49f5fc7271d4f568eb14ab204073560efd2bb4c73bb2234
+
+Deliverables added in release 2.0:
+
+- ``flow/clock_gates.py`` (the clock-gate step on the synthesized netlist)
+  and ``flow/scan_gates.tcl`` (test enables of every clock gate to
+  scan_en),
+- ``power/`` (the low-power revisions' make include, the gating report
+  and the power tables), ``checks/same_abstract.py`` and
+  ``checks/memory_peak.py``,
+- ``signoff/tsync_lp.toml`` with ``base_lp.toml``, ``reduced_lp.toml`` and
+  the supply points of each low-power revision,
+- ``views/base_lp/``, ``views/reduced_lp/``.
+
+Known limits of release 2.0, beside those of release 1.1:
+
+- The clock gates are put in by a step on the synthesized netlist, not by
+  the synthesis itself, whose own gating took 33 of 389 candidate bits. The
+  step's netlist is proved equal to the patched RTL.
+- base_lp's hold slack at the fast corner is +0.063 ns, below release 1.1's
+  +0.104 ns for base.
+- The views of release 1.1 do not fit the low-power revisions: clock
+  latency moved by +0.08 to +0.21 ns (integration notes).
+- The RTL-level savings listed in run record power_recovery (SRAMs enabled
+  while idle, the LLR beat queue's unused entries, constant registers) are
+  left for a later RTL change.
 
 Release 1.1
 -----------

@@ -15,7 +15,7 @@ checks) and reduced_lp (32), the record check comparing 16 of 16 figures
 with the recorded rows. Then ``--release`` on both in the same build
 (``--out build/signoff/release-...``): SIGNOFF PASS on base_lp (31 checks)
 and reduced_lp (32), nothing open. The release run from a clean checkout
-is not made yet (see the end of this record).
+followed at commit 79a7906 (run record release_2_0).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ is not made yet (see the end of this record).
    * - Synthesized cells, cell area
      -
      - 30,809, 631,952 um2
-     - 30,809, 629,610 um2
+     - 30,809, 629,613 um2
    * - Hold buffers in the final layout
      -
      - 3,626 (base: 3,577)
@@ -426,13 +426,11 @@ What failed on the way
 - Hold at the fast corner is +0.063 ns on base_lp, below release 1.1's
   +0.104 ns, with the repair's 0.2 ns margin unchanged.
 
-Not done yet
-------------
+Release run
+-----------
 
-``make signoff`` from a clean checkout with an empty build folder has not
-been run for release 2.0. With
-two sign-offs side by side the clean run takes three waves of about 65
-minutes each, besides 40 minutes of layout, so it did not fit in the time
-left after the recorded run. Release 1.0 and 1.1's byte-for-byte rebuild at
-this commit was seen for base's routed DEF only (equal to the release 1.1
-build's), not for the four GDS.
+At the time of this record, ``make signoff`` from a clean checkout had not
+been run for release 2.0. It was run afterwards at commit 79a7906 (run
+record release_2_0): SIGNOFF PASS on all six revisions, the figures of
+base_lp and reduced_lp equal to this record's, and the four GDS of releases
+1.0 and 1.1 byte for byte release 1.1's.

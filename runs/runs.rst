@@ -224,7 +224,7 @@ core.
      - +0.063, +0.098
      - 0
      - 0
-     - 631,952 um2, 629,610 um2
+     - 631,952 um2, 629,613 um2
      - power_recovery.rst
    * - power_recovery, plain and release bars, base_lp and reduced_lp
      - as the row above, working build
@@ -237,6 +237,17 @@ core.
      - 0
      - as the row above
      - power_recovery.rst
+   * - release_2_0, all six revisions
+     - commit 79a7906 from a clean checkout, empty build folder
+     - make signoff with sign-off --release, SIGNOFF PASS on all six (lock
+       check on the first four in runs of their own), every project check passed
+     - +0.476, +0.752, +0.476, +0.752, +0.496, +0.811
+     - 0
+     - +0.104, +0.082, +0.104, +0.082, +0.063, +0.098
+     - 0
+     - 0
+     - release 1.1's four GDS byte for byte; 631,952 um2, 629,613 um2
+     - release_2_0.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
