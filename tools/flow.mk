@@ -15,7 +15,7 @@ endif
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
-  REVISION=$(or $(LP_OF),$(REVISION)) $(if $(LP_OF),LOW_POWER=1) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  REVISION=$(or $(LP_OF),$(REVISION)) $(if $(LP_OF),LOW_POWER=1) $(if $(GRADE),GRADE=$(GRADE)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(OBJECTS) \
   SCAN_NETLIST=$(abspath $(SCAN_NETLIST)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -86,7 +86,7 @@ endef
 # specification's 0.6 ns for routing. The low-power revisions are held to
 # 0.2 ns: at 0.4 ns reduced_lp's tree kept its SRAM clock pins 0.44 ns early
 # and took 0.45 mW more clock power than base_lp's balanced tree.
-ORFS_BACKEND = $(ORFS) PRE_CTS_TCL=$(CURDIR)/tools/hooks/pre_cts.tcl CTS_TOOL_ARGS="-max_skew $(if $(LP_OF),0.2,0.4)"
+ORFS_BACKEND = $(ORFS) PRE_CTS_TCL=$(CURDIR)/tools/hooks/pre_cts.tcl CTS_TOOL_ARGS="-max_skew $(if $(LP_OF),0.2,0.4)$(if $(GRADE), -latency_as_skew)"
 
 CTS_SCRIPTS   = tools/hooks/pre_cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
 GRT_SCRIPTS   = flow/fastroute.tcl flow/macro_antennas.tcl flow/antennas.tcl

@@ -38,3 +38,18 @@ lp-equiv-selftest: $(LP_NETLIST) $(ECO_EQ_REF)
 	  echo "lp-equiv-selftest: the copy with a moved gate ended with exit $$status, 1 or 2 expected" >&2; exit 1; fi; \
 	grep -Eq 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(LP_EQ_DIR)/selftest/run.log; \
 	echo "lp-equiv-selftest: the copy with a moved gate was not proved (exit $$status)"
+
+# EQUIVALENCE OF THE SPEED GRADE'S GATED NETLIST
+# The same proof on the grade's gated netlist, with the stages of its own
+# synthesis as hints.
+.PHONY: grade-equiv
+
+grade-equiv: ECO_EQ_STAGES = $(GRADE_SYNTH_DIR)/stages
+grade-equiv: ECO_EQ_JOB = tools/eqcheck/lp.yaml
+
+grade-equiv: $(GRADE_NETLIST) $(ECO_EQ_REF)
+	$(call eco1_equiv_job,$(LP_EQ_DIR)/grade_130,$(GRADE_NETLIST))
+	@status=$$(cat $(LP_EQ_DIR)/grade_130/exit_code); \
+	if [ "$$status" != 0 ]; then \
+	  echo "grade-equiv: $(GRADE_NETLIST) is not proved equal to the patched RTL (exit $$status)" >&2; exit 1; fi; \
+	echo "grade-equiv: $(GRADE_NETLIST) proved equal to the patched RTL ($(ECO_RTL))"

@@ -12,7 +12,10 @@ RTL_LIST ?= rtl/files.f
 RTL_SOURCES = $(if $(wildcard $(RTL_LIST)),$(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST)))
 
 # SYNTHESIS
+# SYNTH_SDC and SYNTH_DEFINES (comma-separated) serve the speed grade.
 SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/tsync.sdc
+SYNTH_DEFINES ?=
 SYNTH_NETLIST := $(SYNTH_DIR)/tsync.v
 
 .PHONY: synth synth-ref eqcheck FORCE
@@ -23,18 +26,21 @@ synth: $(SYNTH_NETLIST)
 # another order rebuilds the netlist and the reference.
 SYNTH_ORDER_FILE := $(SYNTH_DIR)/farrow_order
 
+# The defines join it, so a run with other defines rebuilds them too.
+SYNTH_KEY = $(or $(FARROW_ORDER),default)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES))
+
 $(SYNTH_ORDER_FILE): FORCE
 	mkdir -p $(SYNTH_DIR)
-	echo '$(or $(FARROW_ORDER),default)' | cmp -s - $@ || echo '$(or $(FARROW_ORDER),default)' > $@
+	echo '$(SYNTH_KEY)' | cmp -s - $@ || echo '$(SYNTH_KEY)' > $@
 
 # A constraint that names nothing is only a warning in synthesis, so the log
 # is searched for it and the netlist is removed.
-$(SYNTH_NETLIST): tools/synth.tcl constraints/tsync.sdc $(SYNTH_ORDER_FILE) $(RTL_LIST) $(RTL_SOURCES)
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(SYNTH_ORDER_FILE) $(RTL_LIST) $(RTL_SOURCES)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) $(or $(FARROW_ORDER),default) > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) $(or $(FARROW_ORDER),default) $(SYNTH_SDC) '$(SYNTH_DEFINES)' > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-	if grep -n 'SDC-002.*tsync\.sdc' $(SYNTH_DIR)/synth.log; then \
-	    echo "synth: constraints/tsync.sdc has lines that synthesis could not apply"; rm -f $@; exit 1; fi
+	if grep -n 'SDC-002.*$(subst .,\.,$(notdir $(SYNTH_SDC)))' $(SYNTH_DIR)/synth.log; then \
+	    echo "synth: $(SYNTH_SDC) has lines that synthesis could not apply"; rm -f $@; exit 1; fi
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/counts.txt
 

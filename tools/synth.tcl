@@ -1,7 +1,12 @@
-if {[llength $argv] != 3} {
-    error "usage: gatesyn tools/synth.tcl FILE_LIST OUT_DIR FARROW_ORDER"
+# The constraints default to the release's; a speed grade names its own,
+# and any defines that its RTL needs (NAME or NAME=VALUE, comma-separated).
+if {[llength $argv] < 3 || [llength $argv] > 5} {
+    error "usage: gatesyn tools/synth.tcl FILE_LIST OUT_DIR FARROW_ORDER ?SDC? ?DEFINES?"
 }
-lassign $argv file_list out_dir farrow_order
+lassign $argv file_list out_dir farrow_order sdc_file defines
+if {$sdc_file eq ""} {
+    set sdc_file constraints/tsync.sdc
+}
 set pdk [expr {[info exists env(PDK_ROOT)] ? $env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
 file mkdir $out_dir
 
@@ -39,15 +44,20 @@ foreach line [split [read $handle] "\n"] {
     lappend sources $line
 }
 close $handle
-if {$farrow_order eq "default"} {
-    read_rtl -top tsync {*}$sources
-} else {
-    read_rtl -top tsync -parameter FARROW_ORDER=$farrow_order {*}$sources
+set options {}
+if {$farrow_order ne "default"} {
+    lappend options -parameter FARROW_ORDER=$farrow_order
 }
+foreach define [split $defines ","] {
+    if {$define ne ""} {
+        lappend options -define $define
+    }
+}
+read_rtl -top tsync {*}$options {*}$sources
 
 # CONSTRAINTS
 set ::SIGNOFF_MODE func
-read_sdc -read_dir /opt/signoff constraints/tsync.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Instantiated clock gates stay, also one whose enable turns out constant.
 set clock_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
