@@ -13,9 +13,9 @@ REPORTS     = $(abspath $(RUN_DIR))/reports
 OBJECTS     = $(abspath $(RUN_DIR))/objects
 
 # NETLIST
+FLOW_SDC ?= constraints/tsync.sdc
 # The base revision places the synthesized netlist. The reduced revision
 # places the base revision's scan-inserted netlist and never stitches again.
-FLOW_SDC ?= constraints/tsync.sdc
 LP_NETLIST = $(BUILD_ROOT)/lp/tsync.v
 ifeq ($(REVISION),base)
 NETLIST      ?= build/synth/tsync.v
@@ -37,8 +37,27 @@ else ifeq ($(REVISION),reduced_lp)
 LP_OF        := reduced
 NETLIST      ?= $(BUILD_ROOT)/base_lp/results/tsync_scan.v
 SCAN_NETLIST ?= $(NETLIST)
+else ifeq ($(REVISION),base_130)
+# The speed grade places the gated synthesis of the patched RTL at 130 MHz
+# in the outlines of the low-power revisions, and stitches it once, in
+# base_130.
+LP_OF        := base
+GRADE        := 130
+NETLIST      ?= $(BUILD_ROOT)/lp_130/tsync.v
+SCAN_NETLIST ?= $(RUN_DIR)/results/tsync_scan.v
+else ifeq ($(REVISION),reduced_130)
+LP_OF        := reduced
+GRADE        := 130
+NETLIST      ?= $(BUILD_ROOT)/base_130/results/tsync_scan.v
+SCAN_NETLIST ?= $(NETLIST)
 else
-$(error REVISION must be base, reduced, base_eco1, reduced_eco1, base_lp or reduced_lp)
+$(error REVISION must be base, reduced, base_eco1, reduced_eco1, base_lp, reduced_lp, base_130 or reduced_130)
+endif
+
+# The speed grade's constraints differ from the release's in core_clk's
+# period alone.
+ifneq ($(GRADE),)
+FLOW_SDC := constraints/tsync_$(GRADE).sdc
 endif
 
 # The release revision whose floorplan, pins and settings a revision keeps.
@@ -51,7 +70,7 @@ FLOORPLAN_SCRIPTS += flow/scan_gates.tcl
 endif
 
 .PHONY: all synth floorplan global-place place cts global-route route final report-place report-route check check-floorplan check-selftest eqcheck-place early picture ci clean
-.PHONY: signoff signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp signoff-quick record-pictures ci-signoff
+.PHONY: signoff signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp signoff-base_130 signoff-reduced_130 signoff-quick record-pictures ci-signoff
 
 all: place
 
@@ -67,6 +86,7 @@ include tools/flow.mk
 include eco/eco.mk
 include power/power.mk
 include tools/power.mk
+include grade/grade.mk
 
 # PROJECT CHECKS
 include tools/checks.mk
@@ -113,7 +133,7 @@ CHECK_DEF ?= $(RESULTS)/3_place.def
 # west, south and east pins. An ECO revision keeps those of its release
 # revision.
 # The low-power revisions hold to base_lp's chains and pins in the same way.
-STITCHED = $(if $(LP_OF),base_lp,base)
+STITCHED = $(if $(GRADE),base_$(GRADE),$(if $(LP_OF),base_lp,base))
 PINNED   = $(if $(LP_OF),$(REVISION),$(FLOW_REVISION))
 ifeq ($(FLOW_REVISION),reduced)
 BASE_PINS = --base-pins $(BUILD_ROOT)/$(STITCHED)/results/tsync_pins.txt $(if $(wildcard $(BUILD_ROOT)/$(STITCHED)/final.def),--base-def $(BUILD_ROOT)/$(STITCHED)/final.def)
@@ -225,8 +245,12 @@ LP_REVISIONS = base_lp reduced_lp
 REVISIONS = $(RELEASE_REVISIONS) $(ECO_REVISIONS) $(LP_REVISIONS)
 REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top
 
-signoff_config = $(if $(filter $(ECO_REVISIONS),$(1)),signoff/tsync_eco1.toml,$(if $(filter $(LP_REVISIONS),$(1)),signoff/tsync_lp.toml,signoff/tsync.toml))
-signoff_args = $(if $(filter $(ECO_REVISIONS),$(1)),$(ECO_SIGNOFF_ARGS),$(if $(filter $(LP_REVISIONS),$(1)),$(LP_SIGNOFF_ARGS),$(SIGNOFF_ARGS)))
+# The speed grade's revisions are signed off one by one (make signoff-base_130,
+# make signoff-reduced_130) until the grade closes; make signoff leaves them out.
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+signoff_config = $(if $(filter $(ECO_REVISIONS),$(1)),signoff/tsync_eco1.toml,$(if $(filter $(LP_REVISIONS),$(1)),signoff/tsync_lp.toml,$(if $(filter $(GRADE_REVISIONS),$(1)),signoff/tsync_130.toml,signoff/tsync.toml)))
+signoff_args = $(if $(filter $(ECO_REVISIONS),$(1)),$(ECO_SIGNOFF_ARGS),$(if $(filter $(LP_REVISIONS),$(1)),$(LP_SIGNOFF_ARGS),$(if $(filter $(GRADE_REVISIONS),$(1)),$(GRADE_SIGNOFF_ARGS),$(SIGNOFF_ARGS))))
 
 signoff:
 	$(MAKE) --no-print-directory final REVISION=base
@@ -247,8 +271,8 @@ signoff:
 	  | tee $(BUILD_ROOT)/signoff/final_gds.sha256 || status=1; \
 	exit $$status
 
-.PHONY: $(addprefix signoff-revision-,$(REVISIONS))
-$(addprefix signoff-revision-,$(REVISIONS)): signoff-revision-%:
+.PHONY: $(addprefix signoff-revision-,$(REVISIONS) $(GRADE_REVISIONS))
+$(addprefix signoff-revision-,$(REVISIONS) $(GRADE_REVISIONS)): signoff-revision-%:
 	mkdir -p $(BUILD_ROOT)/signoff
 	python3 checks/memory_peak.py --pid $$$$ --out $(BUILD_ROOT)/signoff/memory_$*.txt & \
 	status=0; \
@@ -266,9 +290,12 @@ BUILT_BEFORE_base_eco1    = base base_eco1
 BUILT_BEFORE_reduced_eco1 = base reduced base_eco1 reduced_eco1
 BUILT_BEFORE_base_lp      = base_lp
 BUILT_BEFORE_reduced_lp   = base_lp reduced_lp
+BUILT_BEFORE_base_130     = base_130
+BUILT_BEFORE_reduced_130  = base_130 reduced_130
 
-signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp: signoff-%:
+signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp signoff-base_130 signoff-reduced_130: signoff-%:
 	$(if $(filter $(LP_REVISIONS),$*),$(MAKE) --no-print-directory eco1-source eco1-synth)
+	$(if $(filter $(GRADE_REVISIONS),$*),$(MAKE) --no-print-directory grade-source grade-synth)
 	for revision in $(BUILT_BEFORE_$*); do $(MAKE) --no-print-directory final REVISION=$$revision || exit 1; done
 	$(if $(filter $(ECO_REVISIONS),$*),$(MAKE) --no-print-directory eco1-source eco1-synth)
 	$(MAKE) --no-print-directory report-route REVISION=$*

@@ -410,3 +410,63 @@ R-14 to R-16. Each row names the run that covers it.
        records and notes carry them.
      - run records release_1_1 and release_2_0 (all six revisions);
        release notes
+
+Speed grade (after release 2.0)
+-------------------------------
+
+The plan's section on the 130 MHz speed grade was reviewed by reading,
+against the requirements, release 2.0's records, the RTL and the kit's
+Liberty. Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - An estimate without the fill leaves the base outline about 0.38 ns
+       short on the Horner-to-derotator path, and the reduced outline's SRAM
+       read fails once the fill is counted; global route would hide both
+       until sign-off.
+     - high
+     - Every measure, and the decision on an added stage, is judged by
+       extracted setup slack with the fill margin taken off, at least 0 in
+       both outlines.
+     - check-fill-margin on base_130 and reduced_130; the before-and-after
+       table per measure in run record speed_grade
+   * - SG-2
+     - A parameter whose default keeps today's structure is never seen by
+       the sign-off's bench, coverage, register comparison or the latency
+       check, and the released design file carries 8.333 ns.
+     - high
+     - The grade has its own design file at 7.692 ns, with a define for
+       any stage, and constraints that differ only in the period; every
+       project check reads them.
+     - ``signoff run signoff/tsync_130.toml --only rtl,equiv,bench``;
+       check-latency on the grade and on release 2.0; the release GDS
+       checksums
+   * - SG-3
+     - The failing product is a single 16x16 multiplication, so a register
+       before or after it gains nothing, and a carry-save cut of eight
+       products costs about 512 scan flops, more than the reduced
+       outline's headroom.
+     - medium
+     - A cut must fall inside the products or split the Horner step, and
+       its flops are budgeted against the reduced outline's utilization
+       together with upsizing and hold buffers.
+     - check-utilization on reduced_130; the stage's flop count in run
+       record speed_grade
+   * - SG-4
+     - An est_* budget taken as 2.84 ns less the insertion delay would pull
+       the estimate registers away from their clock gate, though the
+       constraints count from the mean register arrival.
+     - low
+     - Each interface's budget inside the block counts from the mean
+       arrival (est_* 2.84 ns, sym_* 4.14 ns, desc_* 3.64 ns, llr_*
+       3.24 ns), with no placement rule for it.
+     - the sign-off's port slacks on base_130 and reduced_130; the worst
+       path of each interface in run record speed_grade

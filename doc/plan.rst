@@ -543,6 +543,62 @@ RTL-level savings are left for a later change: the SRAMs are enabled while
 idle, the LLR beat queue uses one of its eight entries, and the keep policy
 holds constant registers.
 
+Speed grade: release 3.0 at 130 MHz
+-----------------------------------
+
+Release 2.0 closes at 120 MHz with +0.496 ns (base_lp) and +0.811 ns
+(reduced_lp) of setup slack at the slow corner, and +0.287 ns and
++0.677 ns once the fill margin is taken off. Release 3.0 is a speed grade
+of release 2.0 in both outlines: core_clk at 130 MHz (7.692 ns) at the
+slow corner with 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty, and
+hold met at the fast corner. chan_clk stays at 96 MHz and scan shift at
+25 MHz. A burst then takes at most 3,072 cycles, about 42,300 bursts/s per
+estimator. Taking 0.641 ns off release 2.0's fill-margin figures leaves
+-0.354 ns (base) and +0.036 ns (reduced): the base outline needs about
+0.4 ns, and the reduced outline the same measures to keep a margin.
+
+- Function. Release 2.0's: the patched RTL, the same clock-gate step, and
+  the released bench, case files, model and final-pass patch. The gated
+  netlist of the grade is proved equal to the patched RTL.
+- Limits. The grade's limits differ from release 2.0's in core_clk's
+  functional period alone. Port delays stay in nanoseconds and count from
+  the mean register arrival, so each interface keeps inside the block:
+  est_* 2.84 ns, sym_* 4.14 ns, desc_* 3.64 ns, llr_* 3.24 ns
+  (7.692 ns less the outside budget and 0.25 ns), less the launching
+  register's offset from the mean and the OCV on the clock path that is
+  not shared. Insertion stays within 2.7 ns, skew within 0.6 ns per
+  domain, SRAM clock pins included, and symbol latency within 13 cycles.
+- Design file and constraints. The grade has a design file of its own,
+  written from the patched copy's, with core_clk at 7.692 ns and any
+  define that the grade's RTL needs, and constraints generated from the
+  release's with only the period changed. Every project check of the grade
+  reads those.
+- Power. The chip's budget for the block is release 1.1's power: at most
+  34.57 mW (base_130) and 34.33 mW (reduced_130) on the sustained
+  workload, goals of the grade's sign-off.
+- Measures, in this order, each judged by extracted setup slack after
+  routing with the fill margin taken off, at least 0 in both outlines
+  (global route is used only to reject ideas):
+
+  1. Synthesis and repair at 7.692 ns, with the same clock-gate step.
+  2. The sample-buffer reads: each buffer's capture registers, found by
+     query from its read-data pins, are placed at its read-pin edge before
+     detailed placement, and its read clocks are scheduled early in the
+     tree, within the skew limit of 0.6 ns per domain and the 0.5 ns stop
+     at the clock-tree stage.
+  3. Only if the Farrow or derotator chain still fails: one register stage
+     in the symbol path (latency 11 to 12 of 13), inside the products or
+     splitting the Horner step, selected by a define of the grade's design
+     file, with its flops counted against the reduced outline's
+     utilization.
+
+- Layout. The outline, pins, supply pins, chip feed, power grid, decap,
+  fill, spares, clock trunk rule, hold margin and fill margin of release
+  2.0. Macros stay where they are unless the paths give a reason. base_130
+  stitches its own chains, and reduced_130 is held to base_130's
+  scan-inserted netlist.
+- Releases 1.0, 1.1 and 2.0 still build byte for byte from the same commit.
+
 Levels
 ------
 

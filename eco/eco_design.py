@@ -16,6 +16,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy", required=True, help="folder of the patched copy, from the project's root")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="a speed grade's period of a clock, also its target")
+    parser.add_argument("--sdc", help="a speed grade's constraints in place of the release's")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME[=VALUE]",
+                        help="a define of the grade's RTL, also given to the bench")
     arguments = parser.parse_args()
 
     with open(os.path.join(arguments.copy, "design.json")) as handle:
@@ -31,7 +36,21 @@ def main():
     cases = rebase("tests/cases", arguments.copy)
     bench["plusargs"] = [entry + " +cases=" + cases for entry in bench["plusargs"]]
 
-    for path in design["files"] + bench["files"] + bench["data"] + [design["model"]]:
+    # A speed grade changes periods, constraints and defines, nothing else.
+    clocks = {clock["port"]: clock for clock in design["clocks"]}
+    for entry in arguments.period:
+        port, _, period = entry.partition("=")
+        if port not in clocks or not period:
+            sys.exit("eco_design.py: --period %s names no clock of the design" % entry)
+        clocks[port]["period_ns"] = float(period)
+        clocks[port]["target_ns"] = float(period)
+    if arguments.sdc:
+        design["flow"]["sdc"] = [arguments.sdc]
+    if arguments.define:
+        design["defines"] = list(arguments.define)
+        bench["defines"] = list(arguments.define)
+
+    for path in design["files"] + bench["files"] + bench["data"] + [design["model"]] + design["flow"]["sdc"]:
         if not os.path.exists(path):
             sys.exit("eco_design.py: %s is missing" % path)
 

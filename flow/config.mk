@@ -61,6 +61,27 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_gates.tcl
 endif
 endif
 
+# SPEED GRADE
+# The grade's revisions place each sample buffer's capture registers at its
+# read pins before detailed placement, and schedule its read clocks early in
+# the tree.
+# CAPTURE_PLACE = 0 and READ_CLOCK_EARLY_NS = 0 turn the two off, as in the
+# grade's first layout.
+export GRADE ?=
+export CAPTURE_PLACE ?= 1
+export READ_CLOCK_EARLY_NS ?= 0.25
+ifneq ($(GRADE),)
+ifneq ($(CAPTURE_PLACE),0)
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/capture_place.tcl
+export CAPTURE_READ_PINS    = B_DOUT*
+export CAPTURE_HALO_UM      = $(word 2,$(MACRO_PLACE_HALO))
+endif
+ifneq ($(READ_CLOCK_EARLY_NS),0)
+export READ_CLOCKS_TCL      = $(FLOW_DIR)/read_clocks.tcl
+export READ_CLOCK_PIN       = B_CLK
+endif
+endif
+
 # SPARE CELLS
 # About 1% of the cells, in clusters on fixed row positions spread over the
 # rows, created in the base revision before global placement and the scan

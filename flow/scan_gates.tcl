@@ -24,6 +24,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The floorplan's repair may buffer scan_en before this step, with buffers
+# or pairs of inverters, so a test enable that reaches scan_en back through
+# buffers and an even number of inverters counts as on scan_en.
+proc on_scan_enable { net scan_enable_net } {
+  set inverted 0
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    if { $net == "NULL" } {
+      return 0
+    }
+    if { $net == $scan_enable_net } {
+      return [expr { $inverted == 0 }]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+          set next [[$inst findITerm A] getNet]
+          if { [string match sg13g2_inv_* $master] } {
+            set inverted [expr { 1 - $inverted }]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 set connect [expr { ![info exists ::env(SCAN_GATES_CONNECT)] || $::env(SCAN_GATES_CONNECT) != 0 }]
 set joined 0
 set ties {}
@@ -33,7 +63,7 @@ foreach gate $gates {
     utl::error FLW 941 "clock gate [$gate getName] has no pin SCE"
   }
   set net [$test_pin getNet]
-  if { !$connect || $net == $scan_enable_net } {
+  if { !$connect || [on_scan_enable $net $scan_enable_net] } {
     continue
   }
   if { $net == "NULL" } {
@@ -68,7 +98,7 @@ foreach tie [lsort -unique $ties] {
 # CHECK
 set tied {}
 foreach gate $gates {
-  if { [[$gate findITerm SCE] getNet] != $scan_enable_net } {
+  if { ![on_scan_enable [[$gate findITerm SCE] getNet] $scan_enable_net] } {
     lappend tied [$gate getName]
   }
 }

@@ -15,19 +15,26 @@ CLOCK_GATE_LIB      = $(IHP_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25
 
 lp-netlist: $(LP_NETLIST)
 
-$(LP_NETLIST): $(LP_SOURCE) flow/clock_gates.py
-	mkdir -p $(LP_DIR)
-	python3 flow/clock_gates.py --netlist $(LP_SOURCE) --liberty $(CLOCK_GATE_LIB) --min-bits $(CLOCK_GATE_MIN_BITS) \
-	  --out $@.part --report $(LP_DIR)/clock_gates.txt > $(LP_DIR)/clock_gates.log 2>&1 \
-	  || { tail -n 5 $(LP_DIR)/clock_gates.log; exit 1; }
-	head -n 12 $(LP_DIR)/clock_gates.txt
+# $(1) synthesized netlist, $(2) folder of the gated netlist; the target is
+# the gated netlist.
+define clock_gate_step
+	mkdir -p $(2)
+	python3 flow/clock_gates.py --netlist $(1) --liberty $(CLOCK_GATE_LIB) --min-bits $(CLOCK_GATE_MIN_BITS) \
+	  --out $@.part --report $(2)/clock_gates.txt > $(2)/clock_gates.log 2>&1 \
+	  || { tail -n 5 $(2)/clock_gates.log; exit 1; }
+	head -n 12 $(2)/clock_gates.txt
 	mv $@.part $@
+endef
+
+$(LP_NETLIST): $(LP_SOURCE) flow/clock_gates.py
+	$(call clock_gate_step,$(LP_SOURCE),$(LP_DIR))
 
 # SCAN SHIFT BEFORE PLACEMENT
 # The chains of the swapped and stitched netlist shift through every clock
 # gate before detailed placement starts. The reduced revision places the
-# same netlist and does not run it again.
-ifeq ($(REVISION),base_lp)
+# same netlist and does not run it again. The speed grade's base revision
+# stitches its own.
+ifneq ($(filter base_lp base_130,$(REVISION)),)
 $(RESULTS)/3_place.odb: $(RESULTS)/scan_shift.ok
 
 $(RESULTS)/scan_shift.ok: $(RESULTS)/3_3_place_gp.odb checks/scan_shift_tb.sv
