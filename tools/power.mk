@@ -12,6 +12,9 @@ POWER_MK := $(lastword $(MAKEFILE_LIST))
 # the activity of its net. A laypnr session then reports power at the
 # typical corner with placement-estimated parasitics.
 POWER_STAGE         ?= 4_cts
+POWER_TEST          ?= workload
+POWER_PERIOD_NS     ?= $(if $(GRADE),$(GRADE_PERIOD_NS))
+POWER_TAG            = $(POWER_STAGE)$(if $(filter-out workload,$(POWER_TEST)),_$(POWER_TEST))
 POWER_CASES         ?= $(BUILD_ROOT)/eco1/src/tests/cases
 POWER_ACTIVITY      ?=
 POWER_THREADS       ?= 4
@@ -23,9 +26,9 @@ POWER_MIN_ANNOTATED ?= 95
 # own bench, which takes +cases. The release bench reads tests/cases from
 # the folder it runs in, so the run folder links that name to the cases.
 POWER_BENCH  ?= $(patsubst %tests/cases,%,$(POWER_CASES:%/=%))tb
-POWER_WORK   ?= $(abspath $(BUILD_ROOT))/power_estimate/$(REVISION)/$(POWER_STAGE)
+POWER_WORK   ?= $(abspath $(BUILD_ROOT))/power_estimate/$(REVISION)/$(POWER_TAG)
 POWER_LOGS   ?= $(LOGS)
-POWER_REPORT ?= $(REPORTS)/power_estimate_$(POWER_STAGE).txt
+POWER_REPORT ?= $(REPORTS)/power_estimate_$(POWER_TAG).txt
 
 POWER_DB      = $(RESULTS)/$(POWER_STAGE).odb
 POWER_NETLIST = $(POWER_WORK)/$(POWER_STAGE).v
@@ -67,14 +70,14 @@ ifeq ($(POWER_ACTIVITY),)
 	mkdir -p $(POWER_WORK)/tests
 	ln -s $(abspath $(POWER_CASES)) $(POWER_WORK)/tests/cases
 	cd $(POWER_WORK) && timeout $(POWER_SIM_TIMEOUT) poppy sim -nospecify -DFUNCTIONAL $(POWER_SOURCES) --top tsync_tb \
-	  +test=workload +cases=$(abspath $(POWER_CASES)) --seed 1 --threads $(POWER_THREADS) \
+	  +test=$(POWER_TEST) +cases=$(abspath $(POWER_CASES)) $(if $(POWER_PERIOD_NS),+period_ns=$(POWER_PERIOD_NS)) --seed 1 --threads $(POWER_THREADS) \
 	  --activity $(POWER_SAIF) --activity-scope $(subst /,.,$(POWER_SCOPE)) \
-	  > $(POWER_LOGS)/power_workload_$(POWER_STAGE).log 2>&1 \
-	  || { status=$$?; tail -n 20 $(POWER_LOGS)/power_workload_$(POWER_STAGE).log; \
+	  > $(POWER_LOGS)/power_workload_$(POWER_TAG).log 2>&1 \
+	  || { status=$$?; tail -n 20 $(POWER_LOGS)/power_workload_$(POWER_TAG).log; \
 	       test $$status != 124 || echo "power-estimate: the simulation timed out after $(POWER_SIM_TIMEOUT) s" >&2; \
 	       echo "power-estimate: the simulator exited with $$status" >&2; exit 1; }
-	grep -E '^(SUMMARY|case files)' $(POWER_LOGS)/power_workload_$(POWER_STAGE).log || true
-	grep -q '^BENCH PASS' $(POWER_LOGS)/power_workload_$(POWER_STAGE).log \
+	grep -E '^(SUMMARY|case files)' $(POWER_LOGS)/power_workload_$(POWER_TAG).log || true
+	grep -q '^BENCH PASS' $(POWER_LOGS)/power_workload_$(POWER_TAG).log \
 	  || { echo "power-estimate: the workload did not pass on $(POWER_NETLIST)" >&2; exit 1; }
 endif
 
@@ -94,8 +97,8 @@ endif
 	ESTIMATE_DB=$(POWER_DB) ESTIMATE_SDC=$(abspath $(FLOW_SDC)) ESTIMATE_TREE=$(POWER_TREE) \
 	  ESTIMATE_ACTIVITY=$(POWER_PINS) ESTIMATE_SCOPE=$(POWER_SCOPE) ESTIMATE_WORK=$(POWER_WORK) \
 	  timeout $(POWER_TIMEOUT) $(ORFS_RUN) NUM_CORES=$(POWER_THREADS) LOG_DIR=$(POWER_LOGS) \
-	  RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_$(POWER_STAGE) run > /dev/null 2>&1 \
-	  || { tail -n 20 $(POWER_LOGS)/power_estimate_$(POWER_STAGE).log; echo "power-estimate: the laypnr session failed" >&2; exit 1; }
+	  RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_$(POWER_TAG) run > /dev/null 2>&1 \
+	  || { tail -n 20 $(POWER_LOGS)/power_estimate_$(POWER_TAG).log; echo "power-estimate: the laypnr session failed" >&2; exit 1; }
 	$(call POWER_STAMP,done)
 	python3 checks/power_report.py --revision $(REVISION) --stage $(POWER_STAGE) --database $(POWER_DB) \
 	  --netlist $(POWER_NETLIST) --activity $(POWER_USED) --pin-activity $(POWER_PINS) \
