@@ -539,9 +539,10 @@ releases 1.0 and 1.1 byte for byte.
   new chains by location, and reduced_lp is held to base_lp's scan-inserted
   netlist.
 
-RTL-level savings are left for a later change: the SRAMs are enabled while
-idle, the LLR beat queue uses one of its eight entries, and the keep policy
-holds constant registers.
+RTL-level savings are left for a later change: the SRAM accesses (every
+SRAM is enabled only when it is read or written), the LLR beat queue, which
+uses one of its eight entries, and the constant registers that the keep
+policy holds.
 
 Speed grade: release 3.0 at 130 MHz
 -----------------------------------

@@ -94,9 +94,10 @@ Known limits of release 2.0, beside those of release 1.1:
   +0.104 ns for base.
 - The views of release 1.1 do not fit the low-power revisions: clock
   latency moved by +0.08 to +0.21 ns (integration notes).
-- The RTL-level savings listed in run record power_recovery (SRAMs enabled
-  while idle, the LLR beat queue's unused entries, constant registers) are
-  left for a later RTL change.
+- The RTL-level savings listed in run record power_recovery (SRAM
+  accesses, the LLR beat queue's unused entries, constant registers) are
+  left for a later RTL change. The SRAMs are enabled only when accessed;
+  an earlier text of these notes said that they stay enabled while idle.
 
 Release 1.1
 -----------

@@ -366,7 +366,17 @@ so gating savings show there about half as large.
 
 Left for a later RTL change, with their sign-off figures of base_lp:
 
-- The eight SRAMs take 4.23 mW and stay enabled while idle.
+- The eight SRAMs take 4.23 mW, all of it access power. A correction to
+  this record's first text, which said that they stay enabled while idle:
+  each sample buffer's read port takes MEN and REN from u_reader's
+  sbuf_ren, its write port MEN and WEN from the writer's enable, and each
+  soft buffer's MEN from u_softmap's softbuf_men, and the kit's Liberty
+  gives a clock pin no energy with MEN low. On the workload the read ports
+  are enabled in 21.0% of core_clk cycles, the write ports in 4.4% of
+  chan_clk cycles and the soft buffers in 34 to 41% (the sign-off's
+  activity of base_lp). Per instance (sign-off, typical corner) the sample
+  buffers take 0.234 to 0.236 mW and the soft buffers 0.751 to 0.893 mW.
+  What an RTL change could still save is listed in run record speed_grade.
 - The LLR beat queue uses one of its eight entries (review row R-13); its
   rows and pointers take 0.36 mW after gating.
 - The keep policy holds 72 registers that a synthesis without it drops as

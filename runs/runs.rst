@@ -248,6 +248,29 @@ core.
      - 0
      - release 1.1's four GDS byte for byte; 631,952 um2, 629,613 um2
      - release_2_0.rst
+   * - speed_grade, measure 1, base_130 and reduced_130
+     - grade's gated netlist at 7.692 ns (73 gates), no capture placement,
+       no early read clocks
+     - sign-off slack and parasitics, check-fill-margin: base_130 fails by
+       0.081 ns after the fill margin
+     - -0.055, +0.144 (extracted); -0.081, +0.008 (fill margin)
+     - -0.162, 0
+     - +0.103, +0.101
+     - 0
+     - not run
+     - 632,075 um2, 630,050 um2
+     - speed_grade.rst
+   * - speed_grade, measure 2, base_130 and reduced_130
+     - capture registers at the read pins, read clocks 0.25 ns early, commit
+       7b205ce, working build
+     - sign-off --record, SIGNOFF PASS on both, 31.58 and 33.39 mW
+     - +0.297, +0.336 (extracted); +0.161, +0.174 (fill margin)
+     - 0
+     - +0.097, +0.116
+     - 0
+     - 0
+     - 635,100 um2, 634,436 um2
+     - speed_grade.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,

@@ -13,6 +13,20 @@ tsync-base,setup_slack_ns,0.47621
 tsync-base,synth_cells,30806
 tsync-base,timed_endpoints,24251
 tsync-base,wire_length_um,1.93595e+06
+tsync-base_130,bench_burst_cycles,2940
+tsync-base_130,cell_area_um2,635100
+tsync-base_130,core_area_um2,2.86513e+06
+tsync-base_130,die_area_um2,2.99988e+06
+tsync-base_130,excepted_endpoints,6542
+tsync-base_130,exceptions,14
+tsync-base_130,hold_slack_ns,0.096858
+tsync-base_130,max_delays_ns,58.108
+tsync-base_130,period_ns,7.692
+tsync-base_130,power_mw,31.5803
+tsync-base_130,setup_slack_ns,0.296819
+tsync-base_130,synth_cells,31170
+tsync-base_130,timed_endpoints,24331
+tsync-base_130,wire_length_um,1.9842e+06
 tsync-base_eco1,bench_burst_cycles,2940
 tsync-base_eco1,cell_area_um2,628795
 tsync-base_eco1,core_area_um2,2.86513e+06
@@ -55,6 +69,20 @@ tsync-reduced,setup_slack_ns,0.752386
 tsync-reduced,synth_cells,30806
 tsync-reduced,timed_endpoints,24249
 tsync-reduced,wire_length_um,1.95828e+06
+tsync-reduced_130,bench_burst_cycles,2940
+tsync-reduced_130,cell_area_um2,634436
+tsync-reduced_130,core_area_um2,2.57314e+06
+tsync-reduced_130,die_area_um2,2.70359e+06
+tsync-reduced_130,excepted_endpoints,6546
+tsync-reduced_130,exceptions,14
+tsync-reduced_130,hold_slack_ns,0.115556
+tsync-reduced_130,max_delays_ns,58.108
+tsync-reduced_130,period_ns,7.692
+tsync-reduced_130,power_mw,33.3905
+tsync-reduced_130,setup_slack_ns,0.336386
+tsync-reduced_130,synth_cells,31170
+tsync-reduced_130,timed_endpoints,24333
+tsync-reduced_130,wire_length_um,1.98054e+06
 tsync-reduced_eco1,bench_burst_cycles,2940
 tsync-reduced_eco1,cell_area_um2,624887
 tsync-reduced_eco1,core_area_um2,2.57314e+06
