@@ -403,6 +403,18 @@ What an RTL change could still save, by the counted figures:
    * - A gate on the sample buffers' write clock
      - none: 0 pJ with A_MEN low already
 
+Earlier releases
+----------------
+
+The grade changed the synthesis script, the scan step, the flow settings
+and the hand-off SDC's header line. The release synthesis into another
+folder gave the same netlist byte for byte, and base, base_lp and
+reduced_lp were laid out again at commit 1703f22 in a build folder of
+their own (``make final``, four threads): their final GDS have release
+2.0's sha256 (dc063fa1ba55..., 724310739f02..., 7f8762f64336...). reduced,
+base_eco1 and reduced_eco1 were not rebuilt; the release run will cover
+them.
+
 What failed on the way
 ----------------------
 
