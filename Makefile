@@ -224,14 +224,16 @@ record-pictures:
 # the hand-off's) and judged, with SIGNOFF_JOBS threads each. The project's
 # own checks run on the same layouts and on the sign-off's parasitics and
 # supply currents, and the ECO's and the low-power revisions' own checks
-# last. From a clean checkout this rebuilds synthesis and every layout. A
-# failing revision does not stop the others. ECO_SIGNOFF_ARGS and
-# LP_SIGNOFF_ARGS go to the ECO and low-power revisions alone.
+# last, then the speed grade's. From a clean checkout this rebuilds
+# synthesis and every layout. A failing revision does not stop the others.
+# ECO_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the ECO,
+# low-power and speed-grade revisions alone.
 #
 # A sign-off peaks at SIGNOFF_PEAK_GB of resident memory with its DRC
 # (15.87 GB measured, run record power_recovery), so no more run side by
-# side than the machine's memory holds with 3 GB left for the system. Each run's peak is written to build/signoff/memory_REVISION.txt,
-# and the checksums of the final GDS to build/signoff/final_gds.sha256.
+# side than the machine's memory holds with 3 GB left for the system. Each
+# run's peak is written to build/signoff/memory_REVISION.txt, and the
+# checksums of the final GDS to build/signoff/final_gds.sha256.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
@@ -245,8 +247,10 @@ LP_REVISIONS = base_lp reduced_lp
 REVISIONS = $(RELEASE_REVISIONS) $(ECO_REVISIONS) $(LP_REVISIONS)
 REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top
 
-# The speed grade's revisions are signed off one by one (make signoff-base_130,
-# make signoff-reduced_130) until the grade closes; make signoff leaves them out.
+# The speed grade's revisions follow the low-power ones: synthesis at the
+# grade's period and its clock-gate step, base_130, then reduced_130 on
+# base_130's scan netlist. Their sign-offs run with the others, and the
+# grade's own checks after the low-power revisions' checks.
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff_config = $(if $(filter $(ECO_REVISIONS),$(1)),signoff/tsync_eco1.toml,$(if $(filter $(LP_REVISIONS),$(1)),signoff/tsync_lp.toml,$(if $(filter $(GRADE_REVISIONS),$(1)),signoff/tsync_130.toml,signoff/tsync.toml)))
@@ -260,14 +264,18 @@ signoff:
 	$(MAKE) --no-print-directory eco1-source eco1-synth
 	$(MAKE) --no-print-directory final REVISION=base_lp
 	$(MAKE) --no-print-directory final REVISION=reduced_lp
+	$(MAKE) --no-print-directory grade-source grade-synth
+	$(MAKE) --no-print-directory final REVISION=base_130
+	$(MAKE) --no-print-directory final REVISION=reduced_130
 	@echo "sign-off: $(SIGNOFF_PARALLEL) runs side by side ($(MEMORY_GB) GB, $(SIGNOFF_PEAK_GB) GB a run)"
 	status=0; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) -k $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) -k $(addprefix signoff-revision-,$(REVISIONS) $(GRADE_REVISIONS)) || status=1; \
 	$(MAKE) --no-print-directory -k check-utilization check-latency check-scan check-xreset \
 	  check-xreset-netlist check-pins REVISION=base || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
-	sha256sum $(foreach revision,$(REVISIONS),$(BUILD_ROOT)/$(revision)/final.gds) \
+	$(MAKE) --no-print-directory -k grade-checks || status=1; \
+	sha256sum $(foreach revision,$(REVISIONS) $(GRADE_REVISIONS),$(BUILD_ROOT)/$(revision)/final.gds) \
 	  | tee $(BUILD_ROOT)/signoff/final_gds.sha256 || status=1; \
 	exit $$status
 
