@@ -91,8 +91,8 @@ include grade/grade.mk
 # PROJECT CHECKS
 include tools/checks.mk
 include checks/checks.mk
-include power/sram_power.mk
-include tools/sram_power.mk
+include power/power_count.mk
+include tools/power_count.mk
 
 # LAYOUT STAGES
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -247,7 +247,7 @@ RELEASE_REVISIONS = base reduced
 ECO_REVISIONS = base_eco1 reduced_eco1
 LP_REVISIONS = base_lp reduced_lp
 REVISIONS = $(RELEASE_REVISIONS) $(ECO_REVISIONS) $(LP_REVISIONS)
-REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top sram-power
+REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top check-power-count
 
 # The speed grade's revisions follow the low-power ones: synthesis at the
 # grade's period and its clock-gate step, base_130, then reduced_130 on

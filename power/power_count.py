@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
 
 import argparse
+import bisect
+import itertools
 import json
+import math
 import os
 import re
 import sys
 import tomllib
 
 STATES = [(men, wen, ren) for men in (0, 1) for wen in (0, 1) for ren in (0, 1)]
+CENTRAL_SLEWS = (0.08, 0.15)  # ns, clock pins and every other pin
+FITTED_SLEWS = (0.04, 0.085)
 
 
 class Failure(Exception):
@@ -104,13 +109,48 @@ def expand(name):
     return [f"{match.group(1)}[{bit}]" for bit in range(first, last + 1)]
 
 
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", text or "")]
+
+
 def table_value(group, path, where):
     if group.args != "scalar":
         raise Failure(f"{path}: {where} has the indexed table {group.args}, and the sign-off's slew at that pin is not known here")
-    values = [float(value) for value in re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", group.complex.get("values", ""))]
+    values = numbers(group.complex.get("values"))
     if len(values) != 1:
         raise Failure(f"{path}: {where} has a scalar table without exactly one value")
     return values[0]
+
+
+class Table:
+    def __init__(self, index, values):
+        self.index = index
+        self.values = values
+
+    def at(self, slew):
+        if not self.index:
+            return self.values[0]
+        lower = min(max(bisect.bisect_right(self.index, slew) - 1, 0), len(self.index) - 2)
+        first, last = self.index[lower], self.index[lower + 1]
+        return self.values[lower] + (self.values[lower + 1] - self.values[lower]) * (slew - first) / (last - first)
+
+
+def slew_table(group, templates, path, where):
+    values = numbers(group.complex.get("values"))
+    if group.args == "scalar":
+        if len(values) != 1:
+            raise Failure(f"{path}: {where} has a scalar table without exactly one value")
+        return Table([], values)
+    template = templates.get(group.args)
+    if template is None:
+        raise Failure(f"{path}: {where} uses the template {group.args}, which the library does not define")
+    if template.attributes.get("variable_1") != "input_transition_time" or "variable_2" in template.attributes \
+            or "index_2" in group.complex:
+        raise Failure(f"{path}: {where} uses {group.args}, which is not a table of the input slew alone")
+    index = numbers(group.complex.get("index_1")) or numbers(template.complex.get("index_1"))
+    if len(index) < 2 or len(values) != len(index) or any(later <= earlier for earlier, later in zip(index, index[1:])):
+        raise Failure(f"{path}: {where} has {len(values)} values on the {len(index)} slews of its index")
+    return Table(index, values)
 
 
 class Power:
@@ -128,12 +168,8 @@ class Pin:
         self.powers = []
 
 
-def read_cell(path):
-    library = parse_liberty(path)
-    cells = library.children("cell")
-    if len(cells) != 1:
-        raise Failure(f"{path} holds {len(cells)} cells, not one")
-    cell = cells[0]
+# Output pins are read only where read_table can take their tables.
+def read_pins(cell, path, read_table, inputs_only=False):
     pins = {}
 
     def add(group, direction):
@@ -142,13 +178,15 @@ def read_cell(path):
                 pin = pins.setdefault(bit, Pin(bit))
                 pin.direction = group.attributes.get("direction", pin.direction or direction)
                 pin.clock = pin.clock or group.attributes.get("clock", "false").lower() == "true"
+                if inputs_only and pin.direction != "input":
+                    continue
                 for power in group.children("internal_power"):
                     where = f"internal_power of {cell.args}/{bit}"
                     rises, falls = power.children("rise_power"), power.children("fall_power")
                     if len(rises) != 1 or len(falls) != 1 or power.children("power"):
                         raise Failure(f"{path}: {where} is not one rise_power and one fall_power table")
                     when = parse_when(power.attributes["when"], where) if "when" in power.attributes else None
-                    pin.powers.append(Power(when, table_value(rises[0], path, where), table_value(falls[0], path, where)))
+                    pin.powers.append(Power(when, read_table(rises[0], where), read_table(falls[0], where)))
 
     for group in cell.children("pin"):
         add(group, None)
@@ -157,7 +195,28 @@ def read_cell(path):
             raise Failure(f"{path}: bus {bus.args} carries internal_power outside its pins")
         for group in bus.children("pin"):
             add(group, bus.attributes.get("direction"))
-    return cell.args, pins, energy_unit(library, path)
+    return pins
+
+
+def read_cell(path):
+    library = parse_liberty(path)
+    cells = library.children("cell")
+    if len(cells) != 1:
+        raise Failure(f"{path} holds {len(cells)} cells, not one")
+    pins = read_pins(cells[0], path, lambda group, where: table_value(group, path, where))
+    return cells[0].args, pins, energy_unit(library, path)
+
+
+def read_library(path, names):
+    library = parse_liberty(path)
+    templates = {group.args: group for group in library.children("power_lut_template")}
+    cells, gates = {}, set()
+    for cell in library.children("cell"):
+        if cell.args in names:
+            cells[cell.args] = read_pins(cell, path, lambda group, where: slew_table(group, templates, path, where), inputs_only=True)
+            if "clock_gating_integrated_cell" in cell.attributes:
+                gates.add(cell.args)
+    return cells, gates, energy_unit(library, path)
 
 
 # CONDITIONS
@@ -309,7 +368,7 @@ def read_counts(path):
     return counts, unknown, window
 
 
-def read_instances(path, cells):
+def read_instances(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -321,15 +380,14 @@ def read_instances(path, cells):
         fields = line.split("\t")
         if len(fields) != 6:
             raise Failure(f"{path}:{number}: {len(fields)} fields, not 6")
-        if fields[1] in cells:
-            try:
-                rows[fields[0]] = (fields[1], [float(value) for value in fields[2:]])
-            except ValueError:
-                raise Failure(f"{path}:{number}: cannot read the figures of {fields[0]}")
+        try:
+            rows[fields[0]] = (fields[1], [float(value) for value in fields[2:]])
+        except ValueError:
+            raise Failure(f"{path}:{number}: cannot read the figures of {fields[0]}")
     return rows
 
 
-def read_activity(path, prefixes):
+def read_activity(path):
     pattern = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
     activity = {}
     try:
@@ -344,11 +402,10 @@ def read_activity(path, prefixes):
             if not match:
                 raise Failure(f"{path}:{number}: cannot read {line.strip()!r}")
             name = match.group(1).replace("\\", "")
-            if name.startswith(prefixes):
-                try:
-                    activity[name] = (float(match.group(2)), float(match.group(3)))
-                except ValueError:
-                    raise Failure(f"{path}:{number}: cannot read the activity of {name}")
+            try:
+                activity[name] = (float(match.group(2)), float(match.group(3)))
+            except ValueError:
+                raise Failure(f"{path}:{number}: cannot read the activity of {name}")
     return activity
 
 
@@ -399,6 +456,79 @@ def state_energies(pin, port, instance):
     return energies
 
 
+# DEFAULT GROUPS OF STANDARD CELLS
+# The sign-off adds an input pin's unconditional internal_power group at full
+# weight on top of its conditional groups, where Liberty applies it only in
+# the states that no condition covers. The no-condition probability takes the
+# sign-off's duties as independent, as its own condition weights do.
+class MixedPin:
+    def __init__(self, cell, pin, clock):
+        self.cell = cell
+        self.pin = pin
+        self.clock = clock
+        conditions = [power.when for power in pin.powers if power.when]
+        self.defaults = [power for power in pin.powers if not power.when]
+        self.names = sorted(set().union(*(when_pins(condition) for condition in conditions)))
+        self.uncovered = [bits for bits in itertools.product((0, 1), repeat=len(self.names))
+                          if not any(when_true(condition, dict(zip(self.names, bits))) for condition in conditions)]
+        self.weight = 0.0
+        self.toggling = 0
+        self.constant = 0
+
+    def add(self, instance, activity):
+        density = pin_activity(activity, instance, self.pin.name)[0]
+        duties = [pin_activity(activity, instance, name)[1] for name in self.names]
+        if density == 0.0:
+            self.constant += 1
+            return
+        none = sum(math.prod(duty if bit else 1.0 - duty for bit, duty in zip(bits, duties)) for bits in self.uncovered)
+        self.weight += density * (1.0 - none)
+        self.toggling += 1
+
+    def slews(self):
+        return {value for power in self.defaults for table in (power.rise, power.fall) for value in table.index}
+
+    # W at one slew, or at the clock and other slew of a pair
+    def excess(self, slew, unit):
+        if isinstance(slew, tuple):
+            slew = slew[0] if self.clock else slew[1]
+        return self.weight * sum((power.rise.at(slew) + power.fall.at(slew)) / 2 for power in self.defaults) * unit
+
+
+def default_excess(path, rows, macros, activity):
+    names = {cell for cell, _ in rows.values()} - set(macros)
+    library, gates, unit = read_library(path, names)
+
+    # CELLS OUTSIDE THE LIBRARY
+    quiet = {}
+    for instance, (cell, figures) in sorted(rows.items()):
+        if cell in macros or cell in library:
+            continue
+        if figures[0] != 0.0:
+            raise Failure(f"{cell} ({instance}) is not in {path}, and the sign-off gives it {figures[0] * 1e6:.3f} uW of internal power")
+        quiet[cell] = quiet.get(cell, 0) + 1
+
+    # MIXED INPUT PINS
+    # The enable of a clock gate takes the clock slew too. Its default group
+    # adds under 5 uW at either slew.
+    mixed = {}
+    for instance, (cell, _) in rows.items():
+        for pin in library.get(cell, {}).values():
+            if pin.direction != "input" or all(power.when for power in pin.powers) or not any(power.when for power in pin.powers):
+                continue
+            key = (cell, pin.name)
+            if key not in mixed:
+                mixed[key] = MixedPin(cell, pin, pin.clock or cell in gates)
+            mixed[key].add(instance, activity)
+    counted = [entry for entry in mixed.values() if entry.toggling]
+    points = sorted(set().union(*(entry.slews() for entry in counted))) or [CENTRAL_SLEWS[1]]
+    return {"pins": sorted(mixed.values(), key=lambda entry: -entry.excess(CENTRAL_SLEWS, unit)), "unit": unit,
+            "quiet": quiet, "points": points,
+            "central": sum(entry.excess(CENTRAL_SLEWS, unit) for entry in counted) * 1e3,
+            "fitted": sum(entry.excess(FITTED_SLEWS, unit) for entry in counted) * 1e3,
+            "range": {slew: sum(entry.excess(slew, unit) for entry in counted) * 1e3 for slew in points}}
+
+
 def table(header, lines):
     widths = [max(len(row[column]) for row in [header] + lines) for column in range(len(header))]
     return "\n".join("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + lines)
@@ -446,7 +576,7 @@ def bench_field(design, field, path):
     return " ".join(design["macros"])
 
 
-# CLOCK-PIN POWER OF ONE SIGN-OFF RUN
+# POWER OF ONE SIGN-OFF RUN
 def report(args):
     cells = {}
     for path in args.liberty:
@@ -454,8 +584,9 @@ def report(args):
         cells[name] = (pins, unit, path)
     counts, unknown, window = read_counts(args.counts)
     instances = sorted({instance for instance, _ in counts})
-    rows = read_instances(f"{args.run}/power/instances.tsv", cells)
-    activity = read_activity(f"{args.run}/activity/activity.tcl", tuple(f"{instance}." for instance in instances))
+    rows = read_instances(f"{args.run}/power/instances.tsv")
+    srams = {instance: row for instance, row in rows.items() if row[0] in cells}
+    activity = read_activity(f"{args.run}/activity/activity.tcl")
     figures = read_report(f"{args.run}/report.json")
 
     # SAME WORKLOAD
@@ -464,18 +595,18 @@ def report(args):
         raise Failure(f"the simulation ran core_clk at {args.period_ns} ns and the sign-off at {figures['period_core_clk_ns']} ns")
     if abs(span - figures["workload_ns"]) > 1e-4 * figures["workload_ns"]:
         raise Failure(f"the simulation's window is {span:.3f} ns and the sign-off's workload {figures['workload_ns']:.3f} ns")
-    missing = sorted(set(instances) - set(rows))
+    missing = sorted(set(instances) - set(srams))
     if missing:
         raise Failure(f"{args.run}/power/instances.tsv has no SRAM instance {', '.join(missing)}")
-    uncounted = sorted(set(rows) - set(instances))
+    uncounted = sorted(set(srams) - set(instances))
     if uncounted:
         raise Failure(f"the simulation counted no state of the SRAM instance(s) {', '.join(uncounted)}")
 
-    # PER PORT AND INSTANCE
+    # SRAM CLOCK PINS
     port_lines, instance_lines = [], []
     totals = {"counted": 0.0, "product": 0.0, "own": 0.0, "other": 0.0, "internal": 0.0, "unknown": 0.0}
     for instance in instances:
-        cell = rows[instance][0]
+        cell = srams[instance][0]
         pins, unit, path = cells[cell]
         ports = sorted(port for name, port in counts if name == instance)
         clock_pins = set()
@@ -523,8 +654,10 @@ def report(args):
                 if any(power.rise or power.fall for power in pin.powers):
                     raise Failure(f"{path}: the {pin.direction} pin {pin.name} has internal power, which this check does not model")
                 continue
+            if any(power.when for power in pin.powers) and not all(power.when for power in pin.powers):
+                raise Failure(f"{path}: {cell}/{pin.name} mixes conditional groups with a default one, which this check does not correct")
             other += product_power(pin, instance, activity, unit)
-        internal = rows[instance][1][0] * 1e3
+        internal = srams[instance][1][0] * 1e3
         residual = internal - product - other
         if abs(residual) * 1e3 > args.max_residual_uw:
             raise Failure(f"{instance}: the product rule gives {product + other:.4f} mW of internal power and the sign-off "
@@ -539,10 +672,17 @@ def report(args):
     if totals["unknown"] > args.max_unknown_uw:
         raise Failure(f"edges with an unknown enable could carry {totals['unknown']:.2f} uW, more than {args.max_unknown_uw} uW")
 
+    excess = default_excess(args.stdcell_liberty, rows, cells, activity)
+    difference = totals["counted"] - totals["product"]
+    low = min(excess["range"].values())
+    high = max(excess["range"].values())
+    corrected = figures["power_mw"] + difference - excess["central"]
+    pessimistic = figures["power_mw"] + difference - low
+
     # REPORT
-    corrected = figures["power_mw"] + totals["counted"] - totals["product"]
-    text = [f"SRAM clock-pin power of {args.revision}, sign-off run {args.run}",
-            f"window {window[0]:.3f} to {window[1]:.3f} ns, core_clk at {args.period_ns} ns, every internal power table read is scalar", "",
+    text = [f"Power of {args.revision} with the SRAM clock pins counted and the default groups applied, sign-off run {args.run}", "",
+            "SRAM clock pins", f"window {window[0]:.3f} to {window[1]:.3f} ns, core_clk at {args.period_ns} ns, "
+            "every internal power table read is scalar", "",
             "Per port: rising edges, their rate against the sign-off's (MHz), duty of MEN WEN REN at the edges and in the "
             "sign-off, edges per state 000 to 111, unknown edges, and clock-pin power (mW) counted, by the product rule on "
             "the counted duties and by the product rule on the sign-off's duties."]
@@ -550,28 +690,54 @@ def report(args):
                     "unknown", "counted", "product own", "product sign-off"], port_lines), ""]
     text += ["Per instance (mW, residual uW): clock pins counted and by the sign-off's rule, the other pins by its rule, "
              "and its internal power, less both."]
-    instance_lines.append(["total", "", f"{totals['counted']:.4f}", f"{totals['product']:.4f}",
-                           f"{totals['counted'] - totals['product']:+.4f}", f"{totals['other']:.4f}",
-                           f"{totals['internal']:.4f}", f"{(totals['internal'] - totals['product'] - totals['other']) * 1e3:+.3f}"])
+    instance_lines.append(["total", "", f"{totals['counted']:.4f}", f"{totals['product']:.4f}", f"{difference:+.4f}",
+                           f"{totals['other']:.4f}", f"{totals['internal']:.4f}",
+                           f"{(totals['internal'] - totals['product'] - totals['other']) * 1e3:+.3f}"])
     text += [table(["instance", "cell", "clock counted", "clock sign-off", "difference", "other pins", "internal",
                     "residual"], instance_lines), ""]
-    text += [f"SRAM_POWER clock_counted_mw {totals['counted']:.4f}",
-             f"SRAM_POWER clock_product_mw {totals['product']:.4f}",
-             f"SRAM_POWER clock_product_own_mw {totals['own']:.4f}",
-             f"SRAM_POWER internal_signoff_mw {totals['internal']:.4f}",
-             f"SRAM_POWER unknown_bound_uw {totals['unknown']:.3f}",
-             f"SRAM_POWER signoff_power_mw {figures['power_mw']:.4f}",
-             f"SRAM_POWER corrected_power_mw {corrected:.4f}"]
+
+    unit = excess["unit"]
+    text += ["Default groups of standard-cell input pins", f"Liberty {args.stdcell_liberty}",
+             f"Excess (mW) of the sign-off's full-weight default group over its weight where no condition holds, per cell pin, "
+             f"at {CENTRAL_SLEWS[0]} ns on clock pins and clock gates and {CENTRAL_SLEWS[1]} ns elsewhere (central) and at "
+             f"{FITTED_SLEWS[0]} and {FITTED_SLEWS[1]} ns (fitted). Pins with density 0 add nothing, and output pins "
+             "are not corrected."]
+    pin_lines = [[entry.cell, entry.pin.name, "clock" if entry.clock else "", str(entry.toggling), str(entry.constant),
+                  f"{entry.excess(CENTRAL_SLEWS, unit) * 1e3:.4f}", f"{entry.excess(FITTED_SLEWS, unit) * 1e3:.4f}"]
+                 for entry in excess["pins"]]
+    pin_lines.append(["total", "", "", str(sum(entry.toggling for entry in excess["pins"])),
+                      str(sum(entry.constant for entry in excess["pins"])), f"{excess['central']:.4f}", f"{excess['fitted']:.4f}"])
+    text += [table(["cell", "pin", "slew", "toggling", "density 0", "central", "fitted"], pin_lines), ""]
+    text += ["Excess (mW) with every pin at one table slew (ns)"]
+    text += [table(["slew"] + [f"{slew:g}" for slew in excess["points"]],
+                   [["excess"] + [f"{excess['range'][slew]:.4f}" for slew in excess["points"]]]), ""]
+    if excess["quiet"]:
+        text += ["Cells outside the Liberty with no internal power in the sign-off: "
+                 + ", ".join(f"{cell} ({count})" for cell, count in sorted(excess["quiet"].items())), ""]
+
+    text += [f"POWER_COUNT signoff_power_mw {figures['power_mw']:.4f}",
+             f"POWER_COUNT sram_counted_mw {totals['counted']:.4f}",
+             f"POWER_COUNT sram_product_mw {totals['product']:.4f}",
+             f"POWER_COUNT sram_difference_mw {difference:+.4f}",
+             f"POWER_COUNT sram_product_own_mw {totals['own']:.4f}",
+             f"POWER_COUNT sram_internal_signoff_mw {totals['internal']:.4f}",
+             f"POWER_COUNT sram_unknown_bound_uw {totals['unknown']:.3f}",
+             f"POWER_COUNT default_excess_mw {excess['central']:.4f}",
+             f"POWER_COUNT default_excess_fitted_mw {excess['fitted']:.4f}",
+             f"POWER_COUNT default_excess_range_mw {low:.4f} {high:.4f}",
+             f"POWER_COUNT corrected_power_mw {corrected:.4f}",
+             f"POWER_COUNT corrected_power_smallest_excess_mw {pessimistic:.4f}"]
 
     # GOAL
+    terms = (f"{corrected:.2f} mW ({figures['power_mw']:.2f} signed off, SRAM {difference:+.2f}, default groups "
+             f"{-excess['central']:+.2f}), {pessimistic:.2f} mW with the smallest excess")
     goal = power_goal(args.goal_file) if args.goal_file else None
     if goal is None:
-        text.append(f"SRAM POWER CHECK N/A: {args.revision} has no power goal")
+        text.append(f"POWER COUNT CHECK N/A: {terms}, {args.revision} has no power goal")
     elif corrected <= goal:
-        text.append(f"SRAM POWER CHECK PASS: {corrected:.2f} mW with the counted SRAM power, goal {goal} mW")
+        text.append(f"POWER COUNT CHECK PASS: {terms}, goal {goal} mW")
     else:
-        text.append(f"SRAM POWER CHECK FAIL: {corrected:.2f} mW with the counted SRAM power, goal {goal} mW "
-                    f"({corrected - goal:+.2f} mW)")
+        text.append(f"POWER COUNT CHECK FAIL: {terms}, goal {goal} mW ({corrected - goal:+.2f} mW)")
     with open(args.report, "w") as handle:
         handle.write("\n".join(text) + "\n")
     print("\n".join(text))
@@ -597,10 +763,11 @@ def main():
     settings.add_argument("--config", required=True)
     settings.add_argument("--variant", required=True)
     settings.add_argument("--field", required=True, choices=["design", "sources", "cases", "core_period_ns", "macros"])
-    power = commands.add_parser("report", help="counted and sign-off clock-pin power of the SRAMs")
+    power = commands.add_parser("report", help="sign-off power with the SRAM clock pins counted and the default groups applied")
     power.add_argument("--revision", required=True)
     power.add_argument("--counts", required=True, help="SRAM_ lines of the simulation")
     power.add_argument("--liberty", action="append", required=True, help="typical Liberty of one SRAM macro")
+    power.add_argument("--stdcell-liberty", required=True, help="typical Liberty of the standard cells")
     power.add_argument("--run", required=True, help="sign-off run folder")
     power.add_argument("--period-ns", type=float, required=True, help="core_clk period of the simulation")
     power.add_argument("--max-unknown-uw", type=float, default=5.0)
@@ -618,4 +785,4 @@ if __name__ == "__main__":
     try:
         main()
     except Failure as failure:
-        sys.exit(f"sram_power: {failure}")
+        sys.exit(f"power_count: {failure}")
