@@ -410,6 +410,34 @@ R-14 to R-16. Each row names the run that covers it.
        records and notes carry them.
      - run records release_1_1 and release_2_0 (all six revisions);
        release notes
+   * - R-17
+     - The power record and the notes said that the SRAMs stay enabled
+       while idle, though the RTL drives each MEN from its port's access.
+     - medium
+     - The SRAM power is access power, and the documents say so. The
+       accesses were counted at every clock edge, which showed that the
+       sign-off books about half of it, because it weights a clock pin's
+       energy by the product of MEN, WEN and REN duties that are one net
+       here. ``make check-power-count`` stands in for the power goal with
+       that count.
+     - ``make check-power-count`` on every revision; run record
+       speed_grade (SRAM power, and the savings that an RTL change could
+       still make)
+   * - R-18
+     - The release 2.0 run stood where the locked files were not beside the
+       checkout, so four sign-offs counted one check less.
+     - medium
+     - A release run starts from a clean checkout beside the locked files,
+       and its record lists each revision's lock check.
+     - run record release_3_0
+   * - R-19
+     - The power goal's workload never fills the symbol queue, so power
+       with decoder backpressure is unknown.
+     - low
+     - The power of the slow_decoder and stalls runs is estimated for
+       release 2.0 and the grade, as a figure without a goal.
+     - ``make power-estimate POWER_TEST=stalls`` and ``slow_decoder`` on
+       base_lp and base_130 (run record speed_grade, integration notes)
 
 Speed grade (after release 2.0)
 -------------------------------

@@ -32,8 +32,20 @@ signoff-revision-reduced_130 GRADE_SIGNOFF_ARGS=--record SIGNOFF_JOBS=5``
 side by side at commit 7b205ce in the working build. Each passed every
 revision check after its sign-off (clock, current density, clock trunk,
 fill margin, timing views 0 of 28 figures out at each corner, trial top).
-``runs/signoff.csv`` holds their rows. The runs without ``--record`` and
-with ``--release`` have not been made.
+``runs/signoff.csv`` holds their rows.
+
+Both were then signed off again without ``--record`` in the same build at
+commit a95e624, whose sign-off configuration and constraints are those of
+7b205ce (``signoff run signoff/tsync_130.toml -j 4 -D variant=REVISION
+--out build/signoff/plain-REVISION``, side by side)::
+
+   SIGNOFF PASS tsync-base_130: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS tsync-reduced_130: 32 passed; not applicable: levels, faults
+
+The record check compared 16 of 16 figures with the recorded rows, and
+every figure was equal (setup +0.336 ns, hold +0.116 ns and 33.39 mW in
+reduced_130's). The runs took 40.7 and 36.0 minutes. The ``--release``
+runs are part of the release run of release 3.0 (run record release_3_0).
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +86,37 @@ with ``--release`` have not been made.
 reduced_130's clock tree takes 7.92 mW against base_130's 6.38 mW
 (instances of the tree in the sign-off's power report), which makes most
 of the 1.81 mW between the outlines; in release 2.0 reduced_lp took less
-than base_lp. The cause was not examined.
+than base_lp. The difference is made at the tree step: the buffer counts
+by cell are the same after the tree, after global routing and in the final
+layout, so repair did not resize the tree. The tree builder's log of
+core_clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree step
+     - base_130
+     - reduced_130
+   * - Clock buffers created (core_clk)
+     - 887
+     - 1,022
+   * - Path depth, leaf buffers
+     - 7 to 11, 631
+     - 9 to 12, 632
+   * - Latency, skew
+     - 1.318 to 1.650 ns, 0.332 ns
+     - 1.441 to 1.711 ns, 0.270 ns
+   * - Fanout 8 nets
+     - 219
+     - 299
+
+reduced_130's tree is one level deeper on its shortest paths, and the
+buffers that the builder added to balance it run at the full clock rate
+above the gates: 293 sg13g2_buf_8 toggle with every core_clk edge (4.40
+mW) where base_130 has 70 sg13g2_buf_8, 148 sg13g2_buf_4 and 44
+sg13g2_buf_2 (3.03 mW), by the sign-off's activity and per-instance power.
+Why the builder balanced the reduced outline more deeply was not found,
+and no setting was tried to trade that skew back for power.
 
 Synthesis at 7.692 ns
 ---------------------
@@ -370,18 +412,95 @@ chan_clk cycles, 1,792 writes per buffer; each soft buffer's MEN in 34 to
 41% of cycles. With MEN low the Liberty gives each clock pin 0 pJ (0.31 pJ
 on a soft buffer, whose REN is the inverse of its WEN).
 
-The sign-off's per-instance figures were reproduced to 0.1 uW by weighting
+The sign-off's per-instance figures are reproduced to 1 nW by weighting
 each of the Liberty's conditional power groups with the product of its
 pins' duties. Since MEN and REN (or WEN) of a port are one net, that
-product counts a read in 0.21 x 0.21 = 4.4% of cycles where 21% occur. By
-our own count of accesses (typical Liberty energies: 36.01 pJ a sample
-read, 42.32 pJ a sample write, 19.57 and 23.47 pJ a soft read and write)
-the SRAM clock pins take about 8.31 mW against the sign-off's 4.05 mW,
-which would put base_lp near 32.7 mW. This is an estimate from the duties,
-not a simulation of the joint states, and whether the standard cells'
-conditional power is weighted the same way was not examined. It is listed
-as an open weakness of the power figures (README) until it is confirmed or
-refuted.
+product counts a read in 0.21 x 0.21 = 4.4% of cycles where 21% occur.
+``make check-power-count`` runs the workload again on the RTL with a
+counter beside the bench (``power/sram_states.sv``) that takes each
+port's MEN, WEN and REN at every rising edge of its clock pin. Every edge
+fell in the states that the netlist allows (a sample buffer's write port
+only in 000 and 110, its read port in 000 and 101, a soft buffer in 001,
+101 and 110). The counted figures, with the kit's typical energies (36.01
+pJ a sample read, 42.32 pJ a sample write, 19.57 and 23.47 pJ a soft read
+and write):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pins (mW)
+     - Counted
+     - Sign-off
+   * - Four sample buffers, 120 MHz (base_lp)
+     - 4.34
+     - 0.83
+   * - Four soft buffers, 120 MHz (base_lp)
+     - 3.97
+     - 3.22
+   * - All eight, 120 MHz (every release 1.x and 2.0 revision)
+     - 8.31
+     - 4.05
+   * - All eight, 130 MHz (base_130, reduced_130)
+     - 8.98
+     - 4.38
+
+The same check found an error of the opposite sign: the sign-off adds an
+input pin's default power group (the one without a condition) at full
+weight on top of its conditional groups, where the Liberty convention
+applies it only in states that no condition covers. On 1,432 flop clock
+pins whose other pins are constant (counted over the sign-off runs of six
+revisions), the sign-off's figure is 0.994 to
+1.007 times that reading at 0.04 ns of slew and twice the convention's;
+5,577 further instances with constant outputs fit the same reading. The
+excess, at 0.08 ns on clock pins and 0.15 ns elsewhere, is 3.04 mW in
+base_lp, 3.41 mW in the grade and 5.29 mW in release 1.1, of which 2.45,
+2.78 and 4.74 mW are flop clock pins. Over the tables' whole slew range it
+lies between 3.39 and 5.91 mW in the grade, and within 3% of the central
+figure between 0.02 and 0.33 ns.
+
+With both corrections (``make check-power-count``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off (mW)
+     - Corrected (mW)
+     - Goal (mW)
+     - Check
+   * - base_130
+     - 31.58
+     - 32.77
+     - 34.57
+     - PASS
+   * - reduced_130
+     - 33.39
+     - 34.58
+     - 34.33
+     - FAIL, +0.25
+   * - base_lp
+     - 28.47
+     - 29.69
+     - 29.4
+     - FAIL, +0.29
+   * - reduced_lp
+     - 28.38
+     - 29.60
+     - 29.2
+     - FAIL, +0.40
+   * - base_eco1, reduced_eco1
+     - 34.57, 34.33
+     - 33.54, 33.30
+     - none
+     - N/A
+
+The three misses are within what the correction can claim: it assumes the
+sign-off's independent duties for the default groups' share, leaves out
+the output pins that carry both kinds of group (14 cell types), and rests
+on fitted slews. They stand as misses of the check all the same. The
+sign-off's own power item passes on every revision, so no pending row can
+stand for it (a pending row under which nothing fails must be removed);
+the check stands in, and the README lists the misses.
 
 What an RTL change could still save, by the counted figures:
 
