@@ -38,7 +38,7 @@ POWER_COUNT_COUNTS    = $(POWER_COUNT_WORK)/counts.txt
 POWER_COUNT_ARGS      = --revision $(REVISION) --run $(POWER_COUNT_RUN) --period-ns $(POWER_COUNT_PERIOD_NS)
 POWER_COUNT_GOAL      = signoff/$(REVISION).toml
 
-.PHONY: check-power-count check-power-count-selftest
+.PHONY: check-power-count check-power-groups check-power-count-selftest
 
 # The release bench reads tests/cases from the folder it runs in and the
 # patched bench takes +cases, so the run folder links the cases and both
@@ -66,6 +66,19 @@ check-power-count:
 	  $(addprefix --liberty ,$(SRAM_LIBERTY)) --stdcell-liberty $(STDCELL_LIBERTY) \
 	  --goal-file $(POWER_COUNT_GOAL) --report $(POWER_COUNT_WORK)/report.txt
 
+# DEFAULT GROUPS
+# The correction of the default groups holds only if the sign-off weights
+# them in full. Standard cells whose outputs are constant carry internal
+# power at their input pins alone, and on those the full-weight reading
+# must hold every figure of the sign-off within its band of table slews.
+POWER_GROUPS_ARGS = --revision $(REVISION) --run $(POWER_COUNT_RUN) --stdcell-liberty $(STDCELL_LIBERTY)
+
+check-power-groups:
+	@test -s $(POWER_COUNT_RUN)/power/instances.tsv \
+	  || { echo "check-power-groups: $(POWER_COUNT_RUN) holds no power figures, the sign-off of $(REVISION) writes them" >&2; exit 1; }
+	mkdir -p $(POWER_COUNT_WORK)
+	python3 power/power_count.py groups $(POWER_GROUPS_ARGS) --report $(POWER_COUNT_WORK)/groups.txt
+
 # SELF-TEST
 # The report must fail on counts without one state line, on an unreadable
 # count, on an empty window, on a sign-off table without one SRAM, on a
@@ -73,16 +86,17 @@ check-power-count:
 # over the goal, on a core_clk period other than the sign-off's, on a
 # standard cell that the Liberty lacks, on a flop's default group whose
 # table is not one of the input slew, on an unreadable condition of a flop
-# clock pin, and on a flop clock pin without activity. The inputs are those
-# of the last make check-power-count of the revision.
+# clock pin, and on a flop clock pin without activity. The default-group
+# readings must fail on a flop whose internal power is halved. The inputs
+# are those of the last make check-power-count of the revision.
 POWER_COUNT_SELFTEST = $(abspath $(BUILD_ROOT))/power_count/selftest
 SRAM_SELFTEST_LIB    = $(POWER_COUNT_SELFTEST)/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
 STDCELL_SELFTEST_LIB = $(POWER_COUNT_SELFTEST)/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_COUNT_LIBERTY  = $(addprefix --liberty ,$(SRAM_LIBERTY)) --stdcell-liberty $(STDCELL_LIBERTY)
 
-# $(1) case, $(2) arguments, $(3) expected message
+# $(1) case, $(2) arguments, $(3) expected message, $(4) command if not the report
 define power_count_expect_failure
-	if python3 power/power_count.py report $(POWER_COUNT_ARGS) $(2) --report $(POWER_COUNT_SELFTEST)/$(1).report \
+	if python3 power/power_count.py $(or $(4),report $(POWER_COUNT_ARGS)) $(2) --report $(POWER_COUNT_SELFTEST)/$(1).report \
 	  > $(POWER_COUNT_SELFTEST)/$(1).log 2>&1; then echo "power_count.py passed a bad input ($(1))" >&2; exit 1; fi
 	grep -m 1 -E '$(3)' $(POWER_COUNT_SELFTEST)/$(1).log
 endef
@@ -100,7 +114,8 @@ check-power-count-selftest:
 	@test -s $(POWER_COUNT_COUNTS) \
 	  || { echo "check-power-count-selftest: $(POWER_COUNT_COUNTS) is missing, make check-power-count REVISION=$(REVISION) writes it" >&2; exit 1; }
 	rm -rf $(POWER_COUNT_SELFTEST)
-	mkdir -p $(POWER_COUNT_SELFTEST)/sram/power $(POWER_COUNT_SELFTEST)/cell/power $(POWER_COUNT_SELFTEST)/activity/activity
+	mkdir -p $(POWER_COUNT_SELFTEST)/sram/power $(POWER_COUNT_SELFTEST)/cell/power $(POWER_COUNT_SELFTEST)/activity/activity \
+	  $(POWER_COUNT_SELFTEST)/groups/power
 
 # SRAM CASES
 	grep -v '^SRAM_STATE u_softbuf2.u_ram A 1 0 1 ' $(POWER_COUNT_COUNTS) > $(POWER_COUNT_SELFTEST)/missing_state.txt
@@ -157,6 +172,20 @@ check-power-count-selftest:
 	$(call power_count_expect_failure,clock_activity,--counts $(POWER_COUNT_COUNTS) --run $(POWER_COUNT_SELFTEST)/activity \
 	  $(POWER_COUNT_LIBERTY),has no entry for .*\.CLK$$)
 	grep -q -F "$$(cat $(POWER_COUNT_SELFTEST)/activity/flop.txt).CLK" $(POWER_COUNT_SELFTEST)/clock_activity.log
+
+# DEFAULT-GROUP CASE
+# The flop is the first one whose Q is constant and whose clock toggles in
+# the sign-off's activity, so the readings take it in.
+	awk -F '\t' -v OFS='\t' -v flop=$(POWER_COUNT_SELFTEST)/groups/flop.txt \
+	  'FNR == NR { line = $$0; gsub(/\\/, "", line); if (sub(/^set "::so::activity\(/, "", line)) { split(line, parts, /\)" \{| /); \
+	  density[parts[1]] = parts[2] } next } \
+	  !halved && $$2 == "sg13g2_sdfrbpq_1" && ($$1 ".Q") in density && density[$$1 ".Q"] == 0 && density[$$1 ".CLK"] > 0 \
+	  { $$3 /= 2; halved = 1; print $$1 > flop } 1' \
+	  $(POWER_COUNT_RUN)/activity/activity.tcl $(POWER_COUNT_RUN)/power/instances.tsv > $(POWER_COUNT_SELFTEST)/groups/power/instances.tsv
+	test -s $(POWER_COUNT_SELFTEST)/groups/flop.txt
+	$(call power_count_run_copy,$(POWER_COUNT_SELFTEST)/groups)
+	$(call power_count_expect_failure,groups,--run $(POWER_COUNT_SELFTEST)/groups,outside reading a,groups $(POWER_GROUPS_ARGS))
+	grep -q -F "$$(cat $(POWER_COUNT_SELFTEST)/groups/flop.txt) (sg13g2_sdfrbpq_1)" $(POWER_COUNT_SELFTEST)/groups.log
 	@echo "power_count.py failed on every bad input"
 
 endif

@@ -461,16 +461,25 @@ def state_energies(pin, port, instance):
 # weight on top of its conditional groups, where Liberty applies it only in
 # the states that no condition covers. The no-condition probability takes the
 # sign-off's duties as independent, as its own condition weights do.
+def uncovered_states(pin):
+    conditions = [power.when for power in pin.powers if power.when]
+    names = sorted(set().union(*(when_pins(condition) for condition in conditions)))
+    states = [bits for bits in itertools.product((0, 1), repeat=len(names))
+              if not any(when_true(condition, dict(zip(names, bits))) for condition in conditions)]
+    return names, states
+
+
+def none_probability(states, duties):
+    return sum(math.prod(duty if bit else 1.0 - duty for bit, duty in zip(bits, duties)) for bits in states)
+
+
 class MixedPin:
     def __init__(self, cell, pin, clock):
         self.cell = cell
         self.pin = pin
         self.clock = clock
-        conditions = [power.when for power in pin.powers if power.when]
         self.defaults = [power for power in pin.powers if not power.when]
-        self.names = sorted(set().union(*(when_pins(condition) for condition in conditions)))
-        self.uncovered = [bits for bits in itertools.product((0, 1), repeat=len(self.names))
-                          if not any(when_true(condition, dict(zip(self.names, bits))) for condition in conditions)]
+        self.names, self.uncovered = uncovered_states(pin)
         self.weight = 0.0
         self.toggling = 0
         self.constant = 0
@@ -481,8 +490,7 @@ class MixedPin:
         if density == 0.0:
             self.constant += 1
             return
-        none = sum(math.prod(duty if bit else 1.0 - duty for bit, duty in zip(bits, duties)) for bits in self.uncovered)
-        self.weight += density * (1.0 - none)
+        self.weight += density * (1.0 - none_probability(self.uncovered, duties))
         self.toggling += 1
 
     def slews(self):
@@ -527,6 +535,96 @@ def default_excess(path, rows, macros, activity):
             "central": sum(entry.excess(CENTRAL_SLEWS, unit) for entry in counted) * 1e3,
             "fitted": sum(entry.excess(FITTED_SLEWS, unit) for entry in counted) * 1e3,
             "range": {slew: sum(entry.excess(slew, unit) for entry in counted) * 1e3 for slew in points}}
+
+
+# READINGS OF THE DEFAULT GROUPS
+# Each reading weights the groups of one input pin as (a) the sign-off's
+# rule, default group at full weight, (b) default group where no condition
+# holds, (c) conditional groups only. The sign-off's slews are not known, so
+# a reading is a band over the table slews with rise and fall slews free.
+# The tables are piecewise linear, so the ends of the band lie on the index.
+RATIO_SLEW = 0.04  # ns
+
+
+def pin_bands(pin, density, duties, uncovered, unit):
+    names, states = uncovered
+    none = none_probability(states, [duties[name] for name in names])
+    weights = [(power, (when_duty(power.when, duties),) * 3 if power.when else (1.0, none, 0.0)) for power in pin.powers]
+    points = sorted({slew for power in pin.powers for table in (power.rise, power.fall) for slew in table.index}) or [RATIO_SLEW]
+    scale = density * unit / 2
+    bands = []
+    for reading in range(3):
+        rises = [sum(weight[reading] * power.rise.at(slew) for power, weight in weights) for slew in points]
+        falls = [sum(weight[reading] * power.fall.at(slew) for power, weight in weights) for slew in points]
+        bands.append(((min(rises) + min(falls)) * scale, (max(rises) + max(falls)) * scale))
+    return bands, sum(weight[0] * (power.rise.at(RATIO_SLEW) + power.fall.at(RATIO_SLEW)) for power, weight in weights) * scale
+
+
+def groups(args):
+    rows = read_instances(f"{args.run}/power/instances.tsv")
+    activity = read_activity(f"{args.run}/activity/activity.tcl")
+    library, _, unit = read_library(args.stdcell_liberty, {cell for cell, _ in rows.values()})
+
+    # INSTANCES WITH CONSTANT OUTPUTS
+    outside, types, misses = {}, {}, []
+    for instance, (cell, figures) in sorted(rows.items()):
+        if cell not in library:
+            outside[cell] = outside.get(cell, 0) + 1
+            continue
+        pins = [pin for pin in library[cell].values() if pin.direction in ("input", "output")]
+        densities = {pin.name: pin_activity(activity, instance, pin.name)[0] for pin in pins}
+        toggling = [pin for pin in pins if pin.direction == "input" and pin.powers and densities[pin.name]]
+        if not toggling or any(densities[pin.name] for pin in pins if pin.direction == "output"):
+            continue
+        bands, fixed = [[0.0, 0.0] for _ in range(3)], 0.0
+        for pin in toggling:
+            duties = {name: pin_activity(activity, instance, name)[1]
+                      for power in pin.powers if power.when for name in when_pins(power.when)}
+            pin_band, pin_fixed = pin_bands(pin, densities[pin.name], duties, uncovered_states(pin), unit)
+            for band, (low, high) in zip(bands, pin_band):
+                band[0] += low
+                band[1] += high
+            fixed += pin_fixed
+        figure = figures[0]
+        fits = [low - 1e-9 * abs(low) <= figure <= high + 1e-9 * abs(high) for low, high in bands]
+        entry = types.setdefault(cell, {"instances": 0, "mixed": 0, "fits": [0, 0, 0], "ratios": []})
+        entry["instances"] += 1
+        entry["mixed"] += any(any(power.when for power in pin.powers) and not all(power.when for power in pin.powers)
+                              for pin in toggling)
+        entry["fits"] = [count + fit for count, fit in zip(entry["fits"], fits)]
+        # The rise and fall energies of the antenna diode cancel, so it has no ratio.
+        if fixed:
+            entry["ratios"].append(figure / fixed)
+        if not fits[0]:
+            misses.append(f"{instance} ({cell}) at {figure * 1e6:.4f} uW against {bands[0][0] * 1e6:.4f} to {bands[0][1] * 1e6:.4f} uW")
+    if not types:
+        raise Failure(f"{args.run} has no standard-cell instance with constant outputs and a toggling input pin with internal power")
+
+    # REPORT
+    lines = [[cell, str(entry["instances"]), str(entry["mixed"])] + [str(count) for count in entry["fits"]]
+             + ([f"{min(entry['ratios']):.4f}", f"{max(entry['ratios']):.4f}"] if entry["ratios"] else ["", ""])
+             for cell, entry in sorted(types.items())]
+    count = sum(entry["instances"] for entry in types.values())
+    fits = [sum(entry["fits"][reading] for entry in types.values()) for reading in range(3)]
+    ratios = [ratio for entry in types.values() for ratio in entry["ratios"]] or [math.nan]
+    text = [f"Default groups of {args.revision} against the sign-off's internal power per instance, sign-off run {args.run}",
+            f"Liberty {args.stdcell_liberty}", "",
+            "Standard-cell instances whose output pins have density 0 and in which at least one input pin with internal "
+            "power toggles, and those of them in which such a pin mixes conditional groups with a default one. An instance "
+            "fits a reading when its internal power lies in the reading's band over the table slews: (a) default group at "
+            "full weight on top of the conditional groups, (b) default group weighted by the probability that no condition "
+            "holds, (c) conditional groups only. The ratio is the sign-off's figure over (a) with every slew at "
+            f"{RATIO_SLEW} ns."]
+    text += [table(["cell", "instances", "mixed", "a", "b", "c", "ratio min", "ratio max"], lines), ""]
+    if outside:
+        text += ["Cells outside the Liberty: " + ", ".join(f"{cell} ({number})" for cell, number in sorted(outside.items())), ""]
+    text.append(f"DEFAULT GROUPS: reading a fits {fits[0]} of {count} instances, b {fits[1]} and c {fits[2]}, "
+                f"sign-off over a at {RATIO_SLEW} ns from {min(ratios):.4f} to {max(ratios):.4f}")
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    print("\n".join(text))
+    if misses:
+        raise Failure(f"{len(misses)} figure(s) lie outside reading a, the first {misses[0]}")
 
 
 def table(header, lines):
@@ -774,11 +872,13 @@ def main():
     power.add_argument("--max-residual-uw", type=float, default=1.0)
     power.add_argument("--report", required=True)
     power.add_argument("--goal-file", help="the revision's own configuration, whose power_mw goal is judged")
+    readings = commands.add_parser("groups", help="which reading of the default groups fits the sign-off's internal power")
+    readings.add_argument("--revision", required=True)
+    readings.add_argument("--run", required=True, help="sign-off run folder")
+    readings.add_argument("--stdcell-liberty", required=True, help="typical Liberty of the standard cells")
+    readings.add_argument("--report", required=True)
     args = parser.parse_args()
-    if args.command == "bench":
-        bench(args)
-    else:
-        report(args)
+    {"bench": bench, "report": report, "groups": groups}[args.command](args)
 
 
 if __name__ == "__main__":
