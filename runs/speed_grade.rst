@@ -351,7 +351,8 @@ with placement-estimated wires, and the grade's bench at 7.692 ns. The
 estimate reads the workload 8.2% below the sign-off on base_lp (26.12
 against 28.47 mW) and 8.2% below on base_130 (28.99 against 31.58 mW), so
 the last column scales by the sign-off's figure over the estimate's on the
-workload. The bias is not the same in every class (the sequential class
+workload. On reduced_130, estimated later in the same build (commit
+4d345fc), the estimate reads 8.0% below (30.73 against 33.39 mW). The bias is not the same in every class (the sequential class
 reads about a third low), so the scaled figures are approximate.
 
 .. list-table::
@@ -392,6 +393,21 @@ reads about a third low), so the scaled figures are approximate.
      - 19.06
      - 0.38
      - 20.76
+   * - reduced_130, workload
+     - 394.6 us
+     - 30.73
+     - 0.39
+     - 33.39 (sign-off)
+   * - reduced_130, slow_decoder
+     - 418.3 us
+     - 29.63
+     - 0.38
+     - 32.19
+   * - reduced_130, stalls
+     - 957.2 us
+     - 20.65
+     - 0.40
+     - 22.44
 
 The same bursts take 2.4 times as long with backpressure, so the average
 power falls, while the energy per run rises from 11.1 to 17.4 uJ (base_lp)
