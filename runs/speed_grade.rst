@@ -115,8 +115,95 @@ buffers that the builder added to balance it run at the full clock rate
 above the gates: 293 sg13g2_buf_8 toggle with every core_clk edge (4.40
 mW) where base_130 has 70 sg13g2_buf_8, 148 sg13g2_buf_4 and 44
 sg13g2_buf_2 (3.03 mW), by the sign-off's activity and per-instance power.
-Why the builder balanced the reduced outline more deeply was not found,
-and no setting was tried to trade that skew back for power.
+The tree builder's logs of the earlier layouts of the same outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - core_clk buffers
+     - Path depth
+     - Tree-step latency, skew (ns)
+   * - base_lp (release 2.0)
+     - 757
+     - 8 to 10
+     - 1.460 to 1.709, 0.248
+   * - base_130, measure 1
+     - 749
+     - 8 to 9
+     - 1.529 to 1.656, 0.128
+   * - base_130, measure 2
+     - 887
+     - 7 to 11
+     - 1.318 to 1.650, 0.332
+   * - reduced_lp (release 2.0)
+     - 721
+     - 8 to 10
+     - 1.381 to 1.619, 0.238
+   * - reduced_130, measure 1
+     - 902
+     - 8 to 11
+     - 1.365 to 1.600, 0.235
+   * - reduced_130, measure 2
+     - 1,022
+     - 9 to 12
+     - 1.441 to 1.711, 0.270
+
+The early read clocks and the capture placement of measure 2 cost 120 to
+140 buffers in both outlines. The reduced outline's tree was already 180
+buffers larger than reduced_lp's in measure 1, on the grade's netlist and
+placement, before the read clocks moved. Why the builder needs them there
+was not found, and no setting was tried to trade skew back for power.
+
+Power by class
+--------------
+
+The sign-off's classes on the sustained workload at the typical corner, in
+mW, against release 2.0 (run record power_recovery). The clock alone
+would raise every dynamic figure by 130/120, 8.3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - base_lp
+     - base_130
+     - reduced_lp
+     - reduced_130
+   * - Sequential
+     - 10.56
+     - 11.70 (+10.8%)
+     - 10.67
+     - 11.79 (+10.5%)
+   * - Clock tree
+     - 5.56
+     - 6.46 (+16.1%)
+     - 5.28
+     - 8.00 (+51.5%)
+   * - Combinational
+     - 8.13
+     - 8.86 (+9.0%)
+     - 8.21
+     - 9.04 (+10.1%)
+   * - SRAMs
+     - 4.23
+     - 4.56 (+7.9%)
+     - 4.22
+     - 4.56 (+8.1%)
+   * - Leakage
+     - 0.03
+     - 0.03
+     - 0.03
+     - 0.03
+   * - Total
+     - 28.47
+     - 31.58 (+10.9%)
+     - 28.38
+     - 33.39 (+17.7%)
+
+Besides the clock, the grade pays for its larger tree (section Sign-off)
+and for the repair at the shorter period. The SRAM figure is the sign-off's, which
+books about half of the SRAMs' access energy (section SRAM power).
 
 Synthesis at 7.692 ns
 ---------------------
