@@ -1,6 +1,106 @@
 tsync releases
 ==============
 
+Release 3.0
+-----------
+
+Release 3.0 is a speed grade of release 2.0: core_clk at 130 MHz (7.692 ns)
+at the slow corner with 5% OCV and the same uncertainties, as the
+revisions ``base_130`` and ``reduced_130``. Function, clock gates, outline,
+pins, supply pins, supply feed and grid are release 2.0's, so the chip
+takes the faster block with the same abstract. A burst takes at most
+3,072 cycles, about 42,300 bursts/s per estimator.
+
+Two measures reached the clock. The patched RTL is synthesized against
+``constraints/tsync_130.sdc``, which differs from ``constraints/tsync.sdc``
+in the period alone, followed by release 2.0's clock-gate step (73 gates on
+1,210 registers, proved equal to the patched RTL). In the layout, the
+registers that capture each sample buffer's read data are placed at the
+buffer's read pins, and the read clocks arrive about 0.25 ns early. The
+added register stage of the plan was not needed, so the symbol latency
+stays 11 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Power (mW)
+     - Setup, after fill margin, hold (ns)
+   * - base_130
+     - SIGNOFF PASS, 30 checks (recorded)
+     - 31.58, goal 34.57
+     - +0.297, +0.161, +0.097
+   * - reduced_130
+     - SIGNOFF PASS, 31 checks (recorded)
+     - 33.39, goal 34.33
+     - +0.336, +0.174, +0.116
+
+The figures are those of run record speed_grade, made in the working build
+at commit 7b205ce. Clock latency moved against release 2.0 (integration
+notes, Speed grade at 130 MHz): the chip must take the new views and
+balance its root again.
+
+The plain runs of both passed in the same build (31 and 32 checks, record
+compared). Release 3.0 is commit bb9345a. It was judged from a clean
+checkout of that commit beside the locked files, with an empty build
+folder, by ``make signoff SIGNOFF_ARGS=--release`` (run record Release 3.0
+sign-off), which rebuilt all eight revisions: every one gave SIGNOFF PASS
+with nothing open and with the lock check among its passed checks
+(base_130 31 checks, reduced_130 32), base_130 and reduced_130 gave the
+figures above to the last printed digit, and the other six gave release
+2.0's figures and GDS byte for byte, so releases 1.0, 1.1 and 2.0 still
+build at this commit. Every project check and the ECO's, the low-power
+revisions' and the grade's own checks passed, and the target ended with
+exit 0 after 220.6 minutes, two sign-offs side by side (peak 11.95 GB
+each at most). The sha256 checksums of the final GDS, from that release
+build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - sha256 of final.gds
+   * - base_130
+     - 305baccc1de0910eaf475c27d5b5a61fa6220b90288e404cb417924b3abbb7e2
+   * - reduced_130
+     - 8b3e7e6d6e27e528cc8efc322d157077d6201b2e9b787e7a60e56a8af9029f72
+
+The other six are those listed under release 2.0. The power count (``make
+check-power-count``), added after this commit, was run on that build's
+sign-off folders and fails on reduced_130 (see below).
+
+Deliverables added in release 3.0:
+
+- ``constraints/grade_sdc.py`` and the constraints it writes,
+  ``constraints/tsync_130.sdc``,
+- ``grade/`` (the grade's make include and the path class report),
+  ``flow/capture_place.tcl`` and ``flow/read_clocks.tcl``,
+- ``signoff/tsync_130.toml`` with ``base_130.toml``, ``reduced_130.toml``
+  and their supply points,
+- ``power/sram_states.sv``, ``power/power_count.py`` and
+  ``power/power_count.mk`` (``make check-power-count``),
+- ``views/base_130/``, ``views/reduced_130/``.
+
+Known limits of release 3.0, beside those of release 2.0:
+
+- The sign-off's power figure understates the SRAMs (their enables are
+  one net, which it takes as independent) and overstates the flops (it
+  adds each pin's default power group at full weight). ``make
+  check-power-count`` corrects both: base_130 takes 32.77 mW (goal
+  34.57), reduced_130 34.58 mW (goal 34.33, 0.25 mW over), base_lp 29.69
+  and reduced_lp 29.60 mW (goals 29.4 and 29.2). The check fails on the
+  three that are over, and these misses stand open. Counted the same way,
+  release 1.1 takes 33.54 and 33.30 mW.
+- reduced_130's core_clk tree has 135 more buffers than base_130's (1,022
+  against 887) and takes about 1.5 mW more. The tree builder balanced it
+  one level deeper (path depth 9 to 12 against 7 to 11).
+- Hold at the fast corner is +0.097 ns in base_130, and setup after the
+  fill margin +0.161 ns.
+- Power with decoder backpressure is our own estimate, not a sign-off
+  figure: 20.76 and 22.44 mW with sym_ready dropped at random (integration
+  notes).
+
 Release 2.0
 -----------
 

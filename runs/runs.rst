@@ -271,6 +271,29 @@ core.
      - 0
      - 635,100 um2, 634,436 um2
      - speed_grade.rst
+   * - speed_grade, plain runs, base_130 and reduced_130
+     - as the row above, commit a95e624, working build
+     - sign-off without --record, SIGNOFF PASS on both (31 and 32 checks,
+       record compared)
+     - +0.297, +0.336
+     - 0
+     - +0.097, +0.116
+     - 0
+     - 0
+     - as the row above
+     - speed_grade.rst
+   * - release_3_0, all eight revisions
+     - commit bb9345a from a clean checkout beside the locked files, empty
+       build folder
+     - make signoff with sign-off --release, SIGNOFF PASS on all eight with
+       the lock check on each, every project check passed, 220.6 minutes
+     - +0.476, +0.752, +0.476, +0.752, +0.496, +0.811, +0.297, +0.336
+     - 0
+     - +0.104, +0.082, +0.104, +0.082, +0.063, +0.098, +0.097, +0.116
+     - 0
+     - 0
+     - release 2.0's six GDS byte for byte; 635,100 um2, 634,436 um2
+     - release_3_0.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,

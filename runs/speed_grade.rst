@@ -7,7 +7,8 @@ working build. Measure 1 (synthesis and repair at 7.692 ns) and measure 2
 were each laid out in both outlines and judged by the sign-off's extracted
 setup slack and by check-fill-margin. After measure 2 both outlines pass
 the fill margin, so measure 3, the added register stage, was not built.
-The release run of release 3.0 from a clean checkout has not been made.
+The release run of release 3.0 from a clean checkout is run record
+release_3_0.
 
 Runs
 ----
@@ -403,8 +404,8 @@ SRAM inputs at the fast corner is +0.118 ns (base_130) and +0.134 ns
 
 chan_clk's insertion in base_130 is 0.19 ns later than base_lp's and its
 skew 0.14 ns smaller: the tree builder balanced it more tightly. The chip's
-latency change per domain is given in the integration notes once the
-release run has been made.
+latency change per domain is given in the integration notes (section
+Speed grade at 130 MHz).
 
 Area and cells
 --------------
