@@ -385,8 +385,9 @@ R-14 to R-16. Each row names the run that covers it.
    * - PR-6
      - A 20% target was not supported by the held registers' clock power.
      - medium
-     - The target is 15% (29.4 mW base_lp, 29.2 mW reduced_lp), as goals of
-       the sign-off.
+     - The target is 15% on the sign-off's figure (29.4 mW base_lp,
+       29.2 mW reduced_lp), as goals of the sign-off. On the power count
+       the saving is 11.5% and 11.1% (run record release_3_0).
      - power goals of both sign-offs; the power record by class and unit
    * - R-14
      - The ECO revisions' equivalence reference was tied to the patched RTL
@@ -438,6 +439,29 @@ R-14 to R-16. Each row names the run that covers it.
        release 2.0 and the grade, as a figure without a goal.
      - ``make power-estimate POWER_TEST=stalls`` and ``slow_decoder`` on
        base_lp and base_130 (run record speed_grade, integration notes)
+   * - R-20
+     - The power count's misses and its standing in for the sign-off's
+       power item were in no pending row.
+     - medium
+     - Each miss stands in signoff/pending under the project's key with
+       its figure, and the sign-off's power item in a row whose reason
+       starts with 'tool:' and names its two errors, until closed.
+     - signoff/pending; the treatment of those rows by ``signoff run
+       --release``, in run record power_closure
+   * - R-21
+     - ``make check-power-groups`` tested the sign-off's own power
+       computation, which the project does not test.
+     - low
+     - The target is removed. The finding stays as a sentence with its
+       figures in the power record and the 'tool:' row.
+     - power/power_count.mk; run record power_closure
+   * - R-22
+     - The README, the plan and the release notes of release 2.0 gave the
+       clock gates' saving as 15%, which is the sign-off's figure.
+     - low
+     - Each place gives 11.5% (base) and 11.1% (reduced) against release
+       1.1 on the power count, naming the count and its run.
+     - README, plan, release notes
 
 Speed grade (after release 2.0)
 -------------------------------
@@ -498,3 +522,88 @@ Liberty. Each row names the run that covers it.
        3.24 ns), with no placement rule for it.
      - the sign-off's port slacks on base_130 and reduced_130; the worst
        path of each interface in run record speed_grade
+
+Power closure (after release 3.0)
+---------------------------------
+
+The plan's section on release 3.1 was read against the requirements, the
+released records, the RTL, the flow settings and the sign-off
+configurations. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PC-1
+     - A define or patch in the low-power revisions' design file would
+       change release 1.1's design file and synthesis, which also feed the
+       ECO revisions' equivalence and bench checks and the ECO's cone
+       comparison. The checks of base_eco1 and reduced_eco1 would then fail
+       against RTL that their metal-only netlists do not have, while their
+       GDS still rebuild byte for byte. A copy that the power count does
+       not read would book none of the saving.
+     - high
+     - The change gets its own patch, applied after the final-pass patch,
+       with its own design file and synthesis, used by the low-power
+       revisions, the grade and the power count. Release 1.1's design file
+       and synthesis stay as they are.
+     - release 1.1's design file and synthesis equal to those of commit
+       bb9345a; equiv and rtl of base_eco1 and reduced_eco1; the power
+       count naming the new design for all four revisions
+   * - PC-2
+     - The RTL change saves about 0.48 mW at 120 MHz, which leaves base_lp
+       0.19 mW and reduced_lp 0.08 mW under their goals, inside the count's
+       own error (about 0.09 mW from slews, plus output pins not counted).
+       reduced_lp's tree is already small, so the tree measure has little
+       to give there.
+     - high
+     - The count's error is bounded first (the mixed output pins counted,
+       each pin at its own slew), and a goal is met when counted power plus
+       the bound is at or below it. Hold repair by class is a measure with
+       a measured yield.
+     - ``make check-power-count`` with its bound on all four revisions;
+       hold buffers' count and power by class before and after, in run
+       record power_closure
+   * - PC-3
+     - Ordering the trees first and the RTL change last would tune trees
+       on a netlist that a new synthesis then replaces; trees moved by 120
+       to 180 buffers (about 1.5 mW) between layouts of nearly the same
+       netlist, three times the RTL saving.
+     - medium
+     - The measures are decided together and the trees tuned on the final
+       netlists. The goal is judged only by the count after sign-off.
+     - the table of tree buffers, leaf fill, skew and counted power per
+       layout in run record power_closure
+   * - PC-4
+     - A tree-stage screen corrected like the count would be biased by
+       about 2.2 mW, since the flow's estimate reads a flop clock pin by its
+       matching conditional group alone and has no default-group excess to
+       take off. It would pass base_lp by 2 mW while the count misses by
+       0.29 mW.
+     - medium
+     - Each revision's screen is calibrated on its release 2.0 or 3.0
+       layout, and a measure is judged by its change from that base.
+     - calibration offsets per revision in run record power_closure
+   * - PC-5
+     - The grade's extra tree buffers were put down to the reduced outline,
+       but reduced_lp's tree was 36 buffers smaller than base_lp's on the
+       same outlines. The excess comes with the grade's inputs (period,
+       skew option, gate set, capture placement, early read clocks).
+     - low
+     - The cause is sought by comparing the tree builder's inputs and logs
+       of reduced_lp and reduced_130, and fixed there.
+     - cause, fix and buffer counts in run record power_closure
+   * - PC-6
+     - "About 4,600 sinks" counted both domains. core_clk has 3,837 sinks,
+       so a fanout of 8 needs about 480 leaf buffers against about 630
+       built (6.1 sinks a leaf); leaf fill was no target.
+     - low
+     - Sinks are counted per domain, and leaf fill is a target of the tree
+       measure.
+     - sinks per leaf buffer per domain before and after, in run record
+       power_closure

@@ -518,7 +518,10 @@ sustained workload. Registers take 15.6 mW, the clock tree 6.6 mW, logic
 their value through a feedback path in nearly every cycle while their clock
 pins still toggle. Release 2.0 delivers both outlines with release 1.1's
 function at no more than 29.4 mW (``base_lp``) and 29.2 mW (``reduced_lp``),
-15% below release 1.1, with every other target unchanged. The RTL,
+15% below release 1.1's sign-off figures, with every other target unchanged.
+Counted at every clock edge with the default groups applied as Liberty
+means them, release 2.0 saves 11.5% (base) and 11.1% (reduced) against
+release 1.1 (power count of run record release_3_0). The RTL,
 bench, case files and model stay as in release 1.1, and make still builds
 releases 1.0 and 1.1 byte for byte.
 
@@ -599,6 +602,114 @@ estimator. Taking 0.641 ns off release 2.0's fill-margin figures leaves
   stitches its own chains, and reduced_130 is held to base_130's
   scan-inserted netlist.
 - Releases 1.0, 1.1 and 2.0 still build byte for byte from the same commit.
+
+Power closure: release 3.1
+--------------------------
+
+Release 3.0 showed that the sign-off's power figure is wrong in two ways for
+this block. It books each SRAM clock-pin energy at the product of the MEN,
+WEN and REN duties, which are one net or its inverse here, so it counts
+about half of the SRAM accesses (4.05 of 8.31 mW at 120 MHz, 4.38 of
+8.98 mW at 130 MHz). It also adds each standard-cell input pin's default
+internal-power group at full weight on top of the conditional groups, which
+Liberty applies only in states that no condition covers, and so books
+3.0 to 3.4 mW too much on flop pins. ``make check-power-count`` corrects
+both and stands in for the power goal. On it three revisions miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off (mW)
+     - Counted (mW)
+     - Goal (mW)
+     - Counted against goal
+   * - base_lp
+     - 28.47
+     - 29.69
+     - 29.4
+     - +0.29
+   * - reduced_lp
+     - 28.38
+     - 29.60
+     - 29.2
+     - +0.40
+   * - base_130
+     - 31.58
+     - 32.77
+     - 34.57
+     - -1.80
+   * - reduced_130
+     - 33.39
+     - 34.58
+     - 34.33
+     - +0.25
+
+The goals stay these absolute figures, since the chip budgets the block in
+milliwatts. Release 3.1 brings all four within them, with counted power
+plus the count's own error bound at or below the goal, and keeps
+everything else of releases 2.0 and 3.0: release 1.1's function at the
+ports, the limits files, outlines, pins, supply pins, supply feed and grid,
+setup after the fill margin, hold, insertion within 2.7 ns and skew within
+0.6 ns per domain, the reduced revisions held to their base revision's
+scan-inserted netlist, the reduced outline at 55% utilization within one
+point, latency of 11 cycles and bench_burst_cycles within 3,072.
+
+Where the power goes (sign-off classes, base_lp, reduced_lp, base_130,
+reduced_130, in mW): clock tree 5.56, 5.28, 6.46, 8.00; registers 10.56,
+10.67, 11.70, 11.79; logic 8.13, 8.21, 8.86, 9.04; SRAMs 8.31 counted at
+120 MHz and 8.98 at 130 MHz.
+
+- The count first. The output pins of the cell types that carry both
+  conditional and default groups are counted, every pin is read at its own
+  slew from the sign-off's parasitics, and the bound that is left is
+  derived in the power record. A goal is met when counted power plus the
+  bound is at or below it.
+- The screen. The flow's estimate at the tree stage reads a flop clock pin
+  by its matching conditional group alone, so it has no default-group
+  excess and reads base_lp at about 26.1 mW against 29.69 counted. Each
+  revision's estimate is calibrated on its release 2.0 or 3.0 layout
+  (counted minus estimate on the same database), and a measure is judged
+  by its change from that base, at the tree stage or global route. The
+  goal is judged by the count after sign-off alone.
+- Measures, decided together and applied to the final netlists, because a
+  new synthesis moves a tree by 100 to 180 buffers (about 1.5 mW):
+
+  1. SRAM accesses in the RTL of all four revisions. The soft-symbol
+     buffers are not written in a burst's final pass, which no pass reads
+     (7,168 of 43,008 beats of the workload, about 0.39 mW at 120 MHz),
+     and a soft buffer's REN follows its MEN (about 0.09 mW). LLR beats
+     are still accepted and their credits returned, so every port behaves
+     as in release 1.1. The change is a second patch on the patched copy,
+     with its own design file and synthesis, used by the low-power
+     revisions, the grade and the power count. Release 1.1's design file
+     and synthesis stay as they are, so the ECO revisions keep their
+     equivalence and bench checks. The gated netlists are proved equal to
+     the changed RTL, and the bench passes every case on it.
+  2. Clock trees. reduced_130's core_clk tree has 1,022 buffers against
+     887 in base_130, while reduced_lp's was smaller than base_lp's; the
+     cause is sought by comparing the tree builder's inputs and logs of
+     the two and fixed where it lies. core_clk has 3,837 sinks (eight SRAM
+     clock pins) and chan_clk 672. At the fanout limit of 8 about 480 leaf
+     buffers serve core_clk against about 630 built, so leaf fill is a
+     target, and then the balancing buffers above the gates, within the
+     skew, insertion and early read-clock limits and the 0.5 ns stop at
+     the tree stage.
+  3. Hold repair by class. About 3,500 hold buffers come from a 0.2 ns
+     margin on every path, set for the sample buffers' write data. The
+     buffers' count and power are measured by class (scan shift, SRAM
+     inputs, register to register, clock-gate enables), and the margin is
+     kept only where a class needs it, judged by sign-off hold at the fast
+     corner and by the fill-margin hold.
+
+- A goal still missed after three different, well-founded attempts stays
+  in signoff/pending with its best figure and cause, and the release goes
+  on from the best routed databases.
+- Release. The four revisions keep their names, limits files and goals and
+  get new GDS. Releases 1.0 and 1.1 rebuild byte for byte, and releases
+  2.0 and 3.0 stay buildable from commit bb9345a. ``make signoff`` on main
+  builds all eight revisions within about 4.5 hours and ends with exit 0
+  when nothing is missed.
 
 Levels
 ------

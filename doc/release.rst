@@ -104,8 +104,12 @@ Known limits of release 3.0, beside those of release 2.0:
 Release 2.0
 -----------
 
-Release 2.0 delivers both outlines with release 1.1's function at 15% lower
-power, as the revisions ``base_lp`` and ``reduced_lp``. They have the outline,
+Release 2.0 delivers both outlines with release 1.1's function at lower
+power, as the revisions ``base_lp`` and ``reduced_lp``. The sign-off's power
+figure reads 15% less than release 1.1's. The project's power count, run on
+the release 3.0 sign-off of the same layouts, reads 11.5% (base) and 11.1%
+(reduced) less, and 29.69 and 29.60 mW against the goals of 29.4 and
+29.2 mW, so both miss their goals on the count (run record release_3_0). They have the outline,
 pins, supply pins, supply feed, macro places and power grid of base_eco1 and
 reduced_eco1. Synthesis of the patched RTL is followed by a step that puts
 a clock gate (sg13g2_slgcp_1) in front of every group of three or more

@@ -2,7 +2,8 @@
 # netlist, so nothing is frozen here.
 
 # POWER
-# Release 1.1's base revision less 15%, on the same workload.
+# Release 1.1's base revision less 15% on the sign-off's figure, on the same
+# workload.
 [[goal]]
 figure = "power_mw"
 max = 29.4

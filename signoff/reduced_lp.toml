@@ -5,7 +5,8 @@ keep = ["logic"]
 reason = "the reduced low-power revision carries base_lp's scan-inserted netlist, up to sizing and buffering"
 
 # POWER
-# Release 1.1's reduced ECO revision less 15%, on the same workload.
+# Release 1.1's reduced ECO revision less 15% on the sign-off's figure, on the
+# same workload.
 [[goal]]
 figure = "power_mw"
 max = 29.2
