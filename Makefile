@@ -264,6 +264,7 @@ signoff:
 	$(MAKE) --no-print-directory final REVISION=base_eco1
 	$(MAKE) --no-print-directory final REVISION=reduced_eco1
 	$(MAKE) --no-print-directory eco1-source eco1-synth
+	$(MAKE) --no-print-directory lowpower-source lowpower-synth
 	$(MAKE) --no-print-directory final REVISION=base_lp
 	$(MAKE) --no-print-directory final REVISION=reduced_lp
 	$(MAKE) --no-print-directory grade-source grade-synth
@@ -304,7 +305,7 @@ BUILT_BEFORE_base_130     = base_130
 BUILT_BEFORE_reduced_130  = base_130 reduced_130
 
 signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp signoff-base_130 signoff-reduced_130: signoff-%:
-	$(if $(filter $(LP_REVISIONS),$*),$(MAKE) --no-print-directory eco1-source eco1-synth)
+	$(if $(filter $(LP_REVISIONS),$*),$(MAKE) --no-print-directory lowpower-source lowpower-synth)
 	$(if $(filter $(GRADE_REVISIONS),$*),$(MAKE) --no-print-directory grade-source grade-synth)
 	for revision in $(BUILT_BEFORE_$*); do $(MAKE) --no-print-directory final REVISION=$$revision || exit 1; done
 	$(if $(filter $(ECO_REVISIONS),$*),$(MAKE) --no-print-directory eco1-source eco1-synth)

@@ -164,6 +164,22 @@ at once, and the mapper never writes the soft-symbol buffer that the
 estimator reads, because a slot's next pass starts only after its previous
 pass's LLRs are all written.
 
+In the low-power revisions and the speed grade the mapper does not write a
+soft-symbol buffer in the final pass of a burst, since no pass reads those
+soft symbols, and the REN of a soft buffer rises only with its MEN. The
+beats of a final pass are still taken, counted and credited, and llr_done,
+slot_llr_err and the fill counts behave as before. The mapper takes the
+final-pass flag of the beat's slot from the scheduler. The flag is set from
+pass_ack of the final pass until the slot is loaded with its next burst. A
+slot is loaded only after slot_ready, which waits for llr_done of its last
+pass, and llr_done follows the last beat of that pass. Because an early
+llr_last ends its pass, the beats after it belong to the next pass. The
+flag stays clear through every beat of an earlier pass, since the next
+pass is issued only after slot_ready as well. A burst of one pass writes
+nothing, which is harmless because pass 0 reads no soft symbols. No slot
+is loaded while one of its passes is queued, so the generation bits of the
+pass queue always match.
+
 Clock to read data is 6.56 ns (2P) and 6.25 ns (1P) at the slow corner.
 With 0.25 ns of uncertainty and a 5% late derate the capture register keeps
 about 1.0 ns for the wire from the pin and its own setup, so it sits at the

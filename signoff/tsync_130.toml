@@ -1,13 +1,13 @@
 include = ["signoff/tsync_130.limits.toml", "signoff/$variant.toml", "signoff/$variant.feed.toml"]
 name = "tsync-$variant"
-design = "$build/eco1/design_130.json"
+design = "$build/lowpower/design_130.json"
 
 [vars]
 variant = "base_130"
 build = "build"
 
 [files]
-synth = "$build/lp_130/tsync.v"             # synthesis of the patched RTL at 130 MHz with clock gates
+synth = "$build/lp_130/tsync.v"             # synthesis of the low-power copy at 130 MHz with clock gates
 def = "$build/$variant/final.def"
 gds = "$build/$variant/final.gds"
 

@@ -1,13 +1,13 @@
 include = ["signoff/tsync.limits.toml", "signoff/$variant.toml", "signoff/$variant.feed.toml"]
 name = "tsync-$variant"
-design = "$build/eco1/design.json"
+design = "$build/lowpower/design.json"
 
 [vars]
 variant = "base_lp"
 build = "build"
 
 [files]
-synth = "$build/lp/tsync.v"                 # synthesis of the patched RTL with clock gates
+synth = "$build/lp/tsync.v"                 # synthesis of the low-power copy with clock gates
 def = "$build/$variant/final.def"
 gds = "$build/$variant/final.gds"
 
