@@ -1,28 +1,37 @@
 # Included by power/power.mk, after tools/eco1_equiv.mk.
 
 # EQUIVALENCE OF THE GATED NETLIST
-# The low-power netlist against the patched RTL, with the stages of the
-# patched synthesis as hints. The self-test moves one inferred clock gate
+# The low-power netlist against the low-power copy's RTL, with the stages of
+# that copy's synthesis as hints. The copy has a reference of its own,
+# written as release 1.1's is. The self-test moves one inferred clock gate
 # onto the enable of another. The registers behind it then part from the
 # RTL's within a few cycles, and the checker ends with a difference (exit 1)
 # or finds no relation (exit 2); either fails the proof, a refused netlist
 # (exit 3) does not count.
 LP_EQ_DIR = build/eqcheck_lp
 LP_EQ_BAD = $(LP_EQ_DIR)/bad/tsync.v
+LP_EQ_REF = $(LP_EQ_DIR)/ref/tsync_ref.v
 
 .PHONY: lp-equiv lp-equiv-selftest
 
-lp-equiv lp-equiv-selftest: ECO_EQ_STAGES = $(ECO_DIR)/synth/stages
-lp-equiv lp-equiv-selftest: ECO_EQ_JOB = tools/eqcheck/lp.yaml
+$(LP_EQ_REF): $(LOWPOWER_SRC)/.patched $(LOWPOWER_RTL) $(SYNTH_ORDER_FILE)
+	mkdir -p $(dir $@)
+	gatesyn ref --top tsync --threads 4 $(addprefix --lib ,$(SLOW_LIBS)) $(if $(FARROW_ORDER),-G FARROW_ORDER=$(FARROW_ORDER)) \
+	    --remove-port scan_out --findings $@.findings -o $@ -f $(LOWPOWER_RTL) > $@.log 2>&1 \
+	    || { cat $@.log; rm -f $@; exit 1; }
 
-lp-equiv: $(LP_NETLIST) $(ECO_EQ_REF)
+lp-equiv lp-equiv-selftest: ECO_EQ_STAGES = $(LOWPOWER_DIR)/synth/stages
+lp-equiv lp-equiv-selftest: ECO_EQ_JOB = tools/eqcheck/lp.yaml
+lp-equiv lp-equiv-selftest: ECO_EQ_REF = $(LP_EQ_REF)
+
+lp-equiv: $(LP_NETLIST) $(LP_EQ_REF)
 	$(call eco1_equiv_job,$(LP_EQ_DIR)/proof,$(LP_NETLIST))
 	@status=$$(cat $(LP_EQ_DIR)/proof/exit_code); \
 	if [ "$$status" != 0 ]; then \
-	  echo "lp-equiv: $(LP_NETLIST) is not proved equal to the patched RTL (exit $$status)" >&2; exit 1; fi; \
-	echo "lp-equiv: $(LP_NETLIST) proved equal to the patched RTL ($(ECO_RTL))"
+	  echo "lp-equiv: $(LP_NETLIST) is not proved equal to the low-power RTL (exit $$status)" >&2; exit 1; fi; \
+	echo "lp-equiv: $(LP_NETLIST) proved equal to the low-power RTL ($(LOWPOWER_RTL))"
 
-lp-equiv-selftest: $(LP_NETLIST) $(ECO_EQ_REF)
+lp-equiv-selftest: $(LP_NETLIST) $(LP_EQ_REF)
 	mkdir -p $(dir $(LP_EQ_BAD))
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
 	  gates = re.findall(r'sg13g2_slgcp_1 (clock_gate_\d+) \(\n    \.CLK\(core_clk\),\n    \.GATE\(([^)]*)\)', text); \
@@ -46,10 +55,11 @@ lp-equiv-selftest: $(LP_NETLIST) $(ECO_EQ_REF)
 
 grade-equiv: ECO_EQ_STAGES = $(GRADE_SYNTH_DIR)/stages
 grade-equiv: ECO_EQ_JOB = tools/eqcheck/lp.yaml
+grade-equiv: ECO_EQ_REF = $(LP_EQ_REF)
 
-grade-equiv: $(GRADE_NETLIST) $(ECO_EQ_REF)
+grade-equiv: $(GRADE_NETLIST) $(LP_EQ_REF)
 	$(call eco1_equiv_job,$(LP_EQ_DIR)/grade_130,$(GRADE_NETLIST))
 	@status=$$(cat $(LP_EQ_DIR)/grade_130/exit_code); \
 	if [ "$$status" != 0 ]; then \
-	  echo "grade-equiv: $(GRADE_NETLIST) is not proved equal to the patched RTL (exit $$status)" >&2; exit 1; fi; \
-	echo "grade-equiv: $(GRADE_NETLIST) proved equal to the patched RTL ($(ECO_RTL))"
+	  echo "grade-equiv: $(GRADE_NETLIST) is not proved equal to the low-power RTL (exit $$status)" >&2; exit 1; fi; \
+	echo "grade-equiv: $(GRADE_NETLIST) proved equal to the low-power RTL ($(LOWPOWER_RTL))"
