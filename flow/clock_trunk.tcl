@@ -189,3 +189,12 @@ foreach clock [all_clocks] {
 if { $::env(CLOCK_GATED_TREES) == "separate" } {
   set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
 }
+
+# EARLY READ CLOCKS
+# The read clock pins move after the tree is built, so the tree is built
+# here and the flow's own call keeps it.
+if { [env_var_exists_and_non_empty READ_CLOCKS_TCL] } {
+  clock_tree_synthesis {*}$::env(CTS_ARGS)
+  read_clocks_early
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -keep_tree"
+}

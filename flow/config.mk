@@ -63,8 +63,9 @@ endif
 
 # SPEED GRADE
 # The grade's revisions place each sample buffer's capture registers at its
-# read pins before detailed placement, and schedule its read clocks early in
-# the tree.
+# read pins before detailed placement, and move its read clocks up the tree
+# once the tree is built (flow/clock_trunk.tcl), READ_CLOCK_EARLY_NS ahead
+# of the mean.
 # CAPTURE_PLACE = 0 and READ_CLOCK_EARLY_NS = 0 turn the two off, as in the
 # grade's first layout.
 export GRADE ?=
