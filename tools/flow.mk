@@ -86,9 +86,9 @@ endef
 # specification's 0.6 ns for routing. The low-power revisions are held to
 # 0.2 ns: at 0.4 ns reduced_lp's tree kept its SRAM clock pins 0.44 ns early
 # and took 0.45 mW more clock power than base_lp's balanced tree.
-ORFS_BACKEND = $(ORFS) PRE_CTS_TCL=$(CURDIR)/tools/hooks/pre_cts.tcl CTS_TOOL_ARGS="-max_skew $(if $(LP_OF),0.2,0.4)$(if $(GRADE), -latency_as_skew)"
+ORFS_BACKEND = $(ORFS) PRE_CTS_TCL=$(CURDIR)/tools/hooks/pre_cts.tcl CTS_TOOL_ARGS="-max_skew $(if $(LP_OF),0.2,0.4)"
 
-CTS_SCRIPTS   = tools/hooks/pre_cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
+CTS_SCRIPTS   = tools/hooks/pre_cts.tcl flow/clock_trunk.tcl flow/read_clocks.tcl flow/cts_repair.tcl
 GRT_SCRIPTS   = flow/fastroute.tcl flow/macro_antennas.tcl flow/antennas.tcl
 ROUTE_SCRIPTS = flow/fill_cells.tcl flow/decap_cells.tcl
 
