@@ -11,8 +11,6 @@ import sys
 import tomllib
 
 STATES = [(men, wen, ren) for men in (0, 1) for wen in (0, 1) for ren in (0, 1)]
-CENTRAL_SLEWS = (0.08, 0.15)  # ns, clock pins and every other pin
-FITTED_SLEWS = (0.04, 0.085)
 
 
 class Failure(Exception):
@@ -123,19 +121,32 @@ def table_value(group, path, where):
 
 
 class Table:
-    def __init__(self, index, values):
-        self.index = index
+    def __init__(self, axes, values):
+        self.axes = axes  # (variable, index) of each dimension
         self.values = values
 
-    def at(self, slew):
-        if not self.index:
+    # Linear between the index points and beyond them, as the timer reads it
+    def at(self, slew, load=0.0):
+        if not self.axes:
             return self.values[0]
-        lower = min(max(bisect.bisect_right(self.index, slew) - 1, 0), len(self.index) - 2)
-        first, last = self.index[lower], self.index[lower + 1]
-        return self.values[lower] + (self.values[lower + 1] - self.values[lower]) * (slew - first) / (last - first)
+        points = {"input_transition_time": slew, "total_output_net_capacitance": load}
+        lowers, fractions = [], []
+        for variable, index in self.axes:
+            lower = min(max(bisect.bisect_right(index, points[variable]) - 1, 0), len(index) - 2)
+            lowers.append(lower)
+            fractions.append((points[variable] - index[lower]) / (index[lower + 1] - index[lower]))
+        if len(self.axes) == 1:
+            lower = lowers[0]
+            return self.values[lower] + (self.values[lower + 1] - self.values[lower]) * fractions[0]
+        columns = len(self.axes[1][1])
+        total = 0.0
+        for first, second in itertools.product((0, 1), repeat=2):
+            weight = (fractions[0] if first else 1.0 - fractions[0]) * (fractions[1] if second else 1.0 - fractions[1])
+            total += weight * self.values[(lowers[0] + first) * columns + lowers[1] + second]
+        return total
 
 
-def slew_table(group, templates, path, where):
+def power_table(group, templates, path, where, output):
     values = numbers(group.complex.get("values"))
     if group.args == "scalar":
         if len(values) != 1:
@@ -144,20 +155,30 @@ def slew_table(group, templates, path, where):
     template = templates.get(group.args)
     if template is None:
         raise Failure(f"{path}: {where} uses the template {group.args}, which the library does not define")
-    if template.attributes.get("variable_1") != "input_transition_time" or "variable_2" in template.attributes \
-            or "index_2" in group.complex:
-        raise Failure(f"{path}: {where} uses {group.args}, which is not a table of the input slew alone")
-    index = numbers(group.complex.get("index_1")) or numbers(template.complex.get("index_1"))
-    if len(index) < 2 or len(values) != len(index) or any(later <= earlier for earlier, later in zip(index, index[1:])):
-        raise Failure(f"{path}: {where} has {len(values)} values on the {len(index)} slews of its index")
-    return Table(index, values)
+    allowed = {"input_transition_time", "total_output_net_capacitance"} if output else {"input_transition_time"}
+    variables = [template.attributes[key] for key in ("variable_1", "variable_2", "variable_3") if key in template.attributes]
+    if not variables or len(set(variables)) != len(variables) or not set(variables) <= allowed:
+        kind = "the input slew and the output load" if output else "the input slew alone"
+        raise Failure(f"{path}: {where} uses {group.args}, which is not a table of {kind}")
+    axes = []
+    for number, variable in enumerate(variables, 1):
+        index = numbers(group.complex.get(f"index_{number}")) or numbers(template.complex.get(f"index_{number}"))
+        if len(index) < 2 or any(later <= earlier for earlier, later in zip(index, index[1:])):
+            raise Failure(f"{path}: {where} has no rising index_{number} of two points or more")
+        axes.append((variable, index))
+    if len(values) != math.prod(len(index) for _, index in axes):
+        raise Failure(f"{path}: {where} has {len(values)} values on an index of "
+                      f"{' by '.join(str(len(index)) for _, index in axes)}")
+    return Table(axes, values)
 
 
 class Power:
-    def __init__(self, when, rise, fall):
+    def __init__(self, when, rise, fall, related=None, ground=None):
         self.when = when
         self.rise = rise
         self.fall = fall
+        self.related = related
+        self.ground = ground  # related_pg_pin
 
 
 class Pin:
@@ -165,11 +186,12 @@ class Pin:
         self.name = name
         self.direction = None
         self.clock = False
+        self.function = None
         self.powers = []
+        self.positive = {}  # related pin: the first timing arc is not negative unate
 
 
-# Output pins are read only where read_table can take their tables.
-def read_pins(cell, path, read_table, inputs_only=False):
+def read_pins(cell, path, read_table):
     pins = {}
 
     def add(group, direction):
@@ -178,15 +200,24 @@ def read_pins(cell, path, read_table, inputs_only=False):
                 pin = pins.setdefault(bit, Pin(bit))
                 pin.direction = group.attributes.get("direction", pin.direction or direction)
                 pin.clock = pin.clock or group.attributes.get("clock", "false").lower() == "true"
-                if inputs_only and pin.direction != "input":
-                    continue
+                where = f"{cell.args}/{bit}"
+                if "function" in group.attributes:
+                    pin.function = parse_when(group.attributes["function"], f"function of {where}")
+                for timing in group.children("timing"):
+                    pin.positive.setdefault(timing.attributes.get("related_pin"),
+                                            timing.attributes.get("timing_sense") != "negative_unate")
                 for power in group.children("internal_power"):
-                    where = f"internal_power of {cell.args}/{bit}"
                     rises, falls = power.children("rise_power"), power.children("fall_power")
                     if len(rises) != 1 or len(falls) != 1 or power.children("power"):
-                        raise Failure(f"{path}: {where} is not one rise_power and one fall_power table")
-                    when = parse_when(power.attributes["when"], where) if "when" in power.attributes else None
-                    pin.powers.append(Power(when, read_table(rises[0], where), read_table(falls[0], where)))
+                        raise Failure(f"{path}: internal_power of {where} is not one rise_power and one fall_power table")
+                    related = power.attributes.get("related_pin")
+                    if related is not None and len(related.split()) != 1:
+                        raise Failure(f"{path}: internal_power of {where} names several related pins ({related})")
+                    when = parse_when(power.attributes["when"], f"internal_power of {where}") if "when" in power.attributes else None
+                    output = pin.direction != "input"
+                    pin.powers.append(Power(when, read_table(rises[0], f"internal_power of {where}", output),
+                                            read_table(falls[0], f"internal_power of {where}", output),
+                                            related, power.attributes.get("related_pg_pin")))
 
     for group in cell.children("pin"):
         add(group, None)
@@ -203,20 +234,48 @@ def read_cell(path):
     cells = library.children("cell")
     if len(cells) != 1:
         raise Failure(f"{path} holds {len(cells)} cells, not one")
-    pins = read_pins(cells[0], path, lambda group, where: table_value(group, path, where))
+    pins = read_pins(cells[0], path, lambda group, where, output: table_value(group, path, where))
     return cells[0].args, pins, energy_unit(library, path)
+
+
+class Flop:
+    def __init__(self, state, clock, next_state, clear, preset):
+        self.state = state
+        self.clock = clock
+        self.next_state = next_state
+        self.clear = clear
+        self.preset = preset
+
+
+class Cell:
+    def __init__(self, name, pins, flop):
+        self.name = name
+        self.pins = pins
+        self.flop = flop
+
+
+def read_flop(cell, path):
+    flops = cell.children("ff")
+    if len(flops) != 1 or "clocked_on" not in flops[0].attributes or "next_state" not in flops[0].attributes:
+        return None
+    flop = flops[0]
+    where = f"ff of {cell.args}"
+    terms = [parse_when(flop.attributes[key], where) if key in flop.attributes else None
+             for key in ("clocked_on", "next_state", "clear", "preset")]
+    if terms[0][0] != "pin":
+        return None
+    return Flop(flop.args.split(",")[0].strip(), terms[0][1], *terms[1:])
 
 
 def read_library(path, names):
     library = parse_liberty(path)
     templates = {group.args: group for group in library.children("power_lut_template")}
-    cells, gates = {}, set()
+    cells = {}
     for cell in library.children("cell"):
         if cell.args in names:
-            cells[cell.args] = read_pins(cell, path, lambda group, where: slew_table(group, templates, path, where), inputs_only=True)
-            if "clock_gating_integrated_cell" in cell.attributes:
-                gates.add(cell.args)
-    return cells, gates, energy_unit(library, path)
+            pins = read_pins(cell, path, lambda group, where, output: power_table(group, templates, path, where, output))
+            cells[cell.args] = Cell(cell.args, pins, read_flop(cell, path))
+    return cells, energy_unit(library, path)
 
 
 # CONDITIONS
@@ -421,6 +480,50 @@ def read_report(path):
     return figures
 
 
+# The Liberty files that the sign-off's power session read
+def signoff_libraries(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    found = re.findall(r"^set ::so::libs \[list ((?:\"[^\"]*\" ?)+)\]$", text, re.M)
+    if len(found) != 1:
+        raise Failure(f"{path} does not set ::so::libs once")
+    return [os.path.realpath(name) for name in re.findall(r'"([^"]*)"', found[0])]
+
+
+def read_slews(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    slews, loads, end = {}, {}, None
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        try:
+            if end is not None:
+                raise ValueError
+            if fields[0] == "END" and len(fields) == 3:
+                end = (int(fields[1]), int(fields[2]))
+                continue
+            if not (fields[0] == "SLEW" and len(fields) == 5 or fields[0] == "LOAD" and len(fields) == 4):
+                raise ValueError
+            values = [float(value) for value in fields[3:]]
+            if not all(math.isfinite(value) and value >= 0.0 for value in values):
+                raise ValueError
+        except ValueError:
+            raise Failure(f"{path}:{number}: cannot read {line!r}")
+        found = slews if fields[0] == "SLEW" else loads
+        if (fields[1], fields[2]) in found:
+            raise Failure(f"{path}:{number}: {fields[1]}/{fields[2]} is read twice")
+        found[(fields[1], fields[2])] = tuple(values) if fields[0] == "SLEW" else values[0]
+    if end is None:
+        raise Failure(f"{path} has no END line, so the timing session did not finish")
+    if end != (len(slews), len(loads)):
+        raise Failure(f"{path} holds {len(slews)} slews and {len(loads)} loads, and its END line counts {end[0]} and {end[1]}")
+    return slews, loads
+
+
 # POWER
 def pin_activity(activity, instance, pin):
     key = f"{instance}.{pin}"
@@ -456,11 +559,16 @@ def state_energies(pin, port, instance):
     return energies
 
 
-# DEFAULT GROUPS OF STANDARD CELLS
-# The sign-off adds an input pin's unconditional internal_power group at full
-# weight on top of its conditional groups, where Liberty applies it only in
-# the states that no condition covers. The no-condition probability takes the
-# sign-off's duties as independent, as its own condition weights do.
+# STANDARD CELLS
+# Where a pin carries conditional internal_power groups and a default one,
+# Liberty applies the default only in the states that no condition covers.
+# The sign-off adds an input pin's default group at full weight on top of the
+# conditional ones. At an output pin it shares each toggle among all groups
+# of the pin in proportion to the related pin's density times a duty: the
+# related pin's Boolean difference where the function holds it, whatever the
+# condition says, else the condition's duty, else 0.5, since its power
+# session defines no clock. Both readings take the sign-off's duties as
+# independent, as its own condition weights do.
 def uncovered_states(pin):
     conditions = [power.when for power in pin.powers if power.when]
     names = sorted(set().union(*(when_pins(condition) for condition in conditions)))
@@ -473,39 +581,297 @@ def none_probability(states, duties):
     return sum(math.prod(duty if bit else 1.0 - duty for bit, duty in zip(bits, duties)) for bits in states)
 
 
-class MixedPin:
-    def __init__(self, cell, pin, clock):
+def mixed(powers):
+    return any(power.when for power in powers) and not all(power.when for power in powers)
+
+
+# Probability that holds(values) is true, with the pins independent
+def probability(names, duties, holds):
+    total = 0.0
+    for bits in itertools.product((0, 1), repeat=len(names)):
+        weight = math.prod(duties[name] if bit else 1.0 - duties[name] for name, bit in zip(names, bits))
+        if weight and holds(dict(zip(names, bits))):
+            total += weight
+    return total
+
+
+# Whether holds(values) can be true with the pins that stand still in the workload at their level
+def reachable(names, constants, holds):
+    return any(holds(dict(zip(names, bits))) for bits in itertools.product((0, 1), repeat=len(names))
+               if all(constants.get(name, bit) == bit for name, bit in zip(names, bits)))
+
+
+def sensitizes(function, related):
+    if function is None or related not in when_pins(function):
+        return lambda values: True
+    return lambda values: when_true(function, dict(values, **{related: 1})) != when_true(function, dict(values, **{related: 0}))
+
+
+# Energy of a toggle in one state, by Liberty: the groups whose condition
+# holds, or the default group where none does
+def state_energy(pin, energies, values):
+    held = [energy for power, energy in zip(pin.powers, energies) if power.when and when_true(power.when, values)]
+    return sum(held) if held else sum(energy for power, energy in zip(pin.powers, energies) if power.when is None)
+
+
+class Unconnected(Exception):
+    pass
+
+
+# A pin on no net has no activity in the sign-off, which then takes one of
+# its own. Such a pin is known only to be unconnected.
+class PinValues(dict):
+    def __init__(self, instance, values, unconnected):
+        super().__init__(values)
+        self.instance = instance
+        self.unconnected = unconnected
+
+    def __missing__(self, name):
+        if name in self.unconnected:
+            raise Unconnected(name)
+        raise Failure(f"the sign-off's activity has no entry for {self.instance}.{name}")
+
+
+class Reading:
+    def __init__(self):
+        self.model = 0.0  # W of the sign-off's rule
+        self.inputs = 0.0  # W of input default groups over Liberty's weight
+        self.outputs = 0.0
+        self.clock_pins = 0.0  # W that the Q toggles add to the flop clock pins
+        self.conditions = 0.0  # W by which every toggle in the costliest reachable state would exceed the count
+        self.pins = []  # pin, kind, W over Liberty's weight, slew or load, W of the costliest state, W of the Q toggles
+
+
+class InstanceCount:
+    def __init__(self, name, cell, activity, slews, loads, unit):
+        self.name = name
         self.cell = cell
-        self.pin = pin
-        self.clock = clock
-        self.defaults = [power for power in pin.powers if not power.when]
-        self.names, self.uncovered = uncovered_states(pin)
-        self.weight = 0.0
-        self.toggling = 0
-        self.constant = 0
+        self.unit = unit
+        self.slews = slews
+        self.loads = loads
+        present = [pin for pin in cell.pins if f"{name}.{pin}" in activity]
+        unconnected = {pin for pin in cell.pins if pin not in present and (name, pin) not in slews and (name, pin) not in loads}
+        self.densities = PinValues(name, {pin: activity[f"{name}.{pin}"][0] for pin in present}, unconnected)
+        self.duties = PinValues(name, {pin: activity[f"{name}.{pin}"][1] for pin in present}, unconnected)
+        self.constants = {pin: round(self.duties[pin]) for pin in present if self.densities[pin] == 0.0}
 
-    def add(self, instance, activity):
-        density = pin_activity(activity, instance, self.pin.name)[0]
-        duties = [pin_activity(activity, instance, name)[1] for name in self.names]
-        if density == 0.0:
-            self.constant += 1
+    def slew(self, pin):
+        if (self.name, pin) not in self.slews:
+            raise Failure(f"the slew report has no slew for {self.name}/{pin}")
+        return self.slews[(self.name, pin)]
+
+    def load(self, pin):
+        if (self.name, pin) not in self.loads:
+            raise Failure(f"the slew report has no load for {self.name}/{pin}")
+        return self.loads[(self.name, pin)]
+
+    def count(self):
+        reading = Reading()
+        for pin in self.cell.pins.values():
+            if not pin.powers:
+                continue
+            if pin.direction == "input":
+                self.input_pin(pin, reading)
+            elif pin.direction == "output":
+                self.output_pin(pin, reading)
+            else:
+                raise Failure(f"{self.cell.name}/{pin.name} is an {pin.direction} pin with internal power, which this count does not model")
+        return reading
+
+    # INPUT PINS
+    def input_pin(self, pin, reading):
+        if pin.name in self.densities.unconnected:
             return
-        self.weight += density * (1.0 - none_probability(self.uncovered, duties))
-        self.toggling += 1
+        density = self.densities[pin.name]
+        if density == 0.0:
+            return
+        rise, fall = self.slew(pin.name)
+        energies = [(power.rise.at(rise) + power.fall.at(fall)) / 2 * self.unit for power in pin.powers]
+        duties = []
+        for power in pin.powers:
+            if power.when is None:
+                duties.append(1.0)
+                continue
+            for name in when_pins(power.when):
+                other = self.cell.pins.get(name)
+                if other and other.direction == "output" and other.function and pin.name in when_pins(other.function):
+                    raise Failure(f"{self.cell.name}/{pin.name}: a condition names {name}, whose function holds the pin, "
+                                  "which this count does not model")
+            duties.append(when_duty(power.when, self.duties))
+        reading.model += density * sum(duty * energy for duty, energy in zip(duties, energies))
+        if not mixed(pin.powers):
+            return
+        names, states = uncovered_states(pin)
+        none = none_probability(states, [self.duties[name] for name in names])
+        default = sum(energy for power, energy in zip(pin.powers, energies) if power.when is None)
+        excess = density * (1.0 - none) * default
+        reading.inputs += excess
+        reading.pins.append([pin, "input", excess, (rise + fall) / 2, 0.0, 0.0])
 
-    def slews(self):
-        return {value for power in self.defaults for table in (power.rise, power.fall) for value in table.index}
+        # LEAST FAVOURABLE STATES
+        flop = self.cell.flop
+        if flop and flop.clock == pin.name and self.clock_reading(pin, names, energies, density, reading):
+            return
+        mean, highest = 0.0, 0.0
+        for bits in itertools.product((0, 1), repeat=len(names)):
+            values = dict(zip(names, bits))
+            energy = state_energy(pin, energies, values)
+            mean += math.prod(self.duties[name] if values[name] else 1.0 - self.duties[name] for name in names) * energy
+            if all(self.constants.get(name, bit) == bit for name, bit in values.items()):
+                highest = max(highest, energy)
+        reading.conditions += density * max(0.0, highest - mean)
+        reading.pins[-1][4] = density * max(0.0, highest - mean)
 
-    # W at one slew, or at the clock and other slew of a pair
-    def excess(self, slew, unit):
-        if isinstance(slew, tuple):
-            slew = slew[0] if self.clock else slew[1]
-        return self.weight * sum((power.rise.at(slew) + power.fall.at(slew)) / 2 for power in self.defaults) * unit
+    # A flop's Q toggles at exactly the clock edges whose state no condition
+    # of the clock pin may cover, so their share is read from the Q density.
+    def clock_reading(self, pin, names, energies, density, reading):
+        flop = self.cell.flop
+        outputs = [(other.name, inverted) for other in self.cell.pins.values() for inverted in (False, True)
+                   if other.direction == "output" and other.name in names
+                   and other.function == (("not", ("pin", flop.state)) if inverted else ("pin", flop.state))]
+        needed = when_pins(flop.next_state) | (when_pins(flop.clear) if flop.clear else set()) \
+            | (when_pins(flop.preset) if flop.preset else set())
+        if not outputs or not needed <= set(names):
+            return False
+        output, inverted = outputs[0]
+
+        def toggles(values):
+            state = values[output] ^ inverted
+            if flop.clear and when_true(flop.clear, values) or flop.preset and when_true(flop.preset, values):
+                return False
+            return when_true(flop.next_state, values) != state
+
+        measured = min(1.0, self.densities[output] / (density / 2))
+        states = [dict(zip(names, bits)) for bits in itertools.product((0, 1), repeat=len(names))]
+        weights = [math.prod(self.duties[name] if values[name] else 1.0 - self.duties[name] for name in names) for values in states]
+        change, worst = 0.0, 0.0
+        for part, share in ((True, measured), (False, 1.0 - measured)):
+            members = [(weight, state_energy(pin, energies, values)) for weight, values in zip(weights, states)
+                       if toggles(values) == part]
+            reachable_energies = [state_energy(pin, energies, values) for values in states if toggles(values) == part
+                                  and all(self.constants.get(name, bit) == bit for name, bit in values.items())]
+            highest = max(reachable_energies, default=max(value for _, value in members))
+            mass = sum(weight for weight, _ in members)
+            if mass > 0.0:
+                change += sum(weight * value for weight, value in members) * (share / mass - 1.0)
+                worst += share * max(0.0, highest - sum(weight * value for weight, value in members) / mass)
+            elif share > 0.0:
+                change += share * highest
+        reading.clock_pins += density * change
+        reading.conditions += density * worst
+        reading.pins[-1][4] = density * worst
+        reading.pins[-1][5] = density * change
+        return True
+
+    # OUTPUT PINS
+    def output_pin(self, pin, reading):
+        if pin.name in self.densities.unconnected:
+            return
+        density = self.densities[pin.name]
+        if density == 0.0:
+            return
+        load = self.load(pin.name)
+        energies, signoff, liberty = [], [], []
+        by_related = {}
+        for power in pin.powers:
+            by_related.setdefault(power.related, []).append(power)
+        for power in pin.powers:
+            related = power.related
+            if related is None:
+                raise Failure(f"{self.cell.name}/{pin.name} has an internal_power group without a related pin")
+            rise, fall = self.slew(related) if self.densities[related] else (0.0, 0.0)
+            positive = pin.positive.get(related, True)
+            energies.append((power.rise.at(rise if positive else fall, load) + power.fall.at(fall if positive else rise, load))
+                            / 2 * self.unit)
+            signoff.append(self.densities[related] * self.signoff_duty(pin, power))
+            if mixed(by_related[related]):
+                liberty.append(self.densities[related] * self.liberty_duty(pin, power, by_related[related], self.duties))
+            else:
+                liberty.append(signoff[-1])
+        reading.model += density * self.shared(pin, energies, signoff)
+        if not any(mixed(powers) for powers in by_related.values()):
+            return
+        excess = density * (self.shared(pin, energies, signoff) - self.shared(pin, energies, liberty))
+        reading.outputs += excess
+        reading.pins.append([pin, "output", excess, load, 0.0, 0.0])
+
+        # LEAST FAVOURABLE STATES
+        grounds = {}
+        for power, weight in zip(pin.powers, liberty):
+            grounds[power.ground] = grounds.get(power.ground, 0.0) + weight
+        for related, powers in by_related.items():
+            if not mixed(powers):
+                continue
+            members = [(weight, energy) for power, weight, energy in zip(pin.powers, liberty, energies) if power in powers]
+            total = sum(weight for weight, _ in members)
+            if total == 0.0:
+                continue
+            possible = [energy for power, energy in zip(pin.powers, energies)
+                        if power in powers and self.liberty_duty(pin, power, powers, self.constants, possible=True)]
+            mean = sum(weight * energy for weight, energy in members) / total
+            ground = grounds[powers[0].ground]
+            worst = density * total / ground * max(0.0, max(possible, default=mean) - mean)
+            reading.conditions += worst
+            reading.pins[-1][4] += worst
+
+    # Internal power if every toggle of every connected pin took the largest
+    # energy of its groups
+    def highest(self):
+        total = 0.0
+        for pin in self.cell.pins.values():
+            if not pin.powers or pin.name in self.densities.unconnected or self.densities[pin.name] == 0.0:
+                continue
+            if pin.direction == "input":
+                rise, fall = self.slew(pin.name)
+                energies = [(power.rise.at(rise) + power.fall.at(fall)) / 2 for power in pin.powers]
+            else:
+                load = self.load(pin.name)
+                energies = []
+                for power in pin.powers:
+                    slews = (self.slew(power.related) if power.related not in self.densities.unconnected else (0.0, 0.0))
+                    energies += [power.rise.at(slew, load) for slew in slews] + [power.fall.at(slew, load) for slew in slews]
+            total += self.densities[pin.name] * max(energies) * self.unit
+        return total
+
+    def shared(self, pin, energies, weights):
+        grounds = {}
+        for power, energy, weight in zip(pin.powers, energies, weights):
+            total = grounds.setdefault(power.ground, [0.0, 0.0])
+            total[0] += weight * energy
+            total[1] += weight
+        return sum(product / weight for product, weight in grounds.values() if weight)
+
+    def signoff_duty(self, pin, power):
+        if pin.function and power.related in when_pins(pin.function):
+            names = sorted(when_pins(pin.function) - {power.related})
+            return probability(names, self.duties, sensitizes(pin.function, power.related))
+        if power.when:
+            return when_duty(power.when, self.duties)
+        return 0.5
+
+    # Weight of one group of a related pin whose groups are mixed: the states
+    # in which the related pin moves the output and the group's condition, or
+    # for the default group no condition, holds. With possible, whether such
+    # a state can occur with the constant pins at their level.
+    def liberty_duty(self, pin, power, powers, duties, possible=False):
+        conditions = [other.when for other in powers if other.when]
+        names = set().union(*(when_pins(condition) for condition in conditions))
+        if pin.function and power.related in when_pins(pin.function):
+            names |= when_pins(pin.function) - {power.related}
+        names = sorted(names)
+        moves = sensitizes(pin.function, power.related)
+        if power.when:
+            holds = lambda values: moves(values) and when_true(power.when, values)
+        else:
+            holds = lambda values: moves(values) and not any(when_true(condition, values) for condition in conditions)
+        if possible:
+            return reachable(names, duties, holds)
+        return probability(names, duties, holds)
 
 
-def default_excess(path, rows, macros, activity):
+def standard_cells(path, rows, macros, activity, slews, loads):
     names = {cell for cell, _ in rows.values()} - set(macros)
-    library, gates, unit = read_library(path, names)
+    library, unit = read_library(path, names)
 
     # CELLS OUTSIDE THE LIBRARY
     quiet = {}
@@ -516,115 +882,45 @@ def default_excess(path, rows, macros, activity):
             raise Failure(f"{cell} ({instance}) is not in {path}, and the sign-off gives it {figures[0] * 1e6:.3f} uW of internal power")
         quiet[cell] = quiet.get(cell, 0) + 1
 
-    # MIXED INPUT PINS
-    # The enable of a clock gate takes the clock slew too. Its default group
-    # adds under 5 uW at either slew.
-    mixed = {}
-    for instance, (cell, _) in rows.items():
-        for pin in library.get(cell, {}).values():
-            if pin.direction != "input" or all(power.when for power in pin.powers) or not any(power.when for power in pin.powers):
-                continue
-            key = (cell, pin.name)
-            if key not in mixed:
-                mixed[key] = MixedPin(cell, pin, pin.clock or cell in gates)
-            mixed[key].add(instance, activity)
-    counted = [entry for entry in mixed.values() if entry.toggling]
-    points = sorted(set().union(*(entry.slews() for entry in counted))) or [CENTRAL_SLEWS[1]]
-    return {"pins": sorted(mixed.values(), key=lambda entry: -entry.excess(CENTRAL_SLEWS, unit)), "unit": unit,
-            "quiet": quiet, "points": points,
-            "central": sum(entry.excess(CENTRAL_SLEWS, unit) for entry in counted) * 1e3,
-            "fitted": sum(entry.excess(FITTED_SLEWS, unit) for entry in counted) * 1e3,
-            "range": {slew: sum(entry.excess(slew, unit) for entry in counted) * 1e3 for slew in points}}
+    # INSTANCES WITH MIXED GROUPS
+    def mixed_pin(pin):
+        return any(mixed([power for power in pin.powers if power.related == related]) for related in {power.related for power in pin.powers})
 
-
-# READINGS OF THE DEFAULT GROUPS
-# Each reading weights the groups of one input pin as (a) the sign-off's
-# rule, default group at full weight, (b) default group where no condition
-# holds, (c) conditional groups only. The sign-off's slews are not known, so
-# a reading is a band over the table slews with rise and fall slews free.
-# The tables are piecewise linear, so the ends of the band lie on the index.
-RATIO_SLEW = 0.04  # ns
-
-
-def pin_bands(pin, density, duties, uncovered, unit):
-    names, states = uncovered
-    none = none_probability(states, [duties[name] for name in names])
-    weights = [(power, (when_duty(power.when, duties),) * 3 if power.when else (1.0, none, 0.0)) for power in pin.powers]
-    points = sorted({slew for power in pin.powers for table in (power.rise, power.fall) for slew in table.index}) or [RATIO_SLEW]
-    scale = density * unit / 2
-    bands = []
-    for reading in range(3):
-        rises = [sum(weight[reading] * power.rise.at(slew) for power, weight in weights) for slew in points]
-        falls = [sum(weight[reading] * power.fall.at(slew) for power, weight in weights) for slew in points]
-        bands.append(((min(rises) + min(falls)) * scale, (max(rises) + max(falls)) * scale))
-    return bands, sum(weight[0] * (power.rise.at(RATIO_SLEW) + power.fall.at(RATIO_SLEW)) for power, weight in weights) * scale
-
-
-def groups(args):
-    rows = read_instances(f"{args.run}/power/instances.tsv")
-    activity = read_activity(f"{args.run}/activity/activity.tcl")
-    library, _, unit = read_library(args.stdcell_liberty, {cell for cell, _ in rows.values()})
-
-    # INSTANCES WITH CONSTANT OUTPUTS
-    outside, types, misses = {}, {}, []
+    kinds = {name for name, cell in library.items() if any(mixed_pin(pin) for pin in cell.pins.values())}
+    outputs = sorted(name for name, cell in library.items()
+                     if any(pin.direction == "output" and mixed_pin(pin) for pin in cell.pins.values()))
+    pins, types, uncounted = {}, {}, {}
+    totals = {"inputs": 0.0, "outputs": 0.0, "clock_pins": 0.0, "conditions": 0.0, "slews": 0.0}
     for instance, (cell, figures) in sorted(rows.items()):
-        if cell not in library:
-            outside[cell] = outside.get(cell, 0) + 1
+        if cell not in kinds:
             continue
-        pins = [pin for pin in library[cell].values() if pin.direction in ("input", "output")]
-        densities = {pin.name: pin_activity(activity, instance, pin.name)[0] for pin in pins}
-        toggling = [pin for pin in pins if pin.direction == "input" and pin.powers and densities[pin.name]]
-        if not toggling or any(densities[pin.name] for pin in pins if pin.direction == "output"):
+        counter = InstanceCount(instance, library[cell], activity, slews, loads, unit)
+        try:
+            reading = counter.count()
+        except Unconnected as pin:
+            entry = uncounted.setdefault((cell, pin.args[0]), [0, 0.0, 0.0])
+            entry[0] += 1
+            entry[1] += figures[0]
+            entry[2] += max(0.0, counter.highest() - figures[0])
             continue
-        bands, fixed = [[0.0, 0.0] for _ in range(3)], 0.0
-        for pin in toggling:
-            duties = {name: pin_activity(activity, instance, name)[1]
-                      for power in pin.powers if power.when for name in when_pins(power.when)}
-            pin_band, pin_fixed = pin_bands(pin, densities[pin.name], duties, uncovered_states(pin), unit)
-            for band, (low, high) in zip(bands, pin_band):
-                band[0] += low
-                band[1] += high
-            fixed += pin_fixed
-        figure = figures[0]
-        fits = [low - 1e-9 * abs(low) <= figure <= high + 1e-9 * abs(high) for low, high in bands]
-        entry = types.setdefault(cell, {"instances": 0, "mixed": 0, "fits": [0, 0, 0], "ratios": []})
-        entry["instances"] += 1
-        entry["mixed"] += any(any(power.when for power in pin.powers) and not all(power.when for power in pin.powers)
-                              for pin in toggling)
-        entry["fits"] = [count + fit for count, fit in zip(entry["fits"], fits)]
-        # The rise and fall energies of the antenna diode cancel, so it has no ratio.
-        if fixed:
-            entry["ratios"].append(figure / fixed)
-        if not fits[0]:
-            misses.append(f"{instance} ({cell}) at {figure * 1e6:.4f} uW against {bands[0][0] * 1e6:.4f} to {bands[0][1] * 1e6:.4f} uW")
-    if not types:
-        raise Failure(f"{args.run} has no standard-cell instance with constant outputs and a toggling input pin with internal power")
-
-    # REPORT
-    lines = [[cell, str(entry["instances"]), str(entry["mixed"])] + [str(count) for count in entry["fits"]]
-             + ([f"{min(entry['ratios']):.4f}", f"{max(entry['ratios']):.4f}"] if entry["ratios"] else ["", ""])
-             for cell, entry in sorted(types.items())]
-    count = sum(entry["instances"] for entry in types.values())
-    fits = [sum(entry["fits"][reading] for entry in types.values()) for reading in range(3)]
-    ratios = [ratio for entry in types.values() for ratio in entry["ratios"]] or [math.nan]
-    text = [f"Default groups of {args.revision} against the sign-off's internal power per instance, sign-off run {args.run}",
-            f"Liberty {args.stdcell_liberty}", "",
-            "Standard-cell instances whose output pins have density 0 and in which at least one input pin with internal "
-            "power toggles, and those of them in which such a pin mixes conditional groups with a default one. An instance "
-            "fits a reading when its internal power lies in the reading's band over the table slews: (a) default group at "
-            "full weight on top of the conditional groups, (b) default group weighted by the probability that no condition "
-            "holds, (c) conditional groups only. The ratio is the sign-off's figure over (a) with every slew at "
-            f"{RATIO_SLEW} ns."]
-    text += [table(["cell", "instances", "mixed", "a", "b", "c", "ratio min", "ratio max"], lines), ""]
-    if outside:
-        text += ["Cells outside the Liberty: " + ", ".join(f"{cell} ({number})" for cell, number in sorted(outside.items())), ""]
-    text.append(f"DEFAULT GROUPS: reading a fits {fits[0]} of {count} instances, b {fits[1]} and c {fits[2]}, "
-                f"sign-off over a at {RATIO_SLEW} ns from {min(ratios):.4f} to {max(ratios):.4f}")
-    with open(args.report, "w") as handle:
-        handle.write("\n".join(text) + "\n")
-    print("\n".join(text))
-    if misses:
-        raise Failure(f"{len(misses)} figure(s) lie outside reading a, the first {misses[0]}")
+        for pin, kind, *figures_of_pin in reading.pins:
+            entry = pins.setdefault((cell, pin.name, kind), [0, 0.0, 0.0, 0.0, 0.0])
+            entry[0] += 1
+            for index, value in enumerate(figures_of_pin, 1):
+                entry[index] += value
+        entry = types.setdefault(cell, [0, 0.0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += figures[0]
+        entry[2] += reading.model
+        if reading.model > 0.0:
+            ratio = abs(figures[0] - reading.model) / reading.model
+            totals["slews"] += ratio * (abs(reading.inputs) + abs(reading.outputs))
+            entry[3] = max(entry[3], ratio)
+        for key in ("inputs", "outputs", "clock_pins", "conditions"):
+            totals[key] += getattr(reading, key)
+    totals["uncounted"] = sum(entry[2] for entry in uncounted.values())
+    return {"unit": unit, "quiet": quiet, "pins": pins, "types": types, "mixed_outputs": outputs, "uncounted_cells": uncounted,
+            **{key: value * 1e3 for key, value in totals.items()}}
 
 
 def table(header, lines):
@@ -642,7 +938,7 @@ def bench(args):
     if "design" not in config:
         raise Failure(f"{args.config} names no design file")
     try:
-        path = re.sub(r"\$(\w+)", lambda match: names[match.group(1)], config["design"])
+        path = os.path.normpath(os.path.join(args.root, re.sub(r"\$(\w+)", lambda match: names[match.group(1)], config["design"])))
     except KeyError as error:
         raise Failure(f"{args.config}: the design file's path uses ${error.args[0]}, which is not set")
     try:
@@ -650,22 +946,22 @@ def bench(args):
     except (OSError, ValueError) as error:
         raise Failure(f"cannot read the design file {path}: {error}")
     try:
-        print(bench_field(design, args.field, path))
+        print(bench_field(design, args.field, path, args.root))
     except KeyError as error:
         raise Failure(f"{path} lacks the entry {error.args[0]}")
 
 
-def bench_field(design, field, path):
+def bench_field(design, field, path, root):
     if field == "design":
         return path
     if field == "sources":
-        sources = design["files"] + design["bench"]["files"]
+        sources = [os.path.normpath(os.path.join(root, source)) for source in design["files"] + design["bench"]["files"]]
         missing = [source for source in sources if not os.path.isfile(source)]
         if missing:
             raise Failure(f"{path} names {missing[0]}, which does not exist")
         return " ".join(sources)
     if field == "cases":
-        return design["bench"]["data"][0]
+        return os.path.normpath(os.path.join(root, design["bench"]["data"][0]))
     if field == "core_period_ns":
         periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"]
         if len(periods) != 1:
@@ -702,7 +998,8 @@ def report(args):
 
     # SRAM CLOCK PINS
     port_lines, instance_lines = [], []
-    totals = {"counted": 0.0, "product": 0.0, "own": 0.0, "other": 0.0, "internal": 0.0, "unknown": 0.0}
+    totals = {"counted": 0.0, "product": 0.0, "own": 0.0, "other": 0.0, "internal": 0.0, "unknown": 0.0, "edges": 0.0,
+              "residual": 0.0}
     for instance in instances:
         cell = srams[instance][0]
         pins, unit, path = cells[cell]
@@ -731,6 +1028,7 @@ def report(args):
             port_product = product_power(clock, instance, activity, unit)
             bound = unknown[(instance, port)] * max(energies.values()) * unit / (span * 1e-9) * 1e6
             totals["unknown"] += bound
+            totals["edges"] += abs(edges + unknown[(instance, port)] - expected) / expected * port_counted
             signoff_duties = [pin_activity(activity, instance, name)[1] for name in duties]
             port_lines.append([instance, port, str(edges), f"{edges / span * 1e3:.2f}",
                                f"{pin_activity(activity, instance, clock.name)[0] / 2e6:.2f}",
@@ -763,6 +1061,7 @@ def report(args):
         instance_lines.append([instance, cell, f"{counted:.4f}", f"{product:.4f}", f"{counted - product:+.4f}",
                                f"{other:.4f}", f"{internal:.4f}", f"{residual * 1e3:+.3f}"])
         totals["counted"] += counted
+        totals["residual"] += abs(residual)
         totals["product"] += product
         totals["own"] += own
         totals["other"] += other
@@ -770,12 +1069,28 @@ def report(args):
     if totals["unknown"] > args.max_unknown_uw:
         raise Failure(f"edges with an unknown enable could carry {totals['unknown']:.2f} uW, more than {args.max_unknown_uw} uW")
 
-    excess = default_excess(args.stdcell_liberty, rows, cells, activity)
+    if os.path.realpath(args.stdcell_liberty) not in signoff_libraries(f"{args.run}/power/power.tcl"):
+        raise Failure(f"the sign-off's power session did not read {args.stdcell_liberty}, see {args.run}/power/power.tcl")
+    slews, loads = read_slews(args.slews)
+    standard = standard_cells(args.stdcell_liberty, rows, cells, activity, slews, loads)
     difference = totals["counted"] - totals["product"]
-    low = min(excess["range"].values())
-    high = max(excess["range"].values())
-    corrected = figures["power_mw"] + difference - excess["central"]
-    pessimistic = figures["power_mw"] + difference - low
+    corrected = figures["power_mw"] + difference - standard["inputs"] - standard["outputs"]
+
+    # BOUND
+    bound = [("sram_unknown", totals["unknown"] / 1e3, "SRAM clock edges with an unknown enable, each at the largest "
+              "energy of a state"),
+             ("sram_edges", totals["edges"], "SRAM clock edges counted on the RTL against the sign-off's rate on the netlist"),
+             ("sram_residual", totals["residual"], "SRAM internal power of the sign-off that its product rule does not "
+              "reproduce"),
+             ("flop_clocks", max(0.0, standard["clock_pins"]), "flop clock pins with the share of toggling edges taken from "
+              "the Q density in place of independent duties"),
+             ("conditions", standard["conditions"], "every toggle of a pin with both kinds of group in the costliest state "
+              "that the constant pins allow, on flop clock pins within the toggling and the other edges"),
+             ("slews", standard["slews"], "each instance's corrections scaled by how far the read slews and loads miss its "
+              "internal power in the sign-off"),
+             ("uncounted", standard["uncounted"], "instances left at the sign-off's figure, up to every toggle at the "
+              "largest energy of its pin")]
+    margin_terms = sum(size for _, size, _ in bound)
 
     # REPORT
     text = [f"Power of {args.revision} with the SRAM clock pins counted and the default groups applied, sign-off run {args.run}", "",
@@ -794,24 +1109,45 @@ def report(args):
     text += [table(["instance", "cell", "clock counted", "clock sign-off", "difference", "other pins", "internal",
                     "residual"], instance_lines), ""]
 
-    unit = excess["unit"]
-    text += ["Default groups of standard-cell input pins", f"Liberty {args.stdcell_liberty}",
-             f"Excess (mW) of the sign-off's full-weight default group over its weight where no condition holds, per cell pin, "
-             f"at {CENTRAL_SLEWS[0]} ns on clock pins and clock gates and {CENTRAL_SLEWS[1]} ns elsewhere (central) and at "
-             f"{FITTED_SLEWS[0]} and {FITTED_SLEWS[1]} ns (fitted). Pins with density 0 add nothing, and output pins "
-             "are not corrected."]
-    pin_lines = [[entry.cell, entry.pin.name, "clock" if entry.clock else "", str(entry.toggling), str(entry.constant),
-                  f"{entry.excess(CENTRAL_SLEWS, unit) * 1e3:.4f}", f"{entry.excess(FITTED_SLEWS, unit) * 1e3:.4f}"]
-                 for entry in excess["pins"]]
-    pin_lines.append(["total", "", "", str(sum(entry.toggling for entry in excess["pins"])),
-                      str(sum(entry.constant for entry in excess["pins"])), f"{excess['central']:.4f}", f"{excess['fitted']:.4f}"])
-    text += [table(["cell", "pin", "slew", "toggling", "density 0", "central", "fitted"], pin_lines), ""]
-    text += ["Excess (mW) with every pin at one table slew (ns)"]
-    text += [table(["slew"] + [f"{slew:g}" for slew in excess["points"]],
-                   [["excess"] + [f"{excess['range'][slew]:.4f}" for slew in excess["points"]]]), ""]
-    if excess["quiet"]:
+    text += ["Standard-cell pins with both kinds of power group", f"Liberty {args.stdcell_liberty}, slews and loads {args.slews}",
+             "Excess (mW) of the sign-off's weighting over Liberty's, per cell pin, at each pin's own slew (input pins, mean "
+             "of rise and fall in ns) or own load (output pins, pF), what every toggle in the costliest state that the "
+             "constant pins allow would add (mW), and what the flop clock pins change with the share of toggling edges "
+             "read from the Q density (mW). Pins with density 0 add nothing."]
+    pin_lines = [[name, pin, kind, str(count), f"{excess * 1e3:.4f}", f"{value / count:.4f}", f"{costliest * 1e3:.4f}",
+                  f"{toggles * 1e3:+.4f}" if kind == "input" and toggles else ""]
+                 for (name, pin, kind), (count, excess, value, costliest, toggles)
+                 in sorted(standard["pins"].items(), key=lambda item: -abs(item[1][1]))]
+    pin_lines.append(["total", "", "", str(sum(entry[0] for entry in standard["pins"].values())),
+                      f"{standard['inputs'] + standard['outputs']:.4f}", "", f"{standard['conditions']:.4f}",
+                      f"{standard['clock_pins']:+.4f}"])
+    text += [table(["cell", "pin", "kind", "toggling", "excess", "mean slew or load", "costliest state", "Q toggles"],
+                   pin_lines), ""]
+    text += [f"Cell types of this layout whose output pins carry both kinds of group: {len(standard['mixed_outputs'])} "
+             f"({', '.join(standard['mixed_outputs'])})", ""]
+    text += ["Internal power (mW) of the instances with such pins, in the sign-off and by its rule at the read slews and "
+             "loads, and the largest miss of one instance"]
+    type_lines = [[cell_name, str(count), f"{signoff * 1e3:.4f}", f"{model * 1e3:.4f}", f"{worst * 100:.3f}%"]
+                  for cell_name, (count, signoff, model, worst) in sorted(standard["types"].items())]
+    type_lines.append(["total", str(sum(entry[0] for entry in standard["types"].values())),
+                       f"{sum(entry[1] for entry in standard['types'].values()) * 1e3:.4f}",
+                       f"{sum(entry[2] for entry in standard['types'].values()) * 1e3:.4f}", ""])
+    text += [table(["cell", "instances", "sign-off", "rule", "largest miss"], type_lines), ""]
+    if standard["uncounted_cells"]:
+        text += ["Instances left at the sign-off's figure, because a condition names a pin on no net, whose activity the "
+                 "sign-off takes from elsewhere (mW)"]
+        text += [table(["cell", "pin", "instances", "sign-off", "highest over it"],
+                       [[name, pin, str(count), f"{signoff * 1e3:.4f}", f"{over * 1e3:.4f}"]
+                        for (name, pin), (count, signoff, over) in sorted(standard["uncounted_cells"].items())]), ""]
+    if standard["quiet"]:
         text += ["Cells outside the Liberty with no internal power in the sign-off: "
-                 + ", ".join(f"{cell} ({count})" for cell, count in sorted(excess["quiet"].items())), ""]
+                 + ", ".join(f"{name} ({count})" for name, count in sorted(standard["quiet"].items())), ""]
+
+    text += ["Bound (mW): what the count could still miss upwards"]
+    text += [table(["term", "mW", "source"], [[name, f"{size:.4f}", source] for name, size, source in bound]
+                   + [["total", f"{margin_terms:.4f}", ""]]), ""]
+    if standard["clock_pins"] < 0.0:
+        text += [f"The flop clock pins read from the Q density would take a further {-standard['clock_pins']:.4f} mW off.", ""]
 
     text += [f"POWER_COUNT signoff_power_mw {figures['power_mw']:.4f}",
              f"POWER_COUNT sram_counted_mw {totals['counted']:.4f}",
@@ -820,26 +1156,29 @@ def report(args):
              f"POWER_COUNT sram_product_own_mw {totals['own']:.4f}",
              f"POWER_COUNT sram_internal_signoff_mw {totals['internal']:.4f}",
              f"POWER_COUNT sram_unknown_bound_uw {totals['unknown']:.3f}",
-             f"POWER_COUNT default_excess_mw {excess['central']:.4f}",
-             f"POWER_COUNT default_excess_fitted_mw {excess['fitted']:.4f}",
-             f"POWER_COUNT default_excess_range_mw {low:.4f} {high:.4f}",
-             f"POWER_COUNT corrected_power_mw {corrected:.4f}",
-             f"POWER_COUNT corrected_power_smallest_excess_mw {pessimistic:.4f}"]
+             f"POWER_COUNT default_excess_mw {standard['inputs']:.4f}",
+             f"POWER_COUNT output_excess_mw {standard['outputs']:.4f}",
+             f"POWER_COUNT flop_clock_reading_mw {standard['clock_pins']:+.4f}",
+             f"POWER_COUNT corrected_power_mw {corrected:.4f}"]
+    text += [f"POWER_COUNT bound_{name}_mw {size:.4f}" for name, size, _ in bound]
+    text += [f"POWER_COUNT bound_mw {margin_terms:.4f}"]
 
     # GOAL
-    terms = (f"{corrected:.2f} mW ({figures['power_mw']:.2f} signed off, SRAM {difference:+.2f}, default groups "
-             f"{-excess['central']:+.2f}), {pessimistic:.2f} mW with the smallest excess")
+    terms = (f"counted {corrected:.2f} mW ({figures['power_mw']:.2f} signed off, SRAM {difference:+.2f}, input default groups "
+             f"{-standard['inputs']:+.2f}, output groups {-standard['outputs']:+.2f}), bound {margin_terms:.2f} mW")
     goal = power_goal(args.goal_file) if args.goal_file else None
     if goal is None:
         text.append(f"POWER COUNT CHECK N/A: {terms}, {args.revision} has no power goal")
-    elif corrected <= goal:
-        text.append(f"POWER COUNT CHECK PASS: {terms}, goal {goal} mW")
     else:
-        text.append(f"POWER COUNT CHECK FAIL: {terms}, goal {goal} mW ({corrected - goal:+.2f} mW)")
+        margin = goal - corrected - margin_terms
+        text.append(f"POWER_COUNT goal_mw {goal:.4f}")
+        text.append(f"POWER_COUNT margin_mw {margin:+.4f}")
+        verdict = "PASS" if margin >= 0.0 else "FAIL"
+        text.append(f"POWER COUNT CHECK {verdict}: {terms}, goal {goal} mW, margin {margin:+.2f} mW")
     with open(args.report, "w") as handle:
         handle.write("\n".join(text) + "\n")
     print("\n".join(text))
-    if goal is not None and corrected > goal:
+    if goal is not None and corrected + margin_terms > goal:
         sys.exit(1)
 
 
@@ -861,24 +1200,21 @@ def main():
     settings.add_argument("--config", required=True)
     settings.add_argument("--variant", required=True)
     settings.add_argument("--field", required=True, choices=["design", "sources", "cases", "core_period_ns", "macros"])
+    settings.add_argument("--root", default=".", help="checkout in which the configuration's relative paths hold")
     power = commands.add_parser("report", help="sign-off power with the SRAM clock pins counted and the default groups applied")
     power.add_argument("--revision", required=True)
     power.add_argument("--counts", required=True, help="SRAM_ lines of the simulation")
     power.add_argument("--liberty", action="append", required=True, help="typical Liberty of one SRAM macro")
-    power.add_argument("--stdcell-liberty", required=True, help="typical Liberty of the standard cells")
+    power.add_argument("--stdcell-liberty", required=True, help="typical Liberty of the standard cells, as the sign-off reads it")
+    power.add_argument("--slews", required=True, help="pin slews and loads of the timing session")
     power.add_argument("--run", required=True, help="sign-off run folder")
     power.add_argument("--period-ns", type=float, required=True, help="core_clk period of the simulation")
     power.add_argument("--max-unknown-uw", type=float, default=5.0)
     power.add_argument("--max-residual-uw", type=float, default=1.0)
     power.add_argument("--report", required=True)
     power.add_argument("--goal-file", help="the revision's own configuration, whose power_mw goal is judged")
-    readings = commands.add_parser("groups", help="which reading of the default groups fits the sign-off's internal power")
-    readings.add_argument("--revision", required=True)
-    readings.add_argument("--run", required=True, help="sign-off run folder")
-    readings.add_argument("--stdcell-liberty", required=True, help="typical Liberty of the standard cells")
-    readings.add_argument("--report", required=True)
     args = parser.parse_args()
-    {"bench": bench, "report": report, "groups": groups}[args.command](args)
+    {"bench": bench, "report": report}[args.command](args)
 
 
 if __name__ == "__main__":
