@@ -157,8 +157,20 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export REPAIR_SDC_FILE       := $(SDC_FILE)
 
 # Hold into the SRAM inputs lost 0.1 ns between the global routes and the
-# extracted layout, so repair aims 0.2 ns past the check.
+# extracted layout, so repair aims 0.2 ns past the check. In the low-power
+# and 130 MHz layouts, the SRAM inputs and the ports lost up to 0.15 ns and
+# 0.11 ns of hold between global routing and the sign-off's extraction.
+# The shift and register paths took nine in ten hold buffers at 0.2 ns,
+# and lost at most 0.04 ns when repaired at 0.1 ns. These revisions
+# therefore repair at 0.1 ns and keep 0.2 ns at the SRAM inputs and the
+# ports (HOLD_CLASS_EXTRA_NS, set in cts_repair.tcl).
+ifeq ($(LOW_POWER),1)
+export HOLD_SLACK_MARGIN      = 0.1
+export HOLD_CLASS_EXTRA_NS    = 0.1
+export HOLD_CLASS_MACROS      = $(SAMPLE_SRAM) $(SOFT_SRAM)
+else
 export HOLD_SLACK_MARGIN      = 0.2
+endif
 export PORT_BUFFER_CELL       = sg13g2_buf_2
 
 # The reduced revision may only size cells and add buffers, so its repair

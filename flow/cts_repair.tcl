@@ -3,6 +3,55 @@
 # constraints read only when the tree is marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
+
+# HOLD MARGINS BY CLASS
+# The SRAM inputs and the ports get HOLD_CLASS_EXTRA_NS of hold margin on
+# top of HOLD_SLACK_MARGIN. This session raises the hold uncertainty of the
+# SRAM clock pins and lowers the ports' -min delays by that much, and the
+# stage writes them into its constraints, which global routing's repair
+# reads again. Only the flow sees them, since the sign-off reads the
+# committed constraints. A pin's uncertainty replaces its clock's, so the
+# clock's own is added.
+if { [env_var_exists_and_non_empty HOLD_CLASS_EXTRA_NS] } {
+  set extra $::env(HOLD_CLASS_EXTRA_NS)
+  set as_read $::env(OBJECTS_DIR)/repair_as_read.sdc
+  write_sdc -no_timestamp $as_read
+  set stream [open $as_read]
+  set written [split [read $stream] "\n"]
+  close $stream
+
+  set margins_file $::env(RESULTS_DIR)/hold_margins.sdc
+  set margins [open $margins_file w]
+  set clock_hold [dict create]
+  set ports 0
+  foreach line $written {
+    if { [regexp {^set_clock_uncertainty -hold (\S+) (\S+)$} $line -> value clock] } {
+      dict set clock_hold $clock $value
+    } elseif { [regexp {^(set_(?:input|output)_delay) (\S+) (.* -min .*)$} $line -> command value rest] } {
+      puts $margins "$command [format %.4f [expr { $value - $extra }]] $rest"
+      incr ports
+    }
+  }
+  set sram_pins 0
+  foreach master $::env(HOLD_CLASS_MACROS) {
+    set cells [get_cells -quiet -filter "ref_name == $master" *]
+    foreach pin [get_pins -of_objects $cells -filter "is_clock == 1"] {
+      set pin_clocks [get_property $pin clocks]
+      if { [llength $pin_clocks] == 0 } {
+        continue
+      }
+      set uncertainty [expr { [dict get $clock_hold [get_name [lindex $pin_clocks 0]]] + $extra }]
+      puts $margins [format "set_clock_uncertainty -hold %.4f \[get_pins {%s}\]" $uncertainty [get_full_name $pin]]
+      incr sram_pins
+    }
+  }
+  close $margins
+  if { $ports == 0 || $sram_pins == 0 } {
+    utl::error FLW 1311 "hold margins found $ports port delays and $sram_pins SRAM clock pins"
+  }
+  source $margins_file
+  utl::info FLW 1310 "hold margins: $extra ns more at $sram_pins SRAM clock pins and $ports port delays"
+}
 estimate_parasitics -placement
 
 # REPAIR
