@@ -94,6 +94,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 980 "$added input ports got a buffer"
+
+# OUTPUT PORT BUFFERS
+# A chain can end on a register that also drives logic, and with the hold
+# margins by class no hold buffer need stand between it and its scan
+# output, which then meets the register directly. Such an output gets a
+# buffer of its own, ahead of the port alone.
+if { [env_var_exists_and_non_empty HOLD_CLASS_EXTRA_NS] } {
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" } {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && ![regexp {_buf_|_dlygate|_tie} [[[$iterm getInst] getMaster] getName]] } {
+        set direct 1
+      }
+    }
+    if { $direct } {
+      insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $::env(PORT_BUFFER_CELL) \
+        -buffer_name port_buffer -net_name port_net
+      foreach iterm [[$bterm getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set_dont_touch [get_cells [list [[$iterm getInst] getName]]]
+        }
+      }
+      incr added
+    }
+  }
+  utl::info FLW 981 "$added output ports got a buffer"
+}
 foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL" } {
     continue
