@@ -67,51 +67,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_sidecar[3].side_discards_q[6]$_DFF_PP0_/CLK early 0.6973 ns, late 0.7707 ns
-#   core_clk u_em.g_slot[1].phase_r[1]$_DFFE_PP0P_/CLK early 0.9067 ns, late 1.0021 ns
+#   chan_clk u_writer.g_settings[14].settings_q[5]$_DFF_PP0_/CLK early 0.6911 ns, late 0.7639 ns
+#   core_clk u_sched.u_descq.g_entry[4].entry_q[25]$_DFF_PP0_/CLK early 0.8952 ns, late 0.9895 ns
 
 # samples
-set_input_delay -clock chan_clk -max 4.9707 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 0.6973 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.5027 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -0.7707 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 4.9639 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 0.6911 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.5089 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -0.7639 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 4.8021 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 0.9067 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 2.8933 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -1.0021 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 4.7895 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 0.8952 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 2.9048 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -0.9895 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 4.3021 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 0.9067 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 2.3933 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -1.0021 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 4.2895 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 0.8952 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 2.4048 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -0.9895 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 5.2021 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 0.9067 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 3.2933 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -1.0021 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 5.1895 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 0.8952 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 3.3048 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -0.9895 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 5.6021 [get_ports est_ready]
-set_input_delay -clock core_clk -min 0.9067 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.6933 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -1.0021 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 5.5895 [get_ports est_ready]
+set_input_delay -clock core_clk -min 0.8952 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.7048 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -0.9895 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 4.9707 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 0.6973 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.5027 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -0.7707 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 5.2021 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 0.9067 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3.2933 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -1.0021 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 4.9639 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 0.6911 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.5089 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -0.7639 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 5.1895 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 0.8952 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3.3048 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -0.9895 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by
