@@ -294,6 +294,20 @@ core.
      - 0
      - release 2.0's six GDS byte for byte; 635,100 um2, 634,436 um2
      - release_3_0.rst
+   * - power_closure, base_lp, reduced_lp, base_130 and reduced_130
+     - soft-buffer patch, balanced grade tree, hold margins by class in the
+       base outline, reduced_lp slew aim; flow of commit a8328af, working
+       build
+     - sign-off --record, SIGNOFF PASS on all four; counted 28.56, 28.87,
+       30.93 and 30.98 mW, each with its bound within its goal
+     - +0.437, +0.617, +0.280, +0.327 (extracted); +0.212, +0.584, +0.101,
+       +0.205 (fill margin)
+     - 0
+     - +0.105, +0.100, +0.080, +0.090
+     - 0
+     - 0
+     - 602,713 um2, 628,439 um2, 602,261 um2, 631,094 um2
+     - power_closure.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
