@@ -658,7 +658,12 @@ What failed on the way, and what was not run
 - ``make grade-checks`` passed on the final layouts (grade-equiv 1,824 of
   1,824 points against the low-power RTL, scan shift, outline and pins
   against base_lp and reduced_lp, utilization 54.99%, latency 11 cycles,
-  four-state reset on RTL and netlist). LP_CHECKS_NOTE
+  four-state reset on RTL and netlist). ``make lp-checks`` passed too
+  (lp-equiv 1,824 of 1,824 points, its self-test not proved with exit 2,
+  the scan step's self-test, scan shift on both final netlists, outline and
+  pins against base_eco1 and reduced_eco1, utilization 54.89%, four-state
+  reset on the gated netlist). Its first run failed only because the ECO
+  revisions were not yet built in the working build.
 - base, reduced, base_eco1 and reduced_eco1 were rebuilt in the working
   build at this record's flow settings, and their GDS sha256 are those of
   the release notes of releases 1.0 and 1.1.
