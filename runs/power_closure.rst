@@ -667,6 +667,12 @@ What failed on the way, and what was not run
 - base, reduced, base_eco1 and reduced_eco1 were rebuilt in the working
   build at this record's flow settings, and their GDS sha256 are those of
   the release notes of releases 1.0 and 1.1.
-- Not run yet: the sign-off of the four without ``--record`` and with
-  ``--release``, ``make signoff`` of all eight revisions from a clean
-  checkout, and the power with decoder backpressure on the count.
+- base_lp, reduced_lp and base_130 were signed off again without ``--record`` in
+  the working build at commit 21c0602 (``signoff run
+  signoff/tsync_lp.toml -j 4 -D variant=REVISION --out
+  build/signoff/plain-REVISION``): SIGNOFF PASS with 31 and 32 checks, the
+  record check 16 of 16 figures each. base_130 gave SIGNOFF PASS with 31
+  checks the same way (``signoff/tsync_130.toml``), record compared.
+- Not run yet: the plain run of reduced_130, the ``--release`` runs of
+  the four, ``make signoff`` of all eight revisions from a clean checkout,
+  and the power with decoder backpressure on the count.
