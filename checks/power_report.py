@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--pin-activity", required=True, help="the file that the timer read")
     parser.add_argument("--cases", required=True)
     parser.add_argument("--bench", required=True)
+    parser.add_argument("--test", required=True, help="the bench test that was simulated")
     parser.add_argument("--clocks", required=True, help="ideal or propagated")
     parser.add_argument("--work", required=True, help="folder of the session's tables")
     parser.add_argument("--min-annotated", type=float, required=True, help="percent of pins")
@@ -118,7 +119,7 @@ def main():
               f"{'netlist':<14} {args.netlist}",
               f"{'activity':<14} {args.activity}",
               f"{'pin activity':<14} {args.pin_activity}",
-              f"{'bench':<14} {args.bench}, +test=workload on {args.cases}",
+              f"{'bench':<14} {args.bench}, +test={args.test} on {args.cases}",
               f"{'corner':<14} typ_1p20V_25C, placement-estimated parasitics, {args.clocks} clocks"]
     failures = []
     try:
