@@ -102,7 +102,7 @@ endif
 	$(call POWER_STAMP,done)
 	python3 checks/power_report.py --revision $(REVISION) --stage $(POWER_STAGE) --database $(POWER_DB) \
 	  --netlist $(POWER_NETLIST) --activity $(POWER_USED) --pin-activity $(POWER_PINS) \
-	  --cases $(abspath $(POWER_CASES)) --bench $(abspath $(POWER_BENCH)) \
+	  --cases $(abspath $(POWER_CASES)) --bench $(abspath $(POWER_BENCH)) --test $(POWER_TEST) \
 	  --clocks $(if $(filter 1,$(POWER_TREE)),propagated,ideal) --work $(POWER_WORK) \
 	  --min-annotated $(POWER_MIN_ANNOTATED) --report $(POWER_REPORT)
 
