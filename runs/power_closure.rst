@@ -642,6 +642,132 @@ Pictures of the final layouts:
 
 .. image:: power_closure_reduced_130.png
 
+Power under decoder backpressure
+--------------------------------
+
+``make -f Makefile -f power/backpressure.mk power-backpressure
+REVISION=r`` on the four final layouts in the working build, after their
+counts, at commit f32cb1c with power/backpressure.py and .mk of the
+commit that adds this section (4 threads for the estimate, 2 for the RTL
+simulation). For each of the bench's tests workload, slow_decoder and
+stalls it runs the flow's estimate on the tree-stage database and the
+count's RTL simulation with the SRAM state counter. The figure of a test
+is the counted figure of the workload, plus the estimate's change outside
+its SRAM group, plus the change of the counted SRAM clock-pin power. The
+script stops unless the workload's counted SRAM clock pins equal the
+count's figure (7.8202 mW at 120 MHz, 8.457 at 130 MHz), and
+``power-backpressure-selftest`` saw it fail on an estimate of another
+test, on the stalls test's counts given as the workload's and on a count
+without its passing line. A first run failed on its own check: the
+estimate's report named +test=workload for every test, which commit
+535ae63 mended.
+
+Figures from each revision's report (mW; span in us):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, test
+     - Estimate
+     - Its SRAM group
+     - Change outside SRAMs
+     - SRAM clock pins counted
+     - Span
+     - On the count
+   * - base_lp workload
+     - 23.628
+     - 2.177
+     - 0
+     - 7.820
+     - 426.8
+     - 28.56
+   * - base_lp slow_decoder
+     - 22.665
+     - 1.958
+     - -0.744
+     - 7.378
+     - 452.4
+     - 27.38
+   * - base_lp stalls
+     - 15.187
+     - 0.460
+     - -6.724
+     - 3.220
+     - 1036.3
+     - 17.24
+   * - reduced_lp workload
+     - 23.925
+     - 2.162
+     - 0
+     - 7.820
+     - 426.8
+     - 28.87
+   * - reduced_lp slow_decoder
+     - 22.936
+     - 1.943
+     - -0.770
+     - 7.378
+     - 452.4
+     - 27.66
+   * - reduced_lp stalls
+     - 15.254
+     - 0.454
+     - -6.963
+     - 3.220
+     - 1036.3
+     - 17.31
+   * - base_130 workload
+     - 25.598
+     - 2.336
+     - 0
+     - 8.457
+     - 394.6
+     - 30.93
+   * - base_130 slow_decoder
+     - 24.561
+     - 2.100
+     - -0.801
+     - 7.979
+     - 418.3
+     - 29.65
+   * - base_130 stalls
+     - 16.570
+     - 0.491
+     - -7.183
+     - 3.486
+     - 957.2
+     - 18.78
+   * - reduced_130 workload
+     - 25.593
+     - 2.333
+     - 0
+     - 8.457
+     - 394.6
+     - 30.98
+   * - reduced_130 slow_decoder
+     - 24.532
+     - 2.097
+     - -0.826
+     - 7.979
+     - 418.3
+     - 29.68
+   * - reduced_130 stalls
+     - 16.332
+     - 0.490
+     - -7.418
+     - 3.486
+     - 957.2
+     - 18.59
+
+Every test carried the same 16 bursts (the bench's SUMMARY: 16 records,
+16 matched, 43,008 symbols, 96 passes). Energy per burst on the count is
+0.762 to 0.770 uJ on the workload, 0.774 to 0.782 uJ with slow_decoder
+and 1.113 to 1.124 uJ with stalls. Weaknesses of the figure: the
+estimate's offset outside the SRAMs (-0.87 to -1.04 mW on the workload)
+is taken as constant across the tests, and the SRAMs' other pins (about
+0.15 mW) are held at the workload's figure. No test comes near the
+workload's counted power.
+
 What failed on the way, and what was not run
 --------------------------------------------
 
@@ -673,6 +799,6 @@ What failed on the way, and what was not run
   build/signoff/plain-REVISION``): SIGNOFF PASS with 31 and 32 checks, the
   record check 16 of 16 figures each. base_130 gave SIGNOFF PASS with 31
   checks the same way (``signoff/tsync_130.toml``), record compared.
-- Not run yet: the plain run of reduced_130, the ``--release`` runs of
-  the four, ``make signoff`` of all eight revisions from a clean checkout,
-  and the power with decoder backpressure on the count.
+- The plain run of reduced_130, the ``--release`` runs of the four and
+  ``make signoff`` of all eight revisions from a clean checkout are not
+  part of this record; run record release_3_1 is to hold them.
