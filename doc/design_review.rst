@@ -438,7 +438,9 @@ R-14 to R-16. Each row names the run that covers it.
      - The power of the slow_decoder and stalls runs is estimated for
        release 2.0 and the grade, as a figure without a goal.
      - ``make power-estimate POWER_TEST=stalls`` and ``slow_decoder`` on
-       base_lp and base_130 (run record speed_grade, integration notes)
+       base_lp and base_130 (run record speed_grade, integration notes);
+       for release 3.1 on the count, ``power-backpressure`` on all four
+       revisions (run record power_closure)
    * - R-20
      - The power count's misses and its standing in for the sign-off's
        power item were in no pending row.

@@ -647,8 +647,7 @@ Power under decoder backpressure
 
 ``make -f Makefile -f power/backpressure.mk power-backpressure
 REVISION=r`` on the four final layouts in the working build, after their
-counts, at commit f32cb1c with power/backpressure.py and .mk of the
-commit that adds this section (4 threads for the estimate, 2 for the RTL
+counts, at commit 208b492 (4 threads for the estimate, 2 for the RTL
 simulation). For each of the bench's tests workload, slow_decoder and
 stalls it runs the flow's estimate on the tree-stage database and the
 count's RTL simulation with the SRAM state counter. The figure of a test
@@ -798,7 +797,8 @@ What failed on the way, and what was not run
   signoff/tsync_lp.toml -j 4 -D variant=REVISION --out
   build/signoff/plain-REVISION``): SIGNOFF PASS with 31 and 32 checks, the
   record check 16 of 16 figures each. base_130 gave SIGNOFF PASS with 31
-  checks the same way (``signoff/tsync_130.toml``), record compared.
-- The plain run of reduced_130, the ``--release`` runs of the four and
-  ``make signoff`` of all eight revisions from a clean checkout are not
-  part of this record; run record release_3_1 is to hold them.
+  checks the same way (``signoff/tsync_130.toml``), record compared, and
+  reduced_130 at commit c345d10 with 32 checks, record 16 of 16.
+- The ``--release`` runs of the four and ``make signoff`` of all eight
+  revisions from a clean checkout are not part of this record; run record
+  release_3_1 is to hold them.
