@@ -1,6 +1,132 @@
 tsync releases
 ==============
 
+Release 3.1
+-----------
+
+Release 3.1 brings the low-power revisions and the speed grade within
+their power goals on the project's power count (``make
+check-power-count``), with release 1.1's function at the ports and the
+same outlines, pins, supply pins, supply feed and grid as release 3.0.
+Three measures, decided together and laid out on the final netlists (run
+record power_closure):
+
+- The soft buffers are not written in a burst's final pass, which no pass
+  reads, and a soft buffer's REN is raised only with its MEN. This is a
+  second patch on the patched copy (``eco/soft_writes.patch``) with its
+  own design files and syntheses at both periods; release 1.1's design
+  file and synthesis are unchanged, and the ECO revisions keep them.
+  Every port behaves as in release 1.1.
+- The grade's clock tree is built balanced, and the sample buffers' read
+  clocks are then moved up their branches (``read_clocks_early``), in
+  place of the tree option that built 117 to 288 extra cells.
+- Hold is repaired by class in the base outline: 0.1 ns, with 0.2 ns at
+  the SRAM inputs and the ports. The reduced outline keeps 0.2 ns
+  everywhere, to stay at 55% utilization, and reduced_lp's tree takes a
+  slew aim of 0.1 ns.
+
+The count now also corrects the output pins that carry both conditional
+and default power groups, reads every pin at its own slew and load from
+the sign-off's typical parasitics, and judges counted power plus its
+error bound against the goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Counted + bound (mW)
+     - Setup, after fill margin, hold (ns)
+   * - base_lp
+     - SIGNOFF PASS, 31 checks
+     - 28.56 + 0.23, goal 29.4
+     - +0.437, +0.212, +0.105
+   * - reduced_lp
+     - SIGNOFF PASS, 32 checks
+     - 28.87 + 0.23, goal 29.2
+     - +0.617, +0.584, +0.100
+   * - base_130
+     - SIGNOFF PASS, 31 checks
+     - 30.93 + 0.26, goal 34.57
+     - +0.280, +0.101, +0.080
+   * - reduced_130
+     - SIGNOFF PASS, 32 checks
+     - 30.98 + 0.26, goal 34.33
+     - +0.327, +0.205, +0.090
+
+The sign-off's own power figures are 26.00, 26.31, 28.10 and 28.14 mW;
+its power item stands in signoff/pending under a row that starts with
+'tool:', and the count stands in for it (integration notes). The
+figures were recorded with ``--record`` in the working build (run record
+power_closure) and repeated without it there (31, 32, 31 and 32 checks,
+record compared).
+
+Release 3.1 is commit c345d10. It was judged from a clean checkout of that
+commit beside the locked files, with an empty build folder, by ``make
+signoff SIGNOFF_ARGS=--release`` (run record Release 3.1 sign-off), which
+rebuilt all eight revisions: every one gave SIGNOFF PASS with nothing
+open and with the lock check among its passed checks (base_lp 31 checks,
+reduced_lp 32, base_130 31, reduced_130 32), the four changed revisions
+gave the figures above to the last printed digit and passed the power
+count, and every project check and the ECO's, the low-power revisions'
+and the grade's own checks passed. The target ended with exit 0 after
+182.4 minutes, two sign-offs side by side (peak 12.91 GB each at most).
+This was the four revisions' ``--release`` run. The GDS of all eight equal the
+working build's byte for byte, and the first four equal release 1.1's, so
+releases 1.0 and 1.1 still build at this commit. Releases 2.0 and 3.0
+build from commit bb9345a. The sha256 checksums of the final GDS of the
+changed revisions, from that release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - sha256 of final.gds
+   * - base_lp
+     - 3cd58588028a819242b706ef9dbbc6ee698f47b837d9ffbe1360f2172452a97e
+   * - reduced_lp
+     - 18efc871e7a8bf28ffb15bb51dff24d0df2edc7727af9dde981b1cf752b72d37
+   * - base_130
+     - b3d0947b272387360d287f4e3b57ea3422c4e9c55c61c3ab9e7b0c984525a470
+   * - reduced_130
+     - b1aa5d6c939a225bd8ad70519318d1a2a31c5f7a666ed1e39ca1fe4b5a3b5ffe
+
+base, reduced, base_eco1 and reduced_eco1 are those listed under release
+2.0. Recounted with this release's count, the release 2.0 and 3.0 layouts
+take 29.48 (base_lp), 29.39 (reduced_lp), 32.55 (base_130) and 34.35 mW
+(reduced_130), so release 2.0 misses both goals and release 3.0 misses
+reduced_130's.
+
+Deliverables added in release 3.1:
+
+- ``eco/soft_writes.patch`` and the low-power copy's targets (``make
+  lowpower-source lowpower-synth``),
+- ``flow/read_clocks.tcl`` (``read_clocks_early``), the hold classes in
+  ``flow/cts_repair.tcl``, ``flow/tree_report.tcl`` and ``.mk``,
+- ``power/pin_slews.tcl``, ``power/hold_classes.tcl``, ``.mk`` and
+  ``power/hold_table.py``, and the count's bound in
+  ``power/power_count.py``,
+- ``views/`` of the four changed revisions.
+
+Known limits of release 3.1, beside those of release 3.0:
+
+- reduced_lp's margin on the count is +0.10 mW (28.87 + 0.23 against
+  29.2). base_lp has +0.60, base_130 +3.38 and reduced_130 +3.09 mW.
+- The count's bound (0.23 and 0.26 mW) is nearly all for the sign-off's
+  pin duties taken as independent; it is our own derivation (run record
+  power_closure).
+- The grade's core_clk skew is 0.41 ns (base_130) and 0.43 ns
+  (reduced_130) against the limit of 0.6 ns, since the read clocks sit a
+  tree level apart. base_130's hold after the fill margin is +0.101 ns.
+- The port budgets of the hand-off constraints moved against releases
+  2.0 and 3.0 with the clock arrivals, by up to 0.017 (base_lp), 0.061
+  (reduced_lp), 0.222 (base_130) and 0.090 ns (reduced_130) at the slow
+  corner (``views/``): the chip must take the new views.
+- Power with decoder backpressure is our own estimate on the count
+  (``power/backpressure.mk``, added after this commit): 17.24 to
+  18.78 mW with sym_ready dropped at random, 0.76 uJ a burst on the
+  workload and 1.12 uJ with stalls (integration notes).
+
 Release 3.0
 -----------
 

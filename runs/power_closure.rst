@@ -8,9 +8,9 @@ build folder of their own (GDS sha256 equal to the release notes'), signed
 off again and counted with the new count. They are the "before" of every
 table below. The measures were then decided together and laid out on the
 final netlists. Each of the four final layouts passed a sign-off with
-``--record`` in the working build. The run without ``--record``, the
-``--release`` runs and ``make signoff`` of all eight revisions from a clean
-checkout have not been made yet, so release 3.1 is not released.
+``--record`` in the working build. The runs without ``--record`` are at
+the end of this record, and the ``--release`` runs and ``make signoff``
+of all eight revisions from a clean checkout in run record release_3_1.
 
 Runs
 ----
@@ -799,6 +799,7 @@ What failed on the way, and what was not run
   record check 16 of 16 figures each. base_130 gave SIGNOFF PASS with 31
   checks the same way (``signoff/tsync_130.toml``), record compared, and
   reduced_130 at commit c345d10 with 32 checks, record 16 of 16.
-- The ``--release`` runs of the four and ``make signoff`` of all eight
-  revisions from a clean checkout are not part of this record; run record
-  release_3_1 is to hold them.
+- The ``--release`` runs of the four were made by ``make signoff
+  SIGNOFF_ARGS=--release`` of all eight revisions from a clean checkout of
+  commit c345d10, in run record release_3_1 (SIGNOFF PASS on all eight,
+  the same figures and GDS as this record's).

@@ -308,6 +308,20 @@ core.
      - 0
      - 602,713 um2, 628,439 um2, 602,261 um2, 631,094 um2
      - power_closure.rst
+   * - release_3_1, all eight revisions
+     - commit c345d10 from a clean checkout beside the locked files, empty
+       build folder and HOME
+     - make signoff with sign-off --release, SIGNOFF PASS on all eight
+       with the lock check on each, every project check and the power count
+       passed, 182.4 minutes
+     - +0.476, +0.752, +0.476, +0.752, +0.437, +0.617, +0.280, +0.327
+     - 0
+     - +0.104, +0.082, +0.104, +0.082, +0.105, +0.100, +0.080, +0.090
+     - 0
+     - 0
+     - the working build's eight GDS byte for byte; 602,713, 628,439,
+       602,261, 631,094 um2
+     - release_3_1.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
