@@ -295,7 +295,9 @@ Its screen then read 28.89 mW against 29.56 mW with the hold measure and
 the default aim.
 
 Tree stage of each layout (tree report, estimated wires, slow corner;
-power of the tree cells and gates with the gates open):
+power of the tree cells and gates with the gates open; levels are the
+deepest tree cell's, counting buffers and inverters from the port, trunk
+included):
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +307,7 @@ power of the tree cells and gates with the gates open):
      - core leaves, sinks a leaf
      - chan_clk cells
      - chan leaves, sinks a leaf
+     - Levels, core and chan
      - Read-clock lead (ns)
      - Tree power (mW)
    * - base_lp 2.0
@@ -312,6 +315,7 @@ power of the tree cells and gates with the gates open):
      - 567, 6.71
      - 189
      - 126, 5.33
+     - 10, 7
      - 0.002 to 0.145
      - 9.635
    * - base_lp 3.1
@@ -319,6 +323,7 @@ power of the tree cells and gates with the gates open):
      - 544, 6.99
      - 192
      - 132, 5.07
+     - 9, 7
      - 0.057 to 0.182
      - 9.172
    * - reduced_lp 2.0
@@ -326,6 +331,7 @@ power of the tree cells and gates with the gates open):
      - 546, 6.97
      - 181
      - 125, 5.38
+     - 9, 7
      - 0.069 to 0.208
      - 9.092
    * - reduced_lp 3.1
@@ -333,6 +339,7 @@ power of the tree cells and gates with the gates open):
      - 612, 6.22
      - 179
      - 119, 5.62
+     - 8, 7
      - 0.050 to 0.223
      - 9.075
    * - base_130 3.0
@@ -340,6 +347,7 @@ power of the tree cells and gates with the gates open):
      - 589, 6.46
      - 260
      - 127, 5.29
+     - 10, 11
      - 0.285 to 0.307
      - 10.364
    * - base_130 3.1
@@ -347,6 +355,7 @@ power of the tree cells and gates with the gates open):
      - 559, 6.81
      - 202
      - 130, 5.17
+     - 9, 7
      - 0.176 to 0.318
      - 10.063
    * - reduced_130 3.0
@@ -354,6 +363,7 @@ power of the tree cells and gates with the gates open):
      - 558, 6.82
      - 192
      - 113, 5.95
+     - 11, 8
      - 0.238 to 0.241
      - 11.418
    * - reduced_130 3.1
@@ -361,6 +371,7 @@ power of the tree cells and gates with the gates open):
      - 566, 6.72
      - 178
      - 128, 5.25
+     - 9, 7
      - 0.183 to 0.317
      - 9.701
 
