@@ -101,14 +101,14 @@ module latency_tb;
 
     tsync_symq u_symq (
         .core_clk, .rst_n, .sym_issue, .sym_space, .rot_valid, .rot_meta,
-        .rot_i(rot_i), .rot_q(rot_q), .sym_data(queue_data), .sym_last(queue_last), .sym_valid(queue_valid),
-        .sym_ready(queue_ready)
+        .rot_i(rot_i), .rot_q(rot_q), .final_pass(2'b00), .sym_data(queue_data), .sym_last(queue_last),
+        .sym_valid(queue_valid), .sym_ready(queue_ready)
     );
 
     tsync_softmap u_softmap (
         .core_clk, .rst_n, .llr_data, .llr_last, .llr_valid, .llr_credit,
         .pass_ack, .pass_slot, .pass_num, .pass_len, .pass_mod,
-        .slot_load, .slot_load_id(1'b0), .soft_ren, .soft_rbuf, .soft_raddr, .soft_fill,
+        .slot_load, .slot_load_id(1'b0), .final_pass(2'b00), .soft_ren, .soft_rbuf, .soft_raddr, .soft_fill,
         .softbuf_men, .softbuf_wen, .softbuf_addr, .softbuf_wdata, .llr_done, .slot_llr_err
     );
 

@@ -86,6 +86,14 @@ module xreset_tb;
                            core_edges, desc_ready, sym_valid, sym_last, llr_credit, est_valid);
                 end
             end
+
+            // flag bits of an offered symbol, the final-pass bit included
+            if (sym_valid === 1'b1 && $isunknown(sym_data[31:24])) begin
+                unknown++;
+                if (unknown <= 10) begin
+                    $error("core edge %0d: sym_data %h offered with unknown flag bits", core_edges, sym_data);
+                end
+            end
         end
     end
 

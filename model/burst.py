@@ -31,7 +31,7 @@ def run_burst(words, length, descriptor, global_config, carrier_config, order=3,
             words, length, slot.timing, carrier_config.rate, slot.cos, slot.sin, order,
             pass_num=pass_num, slot=0, mod=carrier_config.modulation,
             spacing=carrier_config.pilot_spacing, pilot_bits=carrier_config.pilot_symbol,
-            soft_words=soft_words, fill=fill)
+            soft_words=soft_words, fill=fill, final=pass_num == global_config.pass_count - 1)
         sym_words = [data for data, _ in result.symbols]
         passes.append(sym_words)
 

@@ -269,6 +269,26 @@ def decoder_faults():
     expect(sched.paired_status(None, descriptor, True) == sched.STATUS_LLR_ERROR, "status 3 comes first")
 
 
+# FINAL-PASS FLAG
+
+@check
+def final_pass_flag():
+    import burst
+    import numpy as np
+    import stimulus
+    generator = np.random.default_rng(6)
+    payload, _ = stimulus.burst_payload(generator, 64, 0, 0, 8, 0, 0.3, 1.0)
+    descriptor = sched.Descriptor(1, 0, 64, 300, 160)
+    for pass_count in (1, 3, 8):
+        result = burst.run_burst(payload, 64, descriptor, GlobalConfig(pass_count, 4, 1),
+                                 CarrierConfig(0, 0, 8, 0), llr_faults={0: ("early", 10)})
+        expect(len(result.passes) == pass_count, f"{pass_count} passes expected")
+        for pass_index, words in enumerate(result.passes):
+            flags = {word >> 31 for word in words}
+            expect(flags == {int(pass_index == pass_count - 1)},
+                   f"bit 31 of pass {pass_index + 1} of {pass_count} is {sorted(flags)}")
+
+
 # FARROW INTERPOLATOR
 
 def lagrange(values, offsets, point):

@@ -173,9 +173,10 @@ def symbol_value(samples, n, mu, cos, sin, order):
     return out_i, out_q, der_i, der_q
 
 
-def symbol_word(out_i, out_q, pilot, mod, slot, pass_num, first):
+def symbol_word(out_i, out_q, pilot, mod, slot, pass_num, first, final=False):
     return ((out_i & 0xfff) | ((out_q & 0xfff) << 12) | (int(pilot) << 24)
-            | (mod << 25) | (slot << 26) | ((pass_num & 7) << 27) | (int(first) << 30))
+            | (mod << 25) | (slot << 26) | ((pass_num & 7) << 27) | (int(first) << 30)
+            | (int(final) << 31))
 
 
 # SOFT MAPPER
@@ -314,7 +315,7 @@ class PassResult:
 
 
 def run_pass(words, length, timing, rate, cos, sin, order, *, pass_num=0, slot=0, mod=0,
-             spacing=16, pilot_bits=0, soft_words=None, fill=0):
+             spacing=16, pilot_bits=0, soft_words=None, fill=0, final=False):
     symbols = []
     sums = Sums()
     for k in range(length):
@@ -322,7 +323,7 @@ def run_pass(words, length, timing, rate, cos, sin, order, *, pass_num=0, slot=0
         samples = window(words, length, top_word(n))
         value = symbol_value(samples, n, mu, cos, sin, order)
         pilot = is_pilot(k, spacing)
-        data = symbol_word(value[0], value[1], pilot, mod, slot, pass_num, k == 0)
+        data = symbol_word(value[0], value[1], pilot, mod, slot, pass_num, k == 0, final)
         symbols.append((data, int(k == length - 1)))
         soft = estimator_symbol(k, pass_num, spacing, pilot_bits, soft_words, fill)
         accumulate(sums, soft, value)

@@ -477,6 +477,16 @@ def errors():
     scenario.burst(10, 0, 64, llr_faults={0: ("early", 20)})
     scenario.burst(11, 7, 96, llr_faults={1: ("extra", 5)})
     scenario.burst(12, 0, 64, desc_length=65, llr_faults={1: ("early", 63)})
+
+    # Early llr_last beats that the bench sends while the rest of the pass
+    # waits at the port. The first is in a final pass, whose slot or buffer the
+    # following bursts of three passes take over. The second is in the last
+    # burst's second pass, after which its final pass is issued.
+    scenario.burst(13, 0, 96, llr_faults={1: ("early", 24)})
+    scenario.config(0, GlobalConfig(3, 4, 1), qpsk)
+    scenario.burst(14, 0, 64)
+    scenario.burst(15, 0, 64)
+    scenario.burst(16, 0, 64, llr_faults={1: ("early", 20)})
     return scenario
 
 

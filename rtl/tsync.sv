@@ -181,6 +181,7 @@ module tsync #(
     logic [1:0][15:0] slot_phase;
     logic [1:0][14:0] slot_corr;
     logic [1:0]       slot_llr_err;
+    logic [1:0]       final_pass;
 
     tsync_sched u_sched (
         .clk              (core_clk),
@@ -220,7 +221,8 @@ module tsync #(
         .slot_timing      (slot_timing),
         .slot_phase       (slot_phase),
         .slot_corr        (slot_corr),
-        .slot_llr_err     (slot_llr_err)
+        .slot_llr_err     (slot_llr_err),
+        .final_pass       (final_pass)
     );
 
     // READER
@@ -336,18 +338,19 @@ module tsync #(
     // SYMBOL QUEUE
 
     tsync_symq u_symq (
-        .core_clk  (core_clk),
-        .rst_n     (core_rst_sync_n),
-        .sym_issue (sym_issue),
-        .sym_space (sym_space),
-        .rot_valid (rot_valid),
-        .rot_meta  (rot_meta),
-        .rot_i     (rot_i),
-        .rot_q     (rot_q),
-        .sym_data  (sym_data),
-        .sym_last  (sym_last),
-        .sym_valid (sym_valid),
-        .sym_ready (sym_ready)
+        .core_clk   (core_clk),
+        .rst_n      (core_rst_sync_n),
+        .sym_issue  (sym_issue),
+        .sym_space  (sym_space),
+        .rot_valid  (rot_valid),
+        .rot_meta   (rot_meta),
+        .rot_i      (rot_i),
+        .rot_q      (rot_q),
+        .final_pass (final_pass),
+        .sym_data   (sym_data),
+        .sym_last   (sym_last),
+        .sym_valid  (sym_valid),
+        .sym_ready  (sym_ready)
     );
 
     // SOFT MAPPER
@@ -373,6 +376,7 @@ module tsync #(
         .pass_mod      (pass_mod),
         .slot_load     (slot_load),
         .slot_load_id  (slot_load_id),
+        .final_pass    (final_pass),
         .soft_ren      (soft_ren),
         .soft_rbuf     (soft_rbuf),
         .soft_raddr    (soft_raddr),

@@ -43,7 +43,9 @@ module tsync_sched (
     input  logic [1:0][15:0]  slot_timing,
     input  logic [1:0][15:0]  slot_phase,
     input  logic [1:0][14:0]  slot_corr,
-    input  logic [1:0]        slot_llr_err
+    input  logic [1:0]        slot_llr_err,
+
+    output logic [1:0]        final_pass        // per slot: the pass now issued is the burst's last
 );
 
     typedef enum logic [1:0] {
@@ -240,6 +242,7 @@ module tsync_sched (
     logic [3:0]  slot_issued_q [2];
     logic [1:0]  slot_mismatch_q;
     logic        older_q;
+    logic [1:0]  all_issued;
 
     logic [1:0]  slot_idle;
     logic [1:0]  slot_done;
@@ -331,6 +334,12 @@ module tsync_sched (
 
     // SLOTS
 
+    // A slot's count and pass count stay put while symbols of its current
+    // pass wait, since its next pass is issued only after that pass's LLRs.
+    assign all_issued[0] = slot_issued_q[0] == info_global[slot_buf_q[0]][3:0];
+    assign all_issued[1] = slot_issued_q[1] == info_global[slot_buf_q[1]][3:0];
+    assign final_pass = all_issued;
+
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -363,7 +372,7 @@ module tsync_sched (
                     // next cycle on.
                     SLOT_BUSY: begin
                         if (slot_ready[slot]) begin
-                            if (slot_issued_q[slot] == info_global[slot_buf_q[slot]][3:0]) begin
+                            if (all_issued[slot]) begin
                                 slot_state_q[slot] <= SLOT_DONE;
                             end else begin
                                 slot_state_q[slot] <= SLOT_WAIT;

@@ -12,7 +12,7 @@ module tsync_softbuf (
         .A_CLK       (clk),
         .A_MEN       (men),
         .A_WEN       (wen),
-        .A_REN       (~wen),
+        .A_REN       (men & ~wen),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),

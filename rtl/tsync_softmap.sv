@@ -17,6 +17,7 @@ module tsync_softmap (
     input  logic              pass_mod,
     input  logic              slot_load,
     input  logic              slot_load_id,
+    input  logic [1:0]        final_pass,       // per slot, from the scheduler
 
     // estimator reads
     input  logic              soft_ren,
@@ -146,6 +147,7 @@ module tsync_softmap (
     logic [8:0]         index;
     logic               in_pass;
     logic               write;
+    logic               store;
     logic signed [7:0]  llr [0:3];
     logic signed [5:0]  clip [0:3];
     logic signed [7:0]  soft_i;
@@ -158,6 +160,11 @@ module tsync_softmap (
     assign pass_pop = beat_pop & cur_last & (pass_count != 3'd0);
     assign in_pass = (pass_count != 3'd0) & (index < cur_len);
     assign write = beat_pop & in_pass;
+
+    // A burst's final pass writes soft symbols that no pass reads, and its
+    // beats are only counted. The slot's flag holds from pass_ack until the
+    // slot is loaded again, which comes after the pass's last beat.
+    assign store = write & ~final_pass[cur_slot];
 
     // Clip each LLR to +-16 as a linear stand-in for tanh(LLR / 2).
     always_comb begin
@@ -233,11 +240,13 @@ module tsync_softmap (
             softbuf_wdata <= '0;
             soft_fill <= '0;
         end else begin
-            wr_en <= write;
-            if (write) begin
+            wr_en <= store;
+            if (store) begin
                 wr_buf <= {cur_slot, cur_parity};
                 wr_addr <= index;
                 softbuf_wdata <= {soft_q, soft_i};
+            end
+            if (write) begin
                 soft_fill[{cur_slot, cur_parity}] <= index + 9'd1;
             end
         end

@@ -10,6 +10,7 @@ module tsync_symq (
     input  logic [7:0]   rot_meta,
     input  logic [11:0]  rot_i,
     input  logic [11:0]  rot_q,
+    input  logic [1:0]   final_pass,    // per slot
 
     output logic [31:0]  sym_data,
     output logic         sym_last,
@@ -87,19 +88,35 @@ module tsync_symq (
 
     // OUTPUT REGISTER
 
+    // Bit 31 follows the final-pass flag of the slot in bit 26 in every
+    // cycle, so it is right on the cycle a symbol is loaded and while it waits.
+    logic slot_next;
+
+    always_comb begin
+        slot_next = sym_data[26];
+        if (pop) begin
+            slot_next = store[head][26];
+        end else if (bypass) begin
+            slot_next = incoming[26];
+        end
+    end
+
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_valid <= 1'b0;
             sym_last <= 1'b0;
             sym_data <= '0;
-        end else if (pop) begin
-            sym_valid <= 1'b1;
-            {sym_last, sym_data} <= store[head];
-        end else if (bypass) begin
-            sym_valid <= 1'b1;
-            {sym_last, sym_data} <= incoming;
-        end else if (take) begin
-            sym_valid <= 1'b0;
+        end else begin
+            sym_data[31] <= final_pass[slot_next];
+            if (pop) begin
+                sym_valid <= 1'b1;
+                {sym_last, sym_data[30:0]} <= {store[head][32], store[head][30:0]};
+            end else if (bypass) begin
+                sym_valid <= 1'b1;
+                {sym_last, sym_data[30:0]} <= {incoming[32], incoming[30:0]};
+            end else if (take) begin
+                sym_valid <= 1'b0;
+            end
         end
     end
 

@@ -1,6 +1,6 @@
 include = ["signoff/tsync.limits.toml", "signoff/$variant.toml", "signoff/$variant.feed.toml"]
 name = "tsync-$variant"
-design = "$build/lowpower/design.json"
+design = "design.json"
 
 [vars]
 variant = "base_lp"

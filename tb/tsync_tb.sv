@@ -86,6 +86,7 @@ module tsync_tb;
 
   // RUN SETTINGS
   string test_name = "";
+  string case_root = "";
   string case_folder = "";
   int    turnaround = 64;
   int    ready_mode = 0;
@@ -95,6 +96,8 @@ module tsync_tb;
   int    smp_gap_percent = 0;
   int    credit_delay = 0;
   bit    credit_hoard = 1'b0;
+  bit    early_hold = 1'b0;        // early llr_last sent while the rest of its pass waits
+  bit    long_stalls = 1'b0;       // long sym_ready stalls inside final passes
   bit    initial_reset = 1'b1;
   bit    test_mode_start = 1'b0;   // start in test mode with both clocks stopped
   bit    desc_timed = 1'b0;        // descriptors timed against the other slot's LLR return
@@ -162,6 +165,7 @@ module tsync_tb;
       finish_run();
       return;
     end
+    $display("case files from %s", case_folder);
     stream_count = header[1];
     burst_count = header[2];
     extra_count = header[3];
@@ -239,6 +243,22 @@ module tsync_tb;
     return 0;
   endfunction
 
+  function automatic bit record_faulted(input int r);
+    for (int n = 0; n < fault_count; n++)
+      if (int'(fault_mem[n][47:32]) == r)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int early_faults();
+    int count;
+    count = 0;
+    for (int n = 0; n < fault_count; n++)
+      if (int'(fault_mem[n][23:16]) == 1)
+        count++;
+    return count;
+  endfunction
+
   // PLUSARGS
   task automatic read_settings();
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -248,14 +268,16 @@ module tsync_tb;
       finish_run();
       return;
     end
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
     case (test_name)
-      "workload", "slow_decoder", "stalls": case_folder = "tests/cases/workload";
-      "reset_core", "est_resync", "llr_reset": case_folder = "tests/cases/reset_core";
-      "reset_chan": case_folder = "tests/cases/reset_chan";
-      "reset_both": case_folder = "tests/cases/reset_both";
-      "errors": case_folder = "tests/cases/errors";
-      "limits": case_folder = "tests/cases/limits";
-      "reset_fill": case_folder = "tests/cases/reset_fill";
+      "workload", "slow_decoder", "stalls": case_folder = {case_root, "/workload"};
+      "reset_core", "est_resync", "llr_reset": case_folder = {case_root, "/reset_core"};
+      "reset_chan": case_folder = {case_root, "/reset_chan"};
+      "reset_both": case_folder = {case_root, "/reset_both"};
+      "errors": case_folder = {case_root, "/errors"};
+      "limits": case_folder = {case_root, "/limits"};
+      "reset_fill": case_folder = {case_root, "/reset_fill"};
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -271,9 +293,12 @@ module tsync_tb;
       smp_gap_percent = 10;
       credit_delay = 12;
       credit_hoard = 1'b1;
+      long_stalls = 1'b1;
     end
-    if (test_name == "errors")
+    if (test_name == "errors") begin
       smp_gap_percent = 15;
+      early_hold = 1'b1;
+    end
     if (test_name == "reset_both")
       initial_reset = 1'b0;
     if (test_name == "limits") begin
@@ -293,6 +318,7 @@ module tsync_tb;
   int faults_applied;
   int pass_fault_kind = 0;
   int pass_fault_beats = 0;
+  bit sym_hold = 1'b0;
 
   tsync_tb_decoder #(.HOLD_NS(HOLD_NS)) decoder (
     .core_clk           (core_clk),
@@ -313,6 +339,8 @@ module tsync_tb;
     .hoard              (credit_hoard),
     .fault_kind         (pass_fault_kind),
     .fault_beats        (pass_fault_beats),
+    .early_hold         (early_hold),
+    .hold_ready         (sym_hold),
     .credits            (credits),
     .beats_sent         (beats_sent),
     .passes_taken       (passes_taken),
@@ -547,10 +575,28 @@ module tsync_tb;
   logic        sym_last_prev = 1'b0;
   int  returning_length [$];       // passes sent and not yet returned by the stand-in
   bit  returning_open [$];         // another pass of the same burst follows
+  bit  sym_returned = 1'b0;        // the open pass was returned before its last symbol left
+  longint sym_returned_cycle = 0;
+  int  sym_returned_index = 0;
+  int  pass_unjudged = 0;
+  int  pass_off_model = 0;
+
+  // final-pass flag
+  int  flags_set_checked = 0;
+  int  flags_clear_checked = 0;
+  int  flags_unjudged = 0;
+  int  flags_off_model = 0;
+  int  flags_moved = 0;
+  int  flags_by_count [9][2];      // judged flags by the burst's pass count, clear and set
+  int  early_returns = 0;
+  int  mixed_passes = 0;           // passes started while the other slot holds another pass count
+  int  pass_count_changes = 0;
+  int  last_first_record = -1;
 
   task automatic clear_symbol_state();
     sym_in_pass = 1'b0;
     sym_record = -1;
+    sym_returned = 1'b0;
     returning_length.delete();
     returning_open.delete();
     for (int s = 0; s < 2; s++) begin
@@ -560,18 +606,45 @@ module tsync_tb;
     end
   endtask
 
+  // Bit 31 of symbols that still wait when their pass is returned early is not
+  // judged, because the slot may move on under them.
+  function automatic logic [31:0] unjudged_bits();
+    return sym_returned && core_cycle > sym_returned_cycle ? 32'h8000_0000 : 32'h0;
+  endfunction
+
   always @(posedge core_clk) begin
     // sym_valid holds until taken, with sym_data and sym_last unchanged
     if (core_quiet && sym_valid_prev && !sym_ready_prev) begin
       if (sym_valid !== 1'b1)
         fail("sym_valid fell without a transfer");
-      else if (sym_data !== sym_data_prev || sym_last !== sym_last_prev)
+      else if (((sym_data ^ sym_data_prev) & ~unjudged_bits()) !== 32'h0 || sym_last !== sym_last_prev)
         fail($sformatf("sym_data or sym_last changed while waiting for sym_ready (%h to %h)", sym_data_prev, sym_data));
+      else if (sym_data[31] !== sym_data_prev[31])
+        flags_moved++;
     end
     sym_valid_prev <= core_quiet ? sym_valid : 1'b0;
     sym_ready_prev <= sym_ready;
     sym_data_prev <= sym_data;
     sym_last_prev <= sym_last;
+
+    // Returned passes leave in the order they were sent. An llr_last with
+    // none outstanding belongs to the pass still at the symbol port.
+    if (core_rst_n && decoder_enable && llr_valid === 1'b1 && llr_last === 1'b1) begin
+      if (returning_length.size() > 0) begin
+        void'(returning_length.pop_front());
+        void'(returning_open.pop_front());
+      end else if (sym_in_pass) begin
+        // The pass counts as ended here, so its estimate may leave before its last symbols.
+        sym_returned = 1'b1;
+        sym_returned_cycle = core_cycle;
+        sym_returned_index = sym_index;
+        pass_unjudged = 0;
+        pass_off_model = 0;
+        early_returns++;
+        if (sym_record >= 0 && slot_busy[sym_slot])
+          record_passes_seen[sym_record]++;
+      end
+    end
 
     if (core_judged && core_rst_n && sym_valid === 1'b1 && sym_ready === 1'b1)
       check_symbol(sym_data, sym_last);
@@ -582,6 +655,7 @@ module tsync_tb;
     int pass_number;
     int length;
     logic [31:0] expected;
+    logic [31:0] mask;
 
     slot = int'(data[26]);
     pass_number = int'(data[29:27]);
@@ -610,6 +684,14 @@ module tsync_tb;
           fail($sformatf("slot %0d sends pass %0d, expected pass %0d", slot, pass_number + 1, slot_next_pass[slot] + 1));
         sym_record = slot_busy[slot] ? slot_record[slot] : -1;
       end
+      if (sym_record >= 0 && slot_busy[!slot] && slot_record[!slot] >= 0
+          && record_passes(slot_record[!slot]) != record_passes(sym_record))
+        mixed_passes++;
+      if (sym_record >= 0 && pass_number == 0) begin
+        if (last_first_record >= 0 && record_passes(last_first_record) != record_passes(sym_record))
+          pass_count_changes++;
+        last_first_record = sym_record;
+      end
       sym_in_pass = 1'b1;
       sym_slot = slot;
       sym_pass = pass_number;
@@ -629,9 +711,25 @@ module tsync_tb;
         fail($sformatf("record %0d pass %0d runs past its %0d symbols", sym_record, sym_pass + 1, length));
       end else begin
         expected = sym_mem[record_offset(sym_record) + sym_pass * length + sym_index];
-        if ((data & ~32'h0400_0000) !== expected)
-          fail($sformatf("record %0d (tag %0d) pass %0d symbol %0d: sym_data %h, model %h",
-                         sym_record, record_tag(sym_record), sym_pass + 1, sym_index, data & ~32'h0400_0000, expected));
+        mask = 32'h0400_0000 | unjudged_bits();
+        if ((data & ~mask) !== (expected & ~mask))
+          fail($sformatf("record %0d (tag %0d) pass %0d symbol %0d: sym_data %h, model %h%s",
+                         sym_record, record_tag(sym_record), sym_pass + 1, sym_index, data & ~32'h0400_0000, expected,
+                         data[31] !== expected[31] ? ", final-pass bit differs" : ""));
+        if (mask[31]) begin
+          flags_unjudged++;
+          pass_unjudged++;
+          if (data[31] !== expected[31]) begin
+            flags_off_model++;
+            pass_off_model++;
+          end
+        end else begin
+          if (expected[31])
+            flags_set_checked++;
+          else
+            flags_clear_checked++;
+          flags_by_count[record_passes(sym_record)][expected[31]]++;
+        end
         if (last !== (sym_index == length - 1))
           fail($sformatf("record %0d pass %0d symbol %0d: sym_last %b", sym_record, sym_pass + 1, sym_index, last));
       end
@@ -644,15 +742,64 @@ module tsync_tb;
       sym_in_pass = 1'b0;
       passes_checked++;
       if (sym_record >= 0 && slot_busy[slot]) begin
-        record_passes_seen[sym_record]++;
+        if (!sym_returned)
+          record_passes_seen[sym_record]++;
         slot_next_pass[slot] = pass_number + 1;
         if (slot_next_pass[slot] >= record_passes(sym_record))
           slot_busy[slot] = 1'b0;
       end
-      returning_length.push_back(sym_index);
-      returning_open.push_back(sym_record >= 0 && slot_busy[slot] && pass_fault_kind == 0);
+      if (sym_returned)
+        $display("record %0d (tag %0d) pass %0d returned after %0d of %0d symbols: bit 31 of %0d not judged, %0d of them off the model",
+                 sym_record, sym_record >= 0 ? record_tag(sym_record) : -1, sym_pass + 1, sym_returned_index, sym_index,
+                 pass_unjudged, pass_off_model);
+      if (!sym_returned) begin
+        returning_length.push_back(sym_index);
+        returning_open.push_back(sym_record >= 0 && slot_busy[slot] && pass_fault_kind == 0);
+      end
+      sym_returned = 1'b0;
     end
   endtask
+
+  // LONG SYMBOL STALLS
+  // The stand-in holds sym_ready low for LONG_STALL_CYCLES at symbol
+  // LONG_STALL_INDEX of the final pass of every fourth burst, so that a
+  // flagged symbol waits while the other slot moves on.
+  localparam int LONG_STALL_CYCLES = 2500;
+  localparam int LONG_STALL_INDEX = 200;
+
+  int  long_stall_left = 0;
+  int  long_stall_record = -1;
+  int  long_stall_flagged = 0;      // cycles of this stall with a flagged symbol waiting
+  int  long_stall_estimates = 0;
+  int  long_stalls_started = 0;
+  int  long_stalls_flagged = 0;     // stalls with a flagged symbol waiting almost throughout
+  int  long_stall_other_estimates = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sym_hold <= 1'b0;
+      long_stall_left <= 0;
+    end else if (long_stall_left > 0) begin
+      if (sym_valid === 1'b1 && sym_ready === 1'b0 && sym_data[31] === 1'b1)
+        long_stall_flagged <= long_stall_flagged + 1;
+      long_stall_left <= long_stall_left - 1;
+      if (long_stall_left == 1) begin
+        sym_hold <= 1'b0;
+        if (long_stall_flagged >= LONG_STALL_CYCLES - 8)
+          long_stalls_flagged <= long_stalls_flagged + 1;
+        long_stall_other_estimates <= long_stall_other_estimates + estimates_received - long_stall_estimates;
+      end
+    end else if (long_stalls && core_quiet && !est_hold && sym_in_pass && sym_record >= 0
+                 && sym_record != long_stall_record && sym_record % 4 == 1
+                 && sym_pass == record_passes(sym_record) - 1 && sym_index == LONG_STALL_INDEX) begin
+      sym_hold <= 1'b1;
+      long_stall_left <= LONG_STALL_CYCLES;
+      long_stall_record <= sym_record;
+      long_stall_flagged <= 0;
+      long_stall_estimates <= estimates_received;
+      long_stalls_started <= long_stalls_started + 1;
+    end
+  end
 
   // BACK-PRESSURE COUNTS
   int sym_wait_cycles = 0;
@@ -782,6 +929,9 @@ module tsync_tb;
                      est_words[0], est_words[1], est_words[2],
                      form_word(found, 0, 0), form_word(found, 0, 1), form_word(found, 0, 2)));
     end
+    if (found < burst_count && record_outcome(found) == 0 && record_faulted(found) && est_words[0][30:28] != 3'd3)
+      fail($sformatf("record %0d (tag %0d) had a decoder fault, but its estimate carries status %0d", found, tag,
+                     est_words[0][30:28]));
     if (found < burst_count && record_outcome(found) == 0 && form_equal(found, 0)
         && record_passes_seen[found] != record_passes(found))
       fail($sformatf("record %0d estimated after %0d of its %0d passes", found,
@@ -823,12 +973,6 @@ module tsync_tb;
       desc_held_cycles <= 0;
     end
   end
-
-  always @(posedge core_clk)
-    if (core_rst_n && decoder_enable && llr_valid === 1'b1 && llr_last === 1'b1 && returning_length.size() > 0) begin
-      void'(returning_length.pop_front());
-      void'(returning_open.pop_front());
-    end
 
   // PROGRESS AND WATCHDOG
   longint last_progress_cycle = 0;
@@ -901,10 +1045,16 @@ module tsync_tb;
   endtask
 
   // Each trigger returns 1 when its event came, 0 when it timed out.
+  // In test=reset_core the pass must be its burst's last, so that the reset
+  // meets a flagged symbol.
   task automatic trigger_mid_pass(input int target, output bit hit);
     int waited;
+    bit final_only;
     waited = 0;
-    while (!(sym_in_pass && sym_index >= target && sym_index < target + 64) && waited < TRIGGER_TIMEOUT) begin
+    final_only = test_name == "reset_core";
+    while (!(sym_in_pass && sym_index >= target && sym_index < target + 64
+             && (!final_only || (sym_record >= 0 && sym_pass == record_passes(sym_record) - 1)))
+           && waited < TRIGGER_TIMEOUT) begin
       @(posedge core_clk);
       waited++;
     end
@@ -954,6 +1104,7 @@ module tsync_tb;
   int hits_fill = 0;
   int hits_mid_fill = 0;
   int hits_mid_pass = 0;
+  int hits_mid_final = 0;          // mid-pass resets inside a final pass
   int hits_release = 0;
   int hits_mid_estimate = 0;
   int hits_llr = 0;
@@ -1039,6 +1190,8 @@ module tsync_tb;
           0: begin
             trigger_mid_pass(20 + 50 * ((phase / 3) % 3), hit);
             hits_mid_pass += int'(hit);
+            if (hit && sym_in_pass && sym_record >= 0 && sym_pass == record_passes(sym_record) - 1)
+              hits_mid_final++;
           end
           1: begin
             trigger_release(phase % 5, hit);
@@ -1065,12 +1218,25 @@ module tsync_tb;
           fail($sformatf("reset_chan reached %0d fill handshakes, %0d cut bursts, %0d mid-pass resets",
                          hits_fill, hits_mid_fill, hits_mid_pass));
       "reset_core":
-        if (hits_fill == 0 || hits_mid_pass == 0)
-          fail($sformatf("reset_core reached %0d fill handshakes and %0d mid-pass resets", hits_fill, hits_mid_pass));
-      "stalls":
+        if (hits_fill == 0 || hits_mid_pass == 0 || hits_mid_final == 0)
+          fail($sformatf("reset_core reached %0d fill handshakes and %0d mid-pass resets, %0d of them in a final pass",
+                         hits_fill, hits_mid_pass, hits_mid_final));
+      "stalls": begin
         if (sym_wait_cycles == 0 || est_wait_cycles == 0 || desc_wait_cycles == 0 || credit_wait_cycles == 0)
           fail($sformatf("stalls saw %0d symbol, %0d estimate, %0d descriptor and %0d LLR credit wait cycles",
                          sym_wait_cycles, est_wait_cycles, desc_wait_cycles, credit_wait_cycles));
+        if (long_stalls_flagged < 2)
+          fail($sformatf("stalls held a final-pass symbol through %0d long stalls of %0d started",
+                         long_stalls_flagged, long_stalls_started));
+      end
+      "errors": begin
+        if (early_returns != early_faults() || flags_unjudged == 0)
+          fail($sformatf("errors returned %0d of %0d early ends while symbols of the pass waited, %0d symbols",
+                         early_returns, early_faults(), flags_unjudged));
+        if (est_status_count[1] == 0 || est_status_count[2] == 0 || est_status_count[3] == 0)
+          fail($sformatf("errors saw %0d dropped bursts, %0d dropped descriptors and %0d decoder faults",
+                         est_status_count[1], est_status_count[2], est_status_count[3]));
+      end
       "reset_both":
         if (marks_done < 2)
           fail("reset_both applied fewer than two resets");
@@ -1084,10 +1250,17 @@ module tsync_tb;
       "llr_reset":
         if (hits_llr == 0)
           fail("llr_reset never reset during an LLR pass");
-      "limits":
+      "limits": begin
         if (test_mode_checks != 8 || desc_timed_releases < 6)
           fail($sformatf("limits made %0d of 8 test mode checks and timed %0d descriptors against an LLR return",
                          test_mode_checks, desc_timed_releases));
+        if (mixed_passes == 0 || pass_count_changes == 0)
+          fail($sformatf("limits ran %0d passes beside a burst of another pass count and changed the pass count %0d times",
+                         mixed_passes, pass_count_changes));
+        if (flags_by_count[1][1] == 0 || flags_by_count[8][1] == 0 || flags_by_count[8][0] == 0)
+          fail($sformatf("limits checked %0d flags at a pass count of 1 and %0d set, %0d clear at 8",
+                         flags_by_count[1][1], flags_by_count[8][1], flags_by_count[8][0]));
+      end
       default: ;
     endcase
   endtask
@@ -1209,12 +1382,23 @@ module tsync_tb;
     $display("waits: %0d sym_ready, %0d est_ready, %0d desc_ready, %0d smp_ready, %0d for an LLR credit",
              sym_wait_cycles, est_wait_cycles, desc_wait_cycles, smp_wait_cycles, credit_wait_cycles);
     if (marks_done > 0)
-      $display("resets at %0d fill handshakes, %0d cut bursts, %0d mid-pass, %0d releases, %0d mid-estimate, %0d LLR passes, %0d buffers held, %0d timed out",
-               hits_fill, hits_mid_fill, hits_mid_pass, hits_release, hits_mid_estimate, hits_llr, hits_full,
-               phases_timed_out);
+      $display("resets at %0d fill handshakes, %0d cut bursts, %0d mid-pass (%0d in a final pass), %0d releases, %0d mid-estimate, %0d LLR passes, %0d buffers held, %0d timed out",
+               hits_fill, hits_mid_fill, hits_mid_pass, hits_mid_final, hits_release, hits_mid_estimate, hits_llr,
+               hits_full, phases_timed_out);
     if (test_mode_start || desc_timed)
       $display("test mode checks %0d; descriptors timed against an LLR return %0d",
                test_mode_checks, desc_timed_releases);
+    $display("final-pass flag: %0d set and %0d clear checked, %0d not judged after an early llr_last (%0d off the model, %0d changes while waiting)",
+             flags_set_checked, flags_clear_checked, flags_unjudged, flags_off_model, flags_moved);
+    $display("passes early %0d; passes beside another pass count %0d; pass count changes between bursts %0d",
+             early_returns, mixed_passes, pass_count_changes);
+    for (int count = 1; count <= 8; count++)
+      if (flags_by_count[count][0] + flags_by_count[count][1] > 0)
+        $display("final-pass flag at a pass count of %0d: %0d set, %0d clear", count, flags_by_count[count][1],
+                 flags_by_count[count][0]);
+    if (long_stalls)
+      $display("long sym_ready stalls %0d, %0d with a final-pass symbol waiting throughout, %0d estimates meanwhile",
+               long_stalls_started, long_stalls_flagged, long_stall_other_estimates);
     $display("estimates by status: %0d, %0d, %0d, %0d, %0d; decoder faults %0d of %0d",
              est_status_count[0], est_status_count[1], est_status_count[2], est_status_count[3],
              est_status_count[4], faults_applied, fault_count);

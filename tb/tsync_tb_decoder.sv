@@ -25,6 +25,8 @@ module tsync_tb_decoder #(
   input  bit          hoard,             // wait for all eight credits, then send back to back
   input  int          fault_kind,        // for the pass now arriving: 0 none, 1 early llr_last, 2 extra beats
   input  int          fault_beats,
+  input  bit          early_hold,        // an early llr_last goes out while the rest of its pass waits
+  input  bit          hold_ready,        // sym_ready held low
 
   output int          credits,
   output int          beats_sent,
@@ -39,6 +41,8 @@ module tsync_tb_decoder #(
   localparam int PASS_DEPTH = 64;
   localparam int CREDIT_LINE = 64;
   localparam logic [31:0] EXTRA_BEAT = 32'h8181_8181;
+  localparam int EARLY_WAIT = 400;        // cycles after an early llr_last before the rest of the pass is taken
+  localparam int DROP_SPACING = 16;       // one dropped symbol taken every this many cycles
 
   // SYMBOL TO LLR
   function automatic logic [7:0] saturate(input int value);
@@ -80,6 +84,9 @@ module tsync_tb_decoder #(
   int          pass_first;                // beat index of the first symbol of the pass now arriving
   logic [CREDIT_LINE-1:0] credit_line;
   bit          bursting;
+  bit          dropping;                  // rest of a pass that ended early, taken without beats
+  int          drop_pass;                 // pass index of that early end
+  longint      drop_release;              // cycle from which the rest is taken, -1 until its llr_last left
 
   logic        ready_reg;
   logic        valid_reg;
@@ -108,6 +115,9 @@ module tsync_tb_decoder #(
       cycle <= 0;
       credit_line <= '0;
       bursting <= 1'b0;
+      dropping <= 1'b0;
+      drop_pass <= 0;
+      drop_release <= -1;
     end else begin
       int credits_next;
       int beat_tail_next;
@@ -115,6 +125,8 @@ module tsync_tb_decoder #(
       int beat_head_next;
       int pass_head_next;
       bit send;
+      bit dropping_next;
+      longint drop_release_next;
 
       cycle <= cycle + 1;
       credits_next = credits;
@@ -122,6 +134,8 @@ module tsync_tb_decoder #(
       pass_tail_next = pass_tail;
       beat_head_next = beat_head;
       pass_head_next = pass_head;
+      dropping_next = dropping;
+      drop_release_next = drop_release;
 
       // credits returned by the block, seen late when a delay is set
       credit_line <= {credit_line[CREDIT_LINE-2:0], llr_credit};
@@ -129,13 +143,29 @@ module tsync_tb_decoder #(
         credits_next = credits_next + 1;
 
       // symbol intake
-      if (sym_valid && sym_ready) begin
+      if (sym_valid && sym_ready && dropping) begin
+        if (sym_last)
+          dropping_next = 1'b0;
+      end else if (sym_valid && sym_ready) begin
         if (sym_data[30])
           pass_first = beat_tail;
         beat_data[beat_tail % BEAT_DEPTH] = llr_beat(sym_data);
         beat_last[beat_tail % BEAT_DEPTH] = sym_last;
         beat_tail_next = beat_tail + 1;
-        if (sym_last) begin
+
+        // With early_hold the pass ends at beat m and is returned while the
+        // block still holds its remaining symbols.
+        if (early_hold && !sym_last && fault_kind == 1 && fault_beats > 0
+            && pass_first + fault_beats == beat_tail_next) begin
+          beat_last[(beat_tail_next - 1) % BEAT_DEPTH] = 1'b1;
+          faults_applied <= faults_applied + 1;
+          pass_end[pass_tail % PASS_DEPTH] = cycle;
+          dropping_next = 1'b1;
+          drop_pass <= pass_tail;
+          drop_release_next = -1;
+          pass_tail_next = pass_tail + 1;
+          passes_taken <= passes_taken + 1;
+        end else if (sym_last) begin
           // A faulty pass ends early with llr_last, or runs past its length.
           if (fault_kind == 1 && fault_beats > 0 && pass_first + fault_beats < beat_tail_next) begin
             beat_tail_next = pass_first + fault_beats;
@@ -175,6 +205,8 @@ module tsync_tb_decoder #(
         if (beat_last[beat_head % BEAT_DEPTH]) begin
           pass_head_next = pass_head + 1;
           passes_returned <= passes_returned + 1;
+          if (dropping_next && pass_head == drop_pass)
+            drop_release_next = cycle + EARLY_WAIT;
         end
         beat_head_next = beat_head + 1;
       end else begin
@@ -187,13 +219,20 @@ module tsync_tb_decoder #(
       pass_tail <= pass_tail_next;
       beat_head <= beat_head_next;
       pass_head <= pass_head_next;
+      dropping <= dropping_next;
+      drop_release <= drop_release_next;
 
       // symbol port readiness
-      case (ready_mode)
-        1: ready_reg <= sym_valid && !(sym_valid && sym_ready);
-        2: ready_reg <= ($urandom % 100) >= stall_percent;
-        default: ready_reg <= 1'b1;
-      endcase
+      if (hold_ready || (dropping_next && (drop_release_next < 0 || cycle < drop_release_next)))
+        ready_reg <= 1'b0;
+      else if (dropping_next)
+        ready_reg <= (cycle % DROP_SPACING) == 0 && !(sym_valid && sym_ready);
+      else
+        case (ready_mode)
+          1: ready_reg <= sym_valid && !(sym_valid && sym_ready);
+          2: ready_reg <= ($urandom % 100) >= stall_percent;
+          default: ready_reg <= 1'b1;
+        endcase
     end
   end
 

@@ -78,7 +78,7 @@ def main():
     soft = [dp.soft_symbol(b, mod) for b in beats] + [0] * (length - fill)
     second = dp.run_pass(words, length, after0.timing, rate, after0.cos, after0.sin, order,
                          pass_num=1, mod=mod, spacing=spacing, pilot_bits=pilot_bits,
-                         soft_words=soft, fill=fill)
+                         soft_words=soft, fill=fill, final=True)
     after1 = dp.update(second.sums, after0.timing, after0.phase, gain_timing, gain_phase)
 
     saturated = (derivative_limits(words, length, slot.timing, rate, slot.cos, slot.sin, order)

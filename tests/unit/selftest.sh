@@ -71,6 +71,18 @@ expect_failure "unit scheduler" $d/sched.log "not issued within 200 cycles"
 top_bench tie_stall
 expect_failure "test=limits, tie issues no pass" $d/limits.log "watchdog"
 
+# FINAL-PASS FLAG
+# Each slot shows the other slot's flag.
+fault flag_swap tsync_sched.sv "    assign final_pass = all_issued;" "    assign final_pass = {all_issued[0], all_issued[1]};"
+d=$out/flag_swap
+verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module tb_sched -Mdir $d/sched -j $jobs tests/unit/tb_sched.sv \
+    $d/tsync_sched.sv $d/tsync_sync.sv $d/tsync_descq.sv $d/tsync_estq.sv $d/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v \
+    > $d/sched_build.log 2>&1
+timeout 300 $d/sched/Vtb_sched > $d/sched.log 2>&1 || true
+expect_failure "unit scheduler, flags swapped" $d/sched.log "final_pass . during pass"
+top_bench flag_swap
+expect_failure "test=limits, flags swapped" $d/limits.log "final-pass bit differs"
+
 # RESET BYPASS
 # The reset bridges ignore test_mode.
 fault no_bypass tsync_rst_sync.sv "    assign rst_out_n = test_mode ? rst_in_n : stage2;" "    assign rst_out_n = stage2;"

@@ -86,6 +86,7 @@ module tb_chain;
     logic [3:0][15:0] softbuf_rdata;
     logic [1:0]       llr_done;
     logic [1:0]       slot_llr_err;
+    logic             last_pass = 1'b0;
 
     // UNITS
 
@@ -108,15 +109,18 @@ module tb_chain;
         .rot_cos, .rot_sin, .rot_valid, .rot_meta, .rot_i, .rot_q, .rot_di, .rot_dq
     );
 
+    // Slot 1 carries the opposite flag, so a flag taken from the wrong slot shows.
     tsync_symq u_symq (
         .core_clk, .rst_n, .sym_issue, .sym_space, .rot_valid, .rot_meta,
-        .rot_i(rot_i), .rot_q(rot_q), .sym_data, .sym_last, .sym_valid, .sym_ready
+        .rot_i(rot_i), .rot_q(rot_q), .final_pass({!last_pass, last_pass}),
+        .sym_data, .sym_last, .sym_valid, .sym_ready
     );
 
     tsync_softmap u_softmap (
         .core_clk, .rst_n, .llr_data, .llr_last, .llr_valid, .llr_credit,
         .pass_ack, .pass_slot, .pass_num, .pass_len, .pass_mod,
-        .slot_load, .slot_load_id(1'b0), .soft_ren, .soft_rbuf, .soft_raddr, .soft_fill,
+        .slot_load, .slot_load_id(1'b0), .final_pass({!last_pass, last_pass}), .soft_ren, .soft_rbuf,
+        .soft_raddr, .soft_fill,
         .softbuf_men, .softbuf_wen, .softbuf_addr, .softbuf_wdata, .llr_done, .slot_llr_err
     );
 
@@ -209,6 +213,7 @@ module tb_chain;
         length = int'(params[0]);
         received = 0;
         current = number;
+        last_pass = number == 1;
         @(negedge core_clk);
         pass_req = 1'b1;
         pass_num = 3'(number);

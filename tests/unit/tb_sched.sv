@@ -48,6 +48,7 @@ module tb_sched;
     logic [1:0][15:0] slot_phase;
     logic [1:0][14:0] slot_corr;
     logic [1:0]       slot_llr_err = 2'b00;
+    logic [1:0]       final_pass;
 
     tsync_sched dut (
         .clk, .rst_n, .scan_en(1'b0),
@@ -59,7 +60,7 @@ module tb_sched;
         .pass_pilot_sym, .pass_pilot_sp, .pass_rate,
         .slot_load, .slot_load_id, .slot_init_timing, .slot_init_phase, .slot_gain_timing,
         .slot_gain_phase,
-        .slot_ready, .slot_timing, .slot_phase, .slot_corr, .slot_llr_err
+        .slot_ready, .slot_timing, .slot_phase, .slot_corr, .slot_llr_err, .final_pass
     );
 
     // BURSTS
@@ -214,6 +215,37 @@ module tb_sched;
         end
     end
 
+    // FINAL-PASS FLAG
+
+    // From pass_ack until the slot's LLRs are back, the flag must show
+    // whether the pass out is the burst's last.
+    bit pass_out [2] = '{1'b0, 1'b0};
+    int flag_checks [2] = '{0, 0};
+
+    always @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (!rst_n || slot_ready[s]) begin
+                pass_out[s] = 1'b0;
+            end
+        end
+        if (rst_n && pass_req && pass_ack)
+            pass_out[int'(pass_slot)] = 1'b1;
+    end
+
+    // checked between edges, once the scheduler and the counts above have settled
+    always @(negedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (pass_out[s] && slot_burst[s] >= 0) begin
+                bit last;
+                last = slot_passes[s] == burst_passes[slot_burst[s]];
+                flag_checks[int'(last)]++;
+                if (final_pass[s] !== last)
+                    fail($sformatf("slot %0d final_pass %b during pass %0d of %0d", s, final_pass[s],
+                                   slot_passes[s], burst_passes[slot_burst[s]]));
+            end
+        end
+    end
+
     // SIMULTANEOUS REQUESTS
 
     // Both slots waiting with slot_ready high in one cycle is the case under
@@ -346,6 +378,8 @@ module tb_sched;
         foreach (tie_winner[n]) winners[tie_winner[n]]++;
         $display("passes issued %0d, estimates %0d, simultaneous requests %0d (slot 0 first %0d, slot 1 first %0d)",
                  passes_issued, estimates, ties_seen, winners[0], winners[1]);
+        $display("final_pass checked in %0d cycles of earlier passes and %0d of final passes", flag_checks[0],
+                 flag_checks[1]);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -388,6 +422,9 @@ module tb_sched;
         wait_estimates(BURSTS);
         wait_cycles(50);
 
+        if (flag_checks[0] == 0 || flag_checks[1] == 0)
+            fail($sformatf("final_pass checked in %0d cycles of earlier passes and %0d of final passes",
+                           flag_checks[0], flag_checks[1]));
         if (ties_seen < 3)
             fail($sformatf("both slots asked in the same cycle %0d times, the scenario makes 3", ties_seen));
         if (passes_issued != 14)
