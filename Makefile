@@ -2,7 +2,7 @@
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-REVISION ?= base
+REVISION ?= base_lp
 THREADS  ?= 8
 
 BUILD_ROOT ?= build
@@ -14,22 +14,13 @@ OBJECTS     = $(abspath $(RUN_DIR))/objects
 
 # NETLIST
 FLOW_SDC ?= constraints/tsync.sdc
-# The base revision places the synthesized netlist. The reduced revision
-# places the base revision's scan-inserted netlist and never stitches again.
+# The low-power revisions place the gated synthesis in the two outlines and
+# stitch it once, in base_lp; reduced_lp places base_lp's scan-inserted
+# netlist and never stitches again. The speed grade does the same with the
+# gated synthesis at 130 MHz, stitched in base_130. LP_OF names the outline
+# whose floorplan, pins and settings a revision takes.
 LP_NETLIST = $(BUILD_ROOT)/lp/tsync.v
-ifeq ($(REVISION),base)
-NETLIST      ?= build/synth/tsync.v
-SCAN_NETLIST ?= $(RUN_DIR)/results/tsync_scan.v
-else ifeq ($(REVISION),reduced)
-NETLIST      ?= $(BUILD_ROOT)/base/results/tsync_scan.v
-SCAN_NETLIST ?= $(NETLIST)
-else ifneq ($(filter $(REVISION),base_eco1 reduced_eco1),)
-# An ECO revision is a metal-only change of a release revision's routed
-# database, and places no netlist.
-ECO_OF       := $(REVISION:%_eco1=%)
-else ifeq ($(REVISION),base_lp)
-# The low-power revisions place the gated synthesis of the patched RTL in
-# the outlines of the release revisions, and stitch it once, in base_lp.
+ifeq ($(REVISION),base_lp)
 LP_OF        := base
 NETLIST      ?= $(LP_NETLIST)
 SCAN_NETLIST ?= $(RUN_DIR)/results/tsync_scan.v
@@ -38,9 +29,6 @@ LP_OF        := reduced
 NETLIST      ?= $(BUILD_ROOT)/base_lp/results/tsync_scan.v
 SCAN_NETLIST ?= $(NETLIST)
 else ifeq ($(REVISION),base_130)
-# The speed grade places the gated synthesis of the patched RTL at 130 MHz
-# in the outlines of the low-power revisions, and stitches it once, in
-# base_130.
 LP_OF        := base
 GRADE        := 130
 NETLIST      ?= $(BUILD_ROOT)/lp_130/tsync.v
@@ -51,7 +39,7 @@ GRADE        := 130
 NETLIST      ?= $(BUILD_ROOT)/base_130/results/tsync_scan.v
 SCAN_NETLIST ?= $(NETLIST)
 else
-$(error REVISION must be base, reduced, base_eco1, reduced_eco1, base_lp, reduced_lp, base_130 or reduced_130)
+$(error REVISION must be base_lp, reduced_lp, base_130 or reduced_130)
 endif
 
 # The speed grade's constraints differ from the release's in core_clk's
@@ -60,17 +48,15 @@ ifneq ($(GRADE),)
 FLOW_SDC := constraints/tsync_$(GRADE).sdc
 endif
 
-# The release revision whose floorplan, pins and settings a revision keeps.
-FLOW_REVISION = $(or $(ECO_OF),$(LP_OF),$(REVISION))
+# The outline whose floorplan, pins and settings a revision keeps.
+FLOW_REVISION = $(LP_OF)
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan_start.tcl flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/spare_cells.tcl flow/scan_stitch.tcl
-ifneq ($(LP_OF),)
 FLOORPLAN_SCRIPTS += flow/scan_gates.tcl
-endif
 
 .PHONY: all synth floorplan global-place place cts global-route route final report-place report-route check check-floorplan check-selftest eqcheck-place early picture ci clean
-.PHONY: signoff signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp signoff-base_130 signoff-reduced_130 signoff-quick record-pictures ci-signoff
+.PHONY: signoff signoff-base_lp signoff-reduced_lp signoff-base_130 signoff-reduced_130 signoff-quick record-pictures ci-signoff
 
 all: place
 
@@ -83,7 +69,6 @@ include tools/synth.mk
 endif
 
 include tools/flow.mk
-include eco/eco.mk
 include power/power.mk
 include tools/power.mk
 include grade/grade.mk
@@ -131,12 +116,10 @@ check: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RESULTS)/3_3_place_gp.def
 
 CHECK_DEF ?= $(RESULTS)/3_place.def
-# The reduced revision keeps the base revision's chains and must keep its
-# west, south and east pins. An ECO revision keeps those of its release
-# revision.
-# The low-power revisions hold to base_lp's chains and pins in the same way.
-STITCHED = $(if $(GRADE),base_$(GRADE),$(if $(LP_OF),base_lp,base))
-PINNED   = $(if $(LP_OF),$(REVISION),$(FLOW_REVISION))
+# A reduced revision keeps the chains of the base revision of its grade and
+# must keep its west, south and east pins.
+STITCHED = base_$(or $(GRADE),lp)
+PINNED   = $(REVISION)
 ifeq ($(FLOW_REVISION),reduced)
 BASE_PINS = --base-pins $(BUILD_ROOT)/$(STITCHED)/results/tsync_pins.txt $(if $(wildcard $(BUILD_ROOT)/$(STITCHED)/final.def),--base-def $(BUILD_ROOT)/$(STITCHED)/final.def)
 endif
@@ -146,23 +129,32 @@ check-floorplan:
 	  --pins $(BUILD_ROOT)/$(PINNED)/results/tsync_pins.txt $(BASE_PINS) --report $(REPORTS)/floorplan_check.txt
 
 # Each check must be seen to fail: a sample pin moved into the north strip,
-# and a constraint that names a port the netlist lacks.
+# in a reduced revision a die edge one row further north, and a constraint
+# that names a port the netlist lacks.
 check-selftest: $(RESULTS)/3_place.odb
 	python3 tests/cases/move_pin.py $(RESULTS)/3_place.def smp_valid 1200 > $(REPORTS)/pin_in_strip.def
 	if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(REPORTS)/pin_in_strip.def \
 	  > $(LOGS)/selftest_pins.log 2>&1; then echo "floorplan check passed a bad DEF" >&2; exit 1; fi
 	grep 'smp_valid' $(REPORTS)/floorplan_check.txt
+ifeq ($(LP_OF),reduced)
+	awk '$$1 == "UNITS" && $$2 == "DISTANCE" { units = $$4 } $$1 == "DIEAREA" { $$8 = $$8 + 3.78 * units } { print }' \
+	  $(RESULTS)/3_place.def > $(REPORTS)/edge_in_strip.def
+	if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(REPORTS)/edge_in_strip.def \
+	  > $(LOGS)/selftest_edge.log 2>&1; then echo "floorplan check passed a die edge in the strip" >&2; exit 1; fi
+	grep 'FAIL outline' $(REPORTS)/floorplan_check.txt
+endif
 	cat $(FLOW_SDC) tests/cases/sdc_unmatched.sdc > $(REPORTS)/sdc_unmatched.sdc
 	if $(MAKE) --no-print-directory check CHECK_SDC=$(REPORTS)/sdc_unmatched.sdc \
 	  > $(LOGS)/selftest_sdc.log 2>&1; then echo "layout checks passed a bad SDC" >&2; exit 1; fi
 	grep 'smp_dat' $(LOGS)/selftest_sdc.log
 
-# Equivalence of the last placed netlist with the RTL, by the synthesis include.
+# Equivalence of the last placed netlist with the RTL, clock gates read as
+# enables, by the equivalence include.
 eqcheck-place: $(RESULTS)/3_3_place_gp.v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(RESULTS)/3_3_place_gp.v
+	$(MAKE) --no-print-directory lp-equiv LP_EQ_NETLIST=$(RESULTS)/3_3_place_gp.v LP_EQ_PROOF=place_$(REVISION)
 
 early: $(RESULTS)/3_3_place_gp.odb
-	signoff run signoff/tsync.toml --early $(RESULTS)/3_3_place_gp.def
+	signoff run $(call signoff_config,$(REVISION)) -D variant=$(REVISION) --early $(RESULTS)/3_3_place_gp.def
 
 # PLACEMENT REPORT
 report-place: $(RESULTS)/3_place.odb
@@ -204,32 +196,31 @@ MAP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
 
+RECORD_REVISIONS ?= $(REVISIONS)
+
 record-pictures:
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final REVISION=base
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final REVISION=reduced
-	convert $(BUILD_ROOT)/base/reports/6_final.png -resize 900x -colors 128 PNG8:runs/$(RECORD_NAME)_base.png
-	convert $(BUILD_ROOT)/reduced/reports/6_final.png -resize 900x -colors 128 PNG8:runs/$(RECORD_NAME)_reduced.png
-	convert $(BUILD_ROOT)/base/reports/6_final.png -resize 480x -colors 64 PNG8:doc/layout_base.png
-	for revision in $(REVISIONS); do \
+	for revision in $(RECORD_REVISIONS); do \
+	  $(MAKE) --no-print-directory picture PICTURE_STAGE=6_final REVISION=$$revision || exit 1; \
+	  convert $(BUILD_ROOT)/$$revision/reports/6_final.png -resize 900x -colors 128 PNG8:runs/$(RECORD_NAME)_$$revision.png || exit 1; \
+	done
+	convert $(BUILD_ROOT)/base_lp/reports/6_final.png -resize 480x -colors 64 PNG8:doc/layout_base.png
+	for revision in $(RECORD_REVISIONS); do \
 	  python3 flow/cell_map.py --def $(BUILD_ROOT)/$$revision/results/6_final.def $(addprefix --lef ,$(MAP_LEFS)) \
 	    --width 900 --png runs/$(RECORD_NAME)_cells_$$revision.png || exit 1; \
 	done
 
 # SIGN-OFF
-# The release revisions are built to their final DEF and GDS, one after the
-# other, since the reduced revision needs the base revision's scan-inserted
-# netlist and pins. The ECO revisions follow, each from its release
-# revision's routed database, base first because it chooses the spares,
-# then the low-power revisions from the gated netlist, base_lp first
-# because it stitches the chains. Each revision is then reported, held to
-# the floorplan targets, handed off (the committed views are compared with
-# the hand-off's) and judged, with SIGNOFF_JOBS threads each. The project's
-# own checks run on the same layouts and on the sign-off's parasitics and
-# supply currents, and the ECO's and the low-power revisions' own checks
-# last, then the speed grade's. From a clean checkout this rebuilds
-# synthesis and every layout. A failing revision does not stop the others.
-# ECO_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the ECO,
-# low-power and speed-grade revisions alone.
+# Synthesis and the clock-gate step, then base_lp, which stitches the
+# chains, and reduced_lp on base_lp's scan-inserted netlist, each to its
+# final DEF and GDS; then the grade's synthesis at 130 MHz, base_130 and
+# reduced_130 in the same way. Each revision is then reported, held to the
+# floorplan targets, handed off (the committed views are compared with the
+# hand-off's) and judged, with SIGNOFF_JOBS threads each. The project's own
+# checks run on the same layouts and on the sign-off's parasitics and
+# supply currents, and the low-power and grade checks last. From a clean
+# checkout this rebuilds synthesis and every layout. A failing revision
+# does not stop the others. LP_SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to
+# the low-power and speed-grade revisions alone.
 #
 # A sign-off peaks at SIGNOFF_PEAK_GB of resident memory with its DRC
 # (15.87 GB measured, run record power_recovery), so no more run side by
@@ -237,34 +228,21 @@ record-pictures:
 # run's peak is written to build/signoff/memory_REVISION.txt, and the
 # checksums of the final GDS to build/signoff/final_gds.sha256.
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PEAK_GB ?= 16
 MEMORY_GB := $(shell awk '/^MemTotal/ { print int($$2 / 1048576) }' /proc/meminfo)
 SIGNOFF_PARALLEL ?= $(shell echo $(MEMORY_GB) $(SIGNOFF_PEAK_GB) | awk '{ n = int(($$1 - 3) / $$2); print (n < 1 ? 1 : n) }')
-RELEASE_REVISIONS = base reduced
-ECO_REVISIONS = base_eco1 reduced_eco1
 LP_REVISIONS = base_lp reduced_lp
-REVISIONS = $(RELEASE_REVISIONS) $(ECO_REVISIONS) $(LP_REVISIONS)
+REVISIONS = $(LP_REVISIONS) $(GRADE_REVISIONS)
 REVISION_CHECKS = check-clock check-current check-trunk check-fill-margin check-views trial-top check-power-count
 
-# The speed grade's revisions follow the low-power ones: synthesis at the
-# grade's period and its clock-gate step, base_130, then reduced_130 on
-# base_130's scan netlist. Their sign-offs run with the others, and the
-# grade's own checks after the low-power revisions' checks.
-GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-
-signoff_config = $(if $(filter $(ECO_REVISIONS),$(1)),signoff/tsync_eco1.toml,$(if $(filter $(LP_REVISIONS),$(1)),signoff/tsync_lp.toml,$(if $(filter $(GRADE_REVISIONS),$(1)),signoff/tsync_130.toml,signoff/tsync.toml)))
-signoff_args = $(if $(filter $(ECO_REVISIONS),$(1)),$(ECO_SIGNOFF_ARGS),$(if $(filter $(LP_REVISIONS),$(1)),$(LP_SIGNOFF_ARGS),$(if $(filter $(GRADE_REVISIONS),$(1)),$(GRADE_SIGNOFF_ARGS),$(SIGNOFF_ARGS))))
+signoff_config = $(if $(filter $(GRADE_REVISIONS),$(1)),signoff/tsync_130.toml,signoff/tsync_lp.toml)
+signoff_args = $(if $(filter $(GRADE_REVISIONS),$(1)),$(GRADE_SIGNOFF_ARGS),$(LP_SIGNOFF_ARGS))
 
 signoff:
-	$(MAKE) --no-print-directory final REVISION=base
-	$(MAKE) --no-print-directory final REVISION=reduced
-	$(MAKE) --no-print-directory final REVISION=base_eco1
-	$(MAKE) --no-print-directory final REVISION=reduced_eco1
-	$(MAKE) --no-print-directory eco1-source eco1-synth
-	$(MAKE) --no-print-directory lowpower-source lowpower-synth
+	$(MAKE) --no-print-directory lowpower-synth
 	$(MAKE) --no-print-directory final REVISION=base_lp
 	$(MAKE) --no-print-directory final REVISION=reduced_lp
 	$(MAKE) --no-print-directory grade-source grade-synth
@@ -272,18 +250,15 @@ signoff:
 	$(MAKE) --no-print-directory final REVISION=reduced_130
 	@echo "sign-off: $(SIGNOFF_PARALLEL) runs side by side ($(MEMORY_GB) GB, $(SIGNOFF_PEAK_GB) GB a run)"
 	status=0; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) -k $(addprefix signoff-revision-,$(REVISIONS) $(GRADE_REVISIONS)) || status=1; \
-	$(MAKE) --no-print-directory -k check-utilization check-latency check-scan check-xreset \
-	  check-xreset-netlist check-pins REVISION=base || status=1; \
-	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) -k $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
 	$(MAKE) --no-print-directory -k grade-checks || status=1; \
-	sha256sum $(foreach revision,$(REVISIONS) $(GRADE_REVISIONS),$(BUILD_ROOT)/$(revision)/final.gds) \
+	sha256sum $(foreach revision,$(REVISIONS),$(BUILD_ROOT)/$(revision)/final.gds) \
 	  | tee $(BUILD_ROOT)/signoff/final_gds.sha256 || status=1; \
 	exit $$status
 
-.PHONY: $(addprefix signoff-revision-,$(REVISIONS) $(GRADE_REVISIONS))
-$(addprefix signoff-revision-,$(REVISIONS) $(GRADE_REVISIONS)): signoff-revision-%:
+.PHONY: $(addprefix signoff-revision-,$(REVISIONS))
+$(addprefix signoff-revision-,$(REVISIONS)): signoff-revision-%:
 	mkdir -p $(BUILD_ROOT)/signoff
 	python3 checks/memory_peak.py --pid $$$$ --out $(BUILD_ROOT)/signoff/memory_$*.txt & \
 	status=0; \
@@ -295,20 +270,15 @@ $(addprefix signoff-revision-,$(REVISIONS) $(GRADE_REVISIONS)): signoff-revision
 	exit $$status
 
 # Each revision with the revisions that it starts from.
-BUILT_BEFORE_base         = base
-BUILT_BEFORE_reduced      = base reduced
-BUILT_BEFORE_base_eco1    = base base_eco1
-BUILT_BEFORE_reduced_eco1 = base reduced base_eco1 reduced_eco1
 BUILT_BEFORE_base_lp      = base_lp
 BUILT_BEFORE_reduced_lp   = base_lp reduced_lp
 BUILT_BEFORE_base_130     = base_130
 BUILT_BEFORE_reduced_130  = base_130 reduced_130
 
-signoff-base signoff-reduced signoff-base_eco1 signoff-reduced_eco1 signoff-base_lp signoff-reduced_lp signoff-base_130 signoff-reduced_130: signoff-%:
-	$(if $(filter $(LP_REVISIONS),$*),$(MAKE) --no-print-directory lowpower-source lowpower-synth)
+signoff-base_lp signoff-reduced_lp signoff-base_130 signoff-reduced_130: signoff-%:
+	$(if $(filter $(LP_REVISIONS),$*),$(MAKE) --no-print-directory lowpower-synth)
 	$(if $(filter $(GRADE_REVISIONS),$*),$(MAKE) --no-print-directory grade-source grade-synth)
 	for revision in $(BUILT_BEFORE_$*); do $(MAKE) --no-print-directory final REVISION=$$revision || exit 1; done
-	$(if $(filter $(ECO_REVISIONS),$*),$(MAKE) --no-print-directory eco1-source eco1-synth)
 	$(MAKE) --no-print-directory report-route REVISION=$*
 	$(MAKE) --no-print-directory check-floorplan REVISION=$* CHECK_DEF=$(BUILD_ROOT)/$*/final.def
 	signoff run $(call signoff_config,$*) -j $(THREADS) -D variant=$* $(call signoff_args,$*)
@@ -386,7 +356,7 @@ unit-selftest:
 # coverage), then the flow through global placement, its checks,
 # equivalence and the early sign-off. Each step runs in turn, and after a
 # failure the rest are counted as not run.
-CI_STEPS = ci-signoff synth check eqcheck-place early
+CI_STEPS = ci-signoff lp-netlist check eqcheck-place early
 
 ci:
 	@passed=0; failed=0; total=$(words $(CI_STEPS)); \
@@ -399,7 +369,7 @@ ci:
 	test $$failed -eq 0 -a $$passed -eq $$total
 
 ci-signoff:
-	signoff run signoff/tsync.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_ROOT)/signoff/ci
+	signoff run signoff/tsync_lp.toml -D variant=base_lp -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_ROOT)/signoff/ci
 
 clean:
 	rm -rf $(RUN_DIR)

@@ -38,7 +38,7 @@ check-clock: $(CLOCK_DB)
 # Standard cells without fill and decap, plus the SRAMs, over the core of
 # the reduced revision. One point each way covers the outline's snapping to
 # the row grid and the resizing after the freeze.
-UTIL_DB            ?= $(BUILD_ROOT)/reduced/results/6_final.odb
+UTIL_DB            ?= $(BUILD_ROOT)/reduced_lp/results/6_final.odb
 UTIL_TARGET_PCT     = 55
 UTIL_TOLERANCE_PCT  = 1.0
 UTIL_MACROS         = 8
@@ -66,8 +66,8 @@ check-latency: $(LATENCY_SOURCES)
 
 # SCAN SHIFT
 # The routed netlist once it exists, the stitched one until then.
-SCAN_CHAIN_LIST    ?= $(BUILD_ROOT)/base/results/scan_chains.txt
-SCAN_CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD_ROOT)/base/results/tsync_scan.v)
+SCAN_CHAIN_LIST    ?= $(BUILD_ROOT)/base_lp/results/scan_chains.txt
+SCAN_CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD_ROOT)/base_lp/results/tsync_scan.v)
 
 check-scan: $(SCAN_CHECK_NETLIST) $(SCAN_CHAIN_LIST) checks/scan_shift_tb.sv
 	@echo "scan shift on $(SCAN_CHECK_NETLIST)"
@@ -97,10 +97,10 @@ check-xreset-netlist: $(XRESET_BENCH) $(XRESET_NETLIST)
 # PIN COMPARISON
 # The floorplan check runs on both final DEFs. Only its pin item is judged
 # here, so a keep-out or outline miss shows in check-floorplan alone.
-PIN_DEF_BASE     ?= $(BUILD_ROOT)/base/final.def
-PIN_DEF_REDUCED  ?= $(BUILD_ROOT)/reduced/final.def
-PIN_LIST_BASE    ?= $(BUILD_ROOT)/base/results/tsync_pins.txt
-PIN_LIST_REDUCED ?= $(BUILD_ROOT)/reduced/results/tsync_pins.txt
+PIN_DEF_BASE     ?= $(BUILD_ROOT)/base_lp/final.def
+PIN_DEF_REDUCED  ?= $(BUILD_ROOT)/reduced_lp/final.def
+PIN_LIST_BASE    ?= $(BUILD_ROOT)/base_lp/results/tsync_pins.txt
+PIN_LIST_REDUCED ?= $(BUILD_ROOT)/reduced_lp/results/tsync_pins.txt
 
 check-pins: $(PIN_DEF_BASE) $(PIN_DEF_REDUCED)
 	mkdir -p $(CHECK_DIR)
@@ -213,7 +213,7 @@ fill-margin-selftest:
 # message. The outputs go to a folder of their own.
 SELFTEST_DIR  = $(CHECK_DIR)/selftest
 CLOCK_BAD_DB ?= $(RESULTS)/3_place.odb
-UTIL_BAD_DB  ?= $(BUILD_ROOT)/base/results/6_final.odb
+UTIL_BAD_DB  ?= $(BUILD_ROOT)/base_lp/results/6_final.odb
 
 define expect_failure
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) CHECK_DIR=$(SELFTEST_DIR) $(2) \

@@ -1,7 +1,7 @@
 # Included by the Makefile at the repository root, after power/power.mk.
 
 # SPEED GRADE
-# Release 3.0 is release 2.0 at 130 MHz: the low-power copy synthesized at
+# The grade is the low-power design at 130 MHz: the RTL synthesized at
 # core_clk's new period, the same clock-gate step, and the outlines, pins
 # and supply feed of base_lp and reduced_lp. The grade's constraints differ
 # from the release's in that period alone, and are generated from them.
@@ -27,17 +27,18 @@ grade-sdc-check:
 	diff constraints/tsync.sdc $(GRADE_SDC) | grep '^[<>]' | tee $(BUILD_ROOT)/checks/tsync_130.diff
 	test "$$(grep -c '^[<>]' $(BUILD_ROOT)/checks/tsync_130.diff)" = 3
 
-# The low-power copy, its description at the grade's period, the synthesis
-# at that period and the gated netlist.
-grade-source: lowpower-source $(GRADE_DESIGN)
+# The design file at the grade's period, the synthesis at that period and
+# the gated netlist.
+grade-source: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): $(LOWPOWER_SRC)/.patched eco/eco_design.py $(GRADE_SDC)
-	python3 eco/eco_design.py --copy $(LOWPOWER_SRC) --output $@ --period core_clk=$(GRADE_PERIOD_NS) \
+$(GRADE_DESIGN): design.json grade/design_file.py $(GRADE_SDC)
+	mkdir -p $(dir $@)
+	python3 grade/design_file.py --output $@ --period core_clk=$(GRADE_PERIOD_NS) \
 	  --sdc $(GRADE_SDC) $(addprefix --define ,$(subst $(comma), ,$(GRADE_DEFINES)))
 
 comma := ,
 
-grade-synth: $(LOWPOWER_RTL) $(GRADE_SDC)
+grade-synth: $(GRADE_SDC)
 	$(MAKE) --no-print-directory synth RTL_LIST=$(LOWPOWER_RTL) SYNTH_DIR=$(GRADE_SYNTH_DIR) \
 	  SYNTH_SDC=$(GRADE_SDC) SYNTH_DEFINES=$(GRADE_DEFINES)
 	$(MAKE) --no-print-directory grade-netlist
@@ -55,8 +56,7 @@ GRADE_CHECK_DIR           = $(abspath $(BUILD_ROOT))/checks/grade
 
 # PROJECT CHECKS ON THE SPEED GRADE
 # The low-power revisions' checks on the grade's layouts and netlists, with
-# base_130's scan chains, the grade's constraints and the low-power copy's
-# RTL.
+# base_130's scan chains and the grade's constraints.
 .PHONY: grade-checks
 
 grade-checks:
@@ -69,7 +69,7 @@ grade-checks:
 	  $(MAKE) --no-print-directory check-same-abstract REVISION=$$revision LP_CHECK_DIR=$(GRADE_CHECK_DIR) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k check-utilization check-latency check-xreset check-xreset-netlist check-pins \
-	  REVISION=base_130 CHECK_DIR=$(GRADE_CHECK_DIR) CHECK_SOURCES=$(LOWPOWER_SRC)/ \
+	  REVISION=base_130 CHECK_DIR=$(GRADE_CHECK_DIR) \
 	  UTIL_DB=$(BUILD_ROOT)/reduced_130/results/6_final.odb XRESET_NETLIST=$(GRADE_NETLIST) \
 	  SCAN_CHAIN_LIST=$(BUILD_ROOT)/base_130/results/scan_chains.txt \
 	  PIN_DEF_BASE=$(BUILD_ROOT)/base_130/final.def PIN_DEF_REDUCED=$(BUILD_ROOT)/reduced_130/final.def \

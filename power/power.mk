@@ -1,45 +1,26 @@
-# Included by the Makefile at the repository root, after eco/eco.mk.
+# Included by the Makefile at the repository root, after tools/flow.mk.
 
-# LOW-POWER COPY
-# Release 1.1's patched copy, cases included, with the soft-buffer patch on
-# top. The cases are copied and not made again, since the patch changes no
-# port and no part of the model. Release 1.1's own design file and
-# synthesis stay as they are for the ECO revisions.
+# SOURCES AND SYNTHESIS
+# The low-power and grade revisions are built from the repository's RTL,
+# design file and case files. The synthesis at core_clk's period is the
+# one that make synth writes.
 LOWPOWER_DIR    = $(BUILD_ROOT)/lowpower
-LOWPOWER_SRC    = $(LOWPOWER_DIR)/src
-LOWPOWER_PATCH  = eco/soft_writes.patch
-LOWPOWER_DESIGN = $(LOWPOWER_DIR)/design.json
-LOWPOWER_RTL    = $(LOWPOWER_DIR)/rtl.f
+LOWPOWER_DESIGN = design.json
+LOWPOWER_RTL    = rtl/files.f
 
-.PHONY: lowpower-source lowpower-synth
+.PHONY: lowpower-synth
 
-lowpower-source: $(LOWPOWER_DESIGN) $(LOWPOWER_RTL)
-
-$(LOWPOWER_SRC)/.patched: $(ECO_SRC)/.patched $(LOWPOWER_PATCH)
-	rm -rf $(LOWPOWER_SRC)
-	mkdir -p $(LOWPOWER_DIR)
-	cp -r $(ECO_SRC) $(LOWPOWER_SRC)
-	rm $(LOWPOWER_SRC)/.patched
-	cd $(LOWPOWER_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(LOWPOWER_PATCH)
-	touch $@
-
-$(LOWPOWER_DESIGN): $(LOWPOWER_SRC)/.patched eco/eco_design.py
-	python3 eco/eco_design.py --copy $(LOWPOWER_SRC) --output $@
-
-$(LOWPOWER_RTL): $(LOWPOWER_SRC)/.patched
-	sed -e 's#^rtl/#$(LOWPOWER_SRC)/rtl/#' $(LOWPOWER_SRC)/rtl/files.f > $@
-
-lowpower-synth: $(LOWPOWER_RTL)
-	$(MAKE) --no-print-directory synth RTL_LIST=$(LOWPOWER_RTL) SYNTH_DIR=$(LOWPOWER_DIR)/synth
+lowpower-synth:
+	$(MAKE) --no-print-directory synth
 
 # GATED NETLIST
-# The low-power revisions start from the synthesis of the low-power copy
-# (make lowpower-synth writes it). Registers whose input cone holds them
-# under a condition that a shared net gives get a clock gate on that net,
+# The low-power revisions start from the synthesis. Registers whose input
+# cone holds them under a condition that a shared net gives get a clock
+# gate on that net,
 # in groups of at least CLOCK_GATE_MIN_BITS. The gates' test enables are
 # tied low here and joined to scan_en by the scan step.
 LP_DIR              = $(dir $(LP_NETLIST))
-LP_SOURCE           = $(LOWPOWER_DIR)/synth/tsync.v
+LP_SOURCE           = build/synth/tsync.v
 CLOCK_GATE_MIN_BITS ?= 3
 CLOCK_GATE_LIB      = $(IHP_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
@@ -112,11 +93,9 @@ scan-gates-selftest:
 	@echo "the scan step stopped on tied clock gate test enables"
 
 # SAME ABSTRACT
-# Outline, pins and supply feed of a low-power revision against those of
-# release 1.1's revision of the same outline.
-LP_RELEASE_OF_base_lp    = base_eco1
-LP_RELEASE_OF_reduced_lp = reduced_eco1
-LP_CHECK_DIR             = $(abspath $(BUILD_ROOT))/checks/lp
+# Outline, pins and supply feed of a grade revision against those of the
+# low-power revision of the same outline (LP_RELEASE_OF_REVISION).
+LP_CHECK_DIR = $(abspath $(BUILD_ROOT))/checks/lp
 
 .PHONY: check-same-abstract check-same-abstract-selftest lp-checks
 
@@ -139,9 +118,8 @@ check-same-abstract-selftest:
 	grep 'changed smp_valid' $(LP_CHECK_DIR)/selftest/same_abstract.txt
 
 # PROJECT CHECKS ON THE LOW-POWER REVISIONS
-# The release's checks on the low-power layouts, the low-power copy's RTL
-# and the gated netlist, with base_lp's scan chains, and the checks of this
-# release.
+# The checks on the low-power layouts, the RTL and the gated netlist, with
+# base_lp's scan chains.
 lp-checks:
 	status=0; \
 	$(MAKE) --no-print-directory lp-equiv || status=1; \
@@ -150,11 +128,9 @@ lp-checks:
 	for revision in $(LP_REVISIONS); do \
 	  $(MAKE) --no-print-directory check-scan REVISION=$$revision CHECK_DIR=$(LP_CHECK_DIR)/$$revision \
 	    SCAN_CHAIN_LIST=$(BUILD_ROOT)/base_lp/results/scan_chains.txt || status=1; \
-	  $(MAKE) --no-print-directory check-same-abstract REVISION=$$revision || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-same-abstract-selftest REVISION=base_lp || status=1; \
-	$(MAKE) --no-print-directory -k check-utilization check-xreset-netlist check-pins \
-	  REVISION=base_lp CHECK_DIR=$(LP_CHECK_DIR) CHECK_SOURCES=$(LOWPOWER_SRC)/ \
+	$(MAKE) --no-print-directory -k check-utilization check-latency check-xreset check-xreset-netlist check-pins \
+	  REVISION=base_lp CHECK_DIR=$(LP_CHECK_DIR) \
 	  UTIL_DB=$(BUILD_ROOT)/reduced_lp/results/6_final.odb XRESET_NETLIST=$(LP_NETLIST) \
 	  SCAN_CHAIN_LIST=$(BUILD_ROOT)/base_lp/results/scan_chains.txt \
 	  PIN_DEF_BASE=$(BUILD_ROOT)/base_lp/final.def PIN_DEF_REDUCED=$(BUILD_ROOT)/reduced_lp/final.def \
