@@ -104,16 +104,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,5_route)
 
-# The final report writes the DEF, the netlist and the extracted SPEF. An
-# ECO revision has no route of its own: its change writes 6_1_fill.odb from
-# the release revision's final database (eco/eco.mk).
-ifeq ($(ECO_OF),)
+# The final report writes the DEF, the netlist and the extracted SPEF.
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-else
-$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb
-	$(ORFS_BACKEND) do-6_report
-endif
 
 # The GDS merge is KLayout's, run by the flow from the final DEF and the
 # cells' and SRAMs' own GDS.

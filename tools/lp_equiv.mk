@@ -1,35 +1,57 @@
-# Included by power/power.mk, after tools/eco1_equiv.mk.
+# Included by power/power.mk.
 
 # EQUIVALENCE OF THE GATED NETLIST
-# The low-power netlist against the low-power copy's RTL, with the stages of
-# that copy's synthesis as hints. The copy has a reference of its own,
-# written as release 1.1's is. The self-test moves one inferred clock gate
+# The gated netlist, or a placed one (LP_EQ_NETLIST), against the RTL, with
+# the stages of the synthesis as hints. The self-test moves one inferred clock gate
 # onto the enable of another. The registers behind it then part from the
 # RTL's within a few cycles, and the checker ends with a difference (exit 1)
 # or finds no relation (exit 2); either fails the proof, a refused netlist
 # (exit 3) does not count.
-LP_EQ_DIR = build/eqcheck_lp
-LP_EQ_BAD = $(LP_EQ_DIR)/bad/tsync.v
-LP_EQ_REF = $(LP_EQ_DIR)/ref/tsync_ref.v
+LP_EQ_DIR     = build/eqcheck_lp
+LP_EQ_BAD     = $(LP_EQ_DIR)/bad/tsync.v
+LP_EQ_REF     = $(LP_EQ_DIR)/ref/tsync_ref.v
+LP_EQ_NETLIST ?= $(LP_NETLIST)
+LP_EQ_PROOF   ?= proof
+ECO_EQ_TIMEOUT = 1800
+
+# $(1) job folder, $(2) netlist
+# The exit code is kept in a file for the caller to judge, since the
+# self-test expects a failure.
+define equiv_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(ECO_EQ_REF) $(1)/in/ref.v
+	cp $(ECO_EQ_REF).boxes $(1)/in/ref.v.boxes
+	cp -r $(ECO_EQ_STAGES) $(1)/in/stages
+	cp $(SLOW_LIBS) $(1)/in/
+	python3 tools/eqcheck/drop_outputs.py $(2) $(1)/in/net.v tsync scan_out
+	cp $(ECO_EQ_JOB) $(1)/job.yaml
+	cd $$(realpath $(1)) && { timeout $(ECO_EQ_TIMEOUT) eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	@grep 'Verdict' $(1)/run.log || echo "eqcheck: no verdict in $(1)/run.log"
+	@python3 -c "import json, sys; r = json.load(open(sys.argv[1])); c = r['comparison']; \
+	  print('eqcheck: %s, %s of %s compare points compared, %.0f s wall, %.0f s cpu' % (sys.argv[2], \
+	  c['compare_points_compared'], c['compare_points_comparable'], r['resources']['wall_s'], r['resources']['cpu_s']))" \
+	  $(1)/report.json $(2) 2>/dev/null || echo "eqcheck: no report in $(1)"
+endef
 
 .PHONY: lp-equiv lp-equiv-selftest
 
-$(LP_EQ_REF): $(LOWPOWER_SRC)/.patched $(LOWPOWER_RTL) $(SYNTH_ORDER_FILE)
+$(LP_EQ_REF): $(LOWPOWER_RTL) $(RTL_SOURCES) $(SYNTH_ORDER_FILE)
 	mkdir -p $(dir $@)
 	gatesyn ref --top tsync --threads 4 $(addprefix --lib ,$(SLOW_LIBS)) $(if $(FARROW_ORDER),-G FARROW_ORDER=$(FARROW_ORDER)) \
 	    --remove-port scan_out --findings $@.findings -o $@ -f $(LOWPOWER_RTL) > $@.log 2>&1 \
 	    || { cat $@.log; rm -f $@; exit 1; }
 
-lp-equiv lp-equiv-selftest: ECO_EQ_STAGES = $(LOWPOWER_DIR)/synth/stages
+lp-equiv lp-equiv-selftest: ECO_EQ_STAGES = build/synth/stages
 lp-equiv lp-equiv-selftest: ECO_EQ_JOB = tools/eqcheck/lp.yaml
 lp-equiv lp-equiv-selftest: ECO_EQ_REF = $(LP_EQ_REF)
 
-lp-equiv: $(LP_NETLIST) $(LP_EQ_REF)
-	$(call eco1_equiv_job,$(LP_EQ_DIR)/proof,$(LP_NETLIST))
-	@status=$$(cat $(LP_EQ_DIR)/proof/exit_code); \
+lp-equiv: $(LP_EQ_NETLIST) $(LP_EQ_REF)
+	$(call equiv_job,$(LP_EQ_DIR)/$(LP_EQ_PROOF),$(LP_EQ_NETLIST))
+	@status=$$(cat $(LP_EQ_DIR)/$(LP_EQ_PROOF)/exit_code); \
 	if [ "$$status" != 0 ]; then \
-	  echo "lp-equiv: $(LP_NETLIST) is not proved equal to the low-power RTL (exit $$status)" >&2; exit 1; fi; \
-	echo "lp-equiv: $(LP_NETLIST) proved equal to the low-power RTL ($(LOWPOWER_RTL))"
+	  echo "lp-equiv: $(LP_EQ_NETLIST) is not proved equal to the RTL (exit $$status)" >&2; exit 1; fi; \
+	echo "lp-equiv: $(LP_EQ_NETLIST) proved equal to the RTL ($(LOWPOWER_RTL))"
 
 lp-equiv-selftest: $(LP_NETLIST) $(LP_EQ_REF)
 	mkdir -p $(dir $(LP_EQ_BAD))
@@ -41,7 +63,7 @@ lp-equiv-selftest: $(LP_NETLIST) $(LP_EQ_REF)
 	  print('moved %s from %s to %s' % (first[0], first[1], second[1]), file=sys.stderr)" $(LP_NETLIST) > $(LP_EQ_BAD)
 	@changed=$$(diff $(LP_NETLIST) $(LP_EQ_BAD) | grep -c '^>'); \
 	if [ "$$changed" != 1 ]; then echo "lp-equiv-selftest: $$changed lines changed, 1 expected" >&2; exit 1; fi
-	$(call eco1_equiv_job,$(LP_EQ_DIR)/selftest,$(LP_EQ_BAD))
+	$(call equiv_job,$(LP_EQ_DIR)/selftest,$(LP_EQ_BAD))
 	@status=$$(cat $(LP_EQ_DIR)/selftest/exit_code); \
 	if [ "$$status" != 1 ] && [ "$$status" != 2 ]; then \
 	  echo "lp-equiv-selftest: the copy with a moved gate ended with exit $$status, 1 or 2 expected" >&2; exit 1; fi; \
@@ -58,8 +80,8 @@ grade-equiv: ECO_EQ_JOB = tools/eqcheck/lp.yaml
 grade-equiv: ECO_EQ_REF = $(LP_EQ_REF)
 
 grade-equiv: $(GRADE_NETLIST) $(LP_EQ_REF)
-	$(call eco1_equiv_job,$(LP_EQ_DIR)/grade_130,$(GRADE_NETLIST))
+	$(call equiv_job,$(LP_EQ_DIR)/grade_130,$(GRADE_NETLIST))
 	@status=$$(cat $(LP_EQ_DIR)/grade_130/exit_code); \
 	if [ "$$status" != 0 ]; then \
-	  echo "grade-equiv: $(GRADE_NETLIST) is not proved equal to the low-power RTL (exit $$status)" >&2; exit 1; fi; \
-	echo "grade-equiv: $(GRADE_NETLIST) proved equal to the low-power RTL ($(LOWPOWER_RTL))"
+	  echo "grade-equiv: $(GRADE_NETLIST) is not proved equal to the RTL (exit $$status)" >&2; exit 1; fi; \
+	echo "grade-equiv: $(GRADE_NETLIST) proved equal to the RTL ($(LOWPOWER_RTL))"

@@ -15,7 +15,7 @@ POWER_STAGE         ?= 4_cts
 POWER_TEST          ?= workload
 POWER_PERIOD_NS     ?= $(if $(GRADE),$(GRADE_PERIOD_NS))
 POWER_TAG            = $(POWER_STAGE)$(if $(filter-out workload,$(POWER_TEST)),_$(POWER_TEST))
-POWER_CASES         ?= $(BUILD_ROOT)/eco1/src/tests/cases
+POWER_CASES         ?= tests/cases
 POWER_ACTIVITY      ?=
 POWER_THREADS       ?= 4
 POWER_SIM_TIMEOUT   ?= 600
@@ -49,7 +49,7 @@ power-estimate:
 	  *) echo "power-estimate: POWER_STAGE must be 3_place or 4_cts" >&2; exit 1 ;; esac
 	@test -s $(POWER_DB) || { echo "power-estimate: $(POWER_DB) is missing, make $(if $(filter 3_%,$(POWER_STAGE)),place,cts) REVISION=$(REVISION) writes it" >&2; exit 1; }
 ifeq ($(POWER_ACTIVITY),)
-	@test -s $(POWER_CASES)/workload/header.hex || { echo "power-estimate: $(POWER_CASES)/workload is missing, make eco1-source writes the patched copy's cases" >&2; exit 1; }
+	@test -s $(POWER_CASES)/workload/header.hex || { echo "power-estimate: $(POWER_CASES)/workload is missing, python3 model/gen_cases.py writes the case files" >&2; exit 1; }
 	@test -s $(POWER_BENCH)/tsync_tb.sv || { echo "power-estimate: no bench $(POWER_BENCH)/tsync_tb.sv, set POWER_BENCH" >&2; exit 1; }
 endif
 	rm -rf $(POWER_WORK)
