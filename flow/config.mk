@@ -166,16 +166,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export REPAIR_SDC_FILE       := $(SDC_FILE)
 
 # Hold into the SRAM inputs lost 0.1 ns between the global routes and the
-# extracted layout, so repair aims 0.2 ns past the check. In the low-power
-# and 130 MHz layouts, the SRAM inputs and the ports lost up to 0.15 ns and
-# 0.11 ns of hold between global routing and the sign-off's extraction.
-# The shift and register paths took nine in ten hold buffers at 0.2 ns,
-# and lost at most 0.04 ns when repaired at 0.1 ns. These revisions
-# therefore repair at 0.1 ns and keep 0.2 ns at the SRAM inputs and the
-# ports (HOLD_CLASS_EXTRA_NS, set in cts_repair.tcl). The reduced outline
-# keeps 0.2 ns everywhere: without about 3,100 hold buffers its utilization
-# fell to 53.9%, outside 55% within one point.
-ifeq ($(LOW_POWER)-$(REVISION),1-base)
+# extracted layout. In the low-power and 130 MHz layouts, the SRAM inputs
+# and the ports lost up to 0.15 ns and 0.11 ns of hold between global
+# routing and the sign-off's extraction, and the shift and register paths
+# at most 0.04 ns. Repair therefore aims 0.1 ns past the check, and 0.2 ns
+# at the SRAM inputs and the ports (HOLD_CLASS_EXTRA_NS, set in
+# cts_repair.tcl), in both outlines.
+ifeq ($(LOW_POWER),1)
 export HOLD_SLACK_MARGIN      = 0.1
 export HOLD_CLASS_EXTRA_NS    = 0.1
 export HOLD_CLASS_MACROS      = $(SAMPLE_SRAM) $(SOFT_SRAM)

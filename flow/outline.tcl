@@ -55,7 +55,9 @@ if { abs($sites - round($sites)) >= 1e-6 } {
   utl::error FLW 902 "no row count near $height um gives a 2:1 die on the site grid"
 }
 set die_width [expr { 2.0 * $die_height }]
-set strip_rows [expr { int(round($::env(STRIP_FRACTION) * $die_height / $row_height)) }]
+# The strip is at least its share of the base height, so the reduced die
+# edge stays south of it on the row grid.
+set strip_rows [expr { int(ceil($::env(STRIP_FRACTION) * $die_height / $row_height - 1e-9)) }]
 set strip [expr { $strip_rows * $row_height }]
 
 # REVISION

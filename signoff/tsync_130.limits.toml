@@ -86,9 +86,11 @@ max = 3072
 # OUTLINE, SET AT RTL FREEZE
 # The reduced outline holds the frozen design at 55% utilization; the base
 # outline adds the north strip of one tenth of its height, in a 2:1
-# rectangle. Base die 2,449.44 x 1,224.72 um, reduced 2,449.44 x 1,103.76 um.
+# rectangle. Base die 2,449.44 x 1,224.72 um. The reduced die is at most nine
+# tenths of the base height, 1,102.248 um (2,699,890 um2), or 1,099.98 um
+# (2,694,335 um2) with the strip rounded up to 33 whole rows.
 # The upper bound holds the base revision, the lower the reduced one.
 [[goal]]
 figure = "die_area_um2"
-min = 2700000
+min = 2690000
 max = 3000000

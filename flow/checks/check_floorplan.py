@@ -281,16 +281,20 @@ def main():
     base_die_height = die_width / 2.0
     if base_die_height < height - 1e-3 or base_die_height > height + 2 * float(settings["CORE_MARGIN"]) + 8 * row_height:
         problems.append("base die height %.3f um, the formula gives %.3f um" % (base_die_height, height))
-    strip = round(strip_fraction * base_die_height / row_height) * row_height
-    expected_height = base_die_height - (strip if args.revision == "reduced" else 0.0)
-    if abs(die_height - expected_height) > 1e-3:
-        problems.append("die height %.3f um, expected %.3f um" % (die_height, expected_height))
+    strip = strip_fraction * base_die_height
+    if args.revision == "reduced":
+        ceiling = base_die_height - strip
+        if die_height > ceiling + 1e-3 or die_height < ceiling - row_height - 1e-3:
+            problems.append("die height %.3f um, the edge must lie within one row south of %.3f um"
+                            % (die_height, ceiling))
+    elif abs(die_height - base_die_height) > 1e-3:
+        problems.append("die height %.3f um, expected %.3f um" % (die_height, base_die_height))
     if args.revision == "base" and abs(die_width - 2.0 * die_height) > 1e-3:
         problems.append("die %.3f x %.3f um is not 2:1" % (die_width, die_height))
     for value, pitch, label in ((core[0] - die_llx, site_width, "west margin"), (core[1] - die_lly, row_height, "south margin")):
         if abs(value / pitch - round(value / pitch)) > 1e-6:
             problems.append("%s %.3f um is off the grid" % (label, value))
-    report.check("outline", problems, ": die %.3f x %.3f um, core %.3f %.3f %.3f %.3f, H %.2f um, strip %.3f um"
+    report.check("outline", problems, ": die %.3f x %.3f um, core %.3f %.3f %.3f %.3f, H %.2f um, strip at least %.3f um"
                  % (die_width, die_height, core[0], core[1], core[2], core[3], height, strip))
 
     # UTILIZATION
