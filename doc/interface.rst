@@ -440,7 +440,8 @@ axis are -3, -1, +1 and +3.
 
 Credits: the block has an eight-beat LLR queue. When core_rst_n is released
 it pulses llr_credit once in each of eight cycles, and afterwards once for
-each beat that leaves the queue. The decoder may send a beat only while it
+each beat that leaves the queue. The credit for a beat is pulsed three
+cycles after the beat is taken. The decoder may send a beat only while it
 holds a credit, and its credit count is zero when core_rst_n is released. A
 beat that arrives without a credit is an error of the decoder. The queue
 passes each beat on in the cycle after it arrives, so it never holds more
@@ -467,7 +468,8 @@ Estimates
 
 Each estimate is three words, sent in order. Bit 31 is 1 in the first word
 alone, so the hub controller can find the start of an estimate by itself,
-also after core_rst_n has cut an estimate short.
+also after core_rst_n has cut an estimate short. est_valid stays high and
+est_data unchanged until the word is taken.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +525,7 @@ also after core_rst_n has cut an estimate short.
      - Timing, phase and passes
    * - 0
      - estimated
-     - final values
+     - final values; the tag and carrier are the header's
    * - 1
      - burst dropped, no descriptor with its tag
      - zero; the tag and carrier are the header's
@@ -533,11 +535,11 @@ also after core_rst_n has cut an estimate short.
        descriptor's
    * - 3
      - estimated, but an LLR pass ended early or late
-     - final values
+     - final values; the tag and carrier are the header's
    * - 4
      - estimated, but the descriptor's length or carrier differs from the
        header's
-     - final values
+     - final values; the tag and carrier are the header's
 
 Status 3 takes precedence over status 4.
 
