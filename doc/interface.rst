@@ -563,16 +563,18 @@ port changes.
      - Leaves alone
      - Minimum low time
    * - chan_rst_n
-     - the writer's parser, its configuration table, the discarded count and
-       the burst being filled, whose buffer is free again
+     - the writer's parser, its configuration table, the discarded count, the
+       burst being filled and every burst kept through a core reset, whose
+       buffers are free again
      - buffers handed to the core, the slots, symbols, LLRs, credits,
        descriptors and estimates
      - 4 chan_clk cycles (41.7 ns)
    * - core_rst_n
      - the core domain and, through a synchronized copy, the buffer ownership
-       in the chan domain: every burst not yet estimated is dropped without an
-       estimate and every buffer not being filled is free again
-     - the writer's parser and the burst being filled
+       in the chan domain: every burst handed to the core and not yet
+       estimated is dropped without an estimate, and its buffer is free again
+     - the writer's parser, the burst being filled and every burst that ends
+       during the reset, which is kept and estimated
      - 8 chan_clk cycles (83.3 ns)
 
 smp_ready is low from two chan_clk cycles after chan_rst_n falls until two
@@ -581,6 +583,17 @@ from two core_clk cycles after core_rst_n falls until two cycles after it
 rises. A transfer accepted in the two cycles before a reset acts is lost with
 the rest of that domain's state. The first transfer after a reset ends can
 come in the first cycle in which the ready is high again.
+
+The writer is not in reset during a core reset alone, so smp_ready stays high
+and bursts keep arriving. A burst whose last payload word is taken at the
+first rising edge of chan_clk after core_rst_n falls, or later, is kept. Its
+buffer stays held until the reset ends and is then handed to the core, where
+the burst pairs with its descriptor and is estimated like any other. A burst
+whose last payload word was taken earlier counts as handed to the core, and is
+dropped unless it was already estimated. Up to four bursts can be kept. After
+that, the header of the next burst holds smp_ready low until a buffer is
+released. A chan_rst_n that comes while a burst is kept abandons that burst,
+so its descriptor is later dropped with status 2.
 
 A reset that falls in the middle of an estimate cuts it short; the next
 estimate starts again with a first word. A reset in the middle of a pass

@@ -238,16 +238,29 @@ register sees a reset edge that is not aligned to its own clock. A third
 bridge brings core_rst_n into the chan domain for the buffer ownership.
 
 - chan_rst_n alone resets the writer's parser, the configuration table and the
-  discarded count, and abandons the burst being filled. That buffer is free
-  again. Buffers handed to the core, the slots, the symbol stream, the credits
-  and the descriptor queue are untouched.
+  discarded count, and abandons the burst being filled and every burst kept
+  through a core reset. Their buffers are free again. Buffers handed to the
+  core, the slots, the symbol stream, the credits and the descriptor queue
+  are untouched.
 - core_rst_n alone resets the core domain and, through its copy, the buffer
-  ownership in the chan domain (fill toggles and sidecars). Every burst not
-  yet estimated is dropped without an estimate, and every buffer not being
-  filled is free again. The decoder is reset with the same core_rst_n.
+  ownership in the chan domain (fill toggles and release synchronizers).
+  Every burst handed to the core and not yet estimated is dropped without an
+  estimate, and its buffer is free again. The decoder is reset with the same
+  core_rst_n.
 
 A toggle handshake whose two halves were reset apart would see a false fill
 or release, so both halves belong to core_rst_n.
+
+A burst that ends during a core reset must not be lost, because the writer
+keeps taking samples through it. The writer therefore holds a full flag per
+buffer, on chan_rst_n. It is set with the last payload word and cleared once
+the fill toggle shows the buffer as the core's. A full buffer is never free to
+the writer, and its toggle flips as soon as the ownership reset is released. A
+flip that the ownership reset wipes in the cycle it is made leaves the flag
+set, so it is made again. The sidecars have no reset, so that the ownership
+reset cannot clear a kept burst. They load the parser's registers while that
+reset is asserted and their buffer is not full, which leaves them known after
+reset.
 
 The minimum low time of chan_rst_n is 4 chan_clk cycles (41.7 ns): two
 cycles for the bridge to see it and two to hold it. That of core_rst_n is

@@ -64,8 +64,7 @@ module tsync_writer (
     logic [3:0]  wen_q;
     logic [8:0]  waddr_q;
     logic [31:0] wdata_q;
-    logic        last_q;
-    logic        done_q;
+    logic [3:0]  full_q;           // filled, not yet handed to the core
     logic [3:0]  fill_toggle_q;
 
     // STREAM HANDSHAKE
@@ -143,7 +142,7 @@ module tsync_writer (
 
         assign buffer_free[buffer] = fill_toggle_q[buffer] == release_seen[buffer]
                                   && !(fill_active_q && fill_buf_q == 2'(buffer))
-                                  && !(last_q && wen_q[buffer]);
+                                  && !full_q[buffer];
     end
 
     assign any_free = |buffer_free;
@@ -380,10 +379,8 @@ module tsync_writer (
             wen_q <= 4'd0;
             waddr_q <= 9'd0;
             wdata_q <= 32'd0;
-            last_q <= 1'b0;
         end else begin
             wen_q <= write_word ? 4'(1 << current_buf) : 4'd0;
-            last_q <= last_word;
             if (write_word) begin
                 waddr_q <= word_index_q;
                 wdata_q <= smp_data;
@@ -397,19 +394,14 @@ module tsync_writer (
 
     // SIDECARS AND FILL TOGGLES
 
-    // The sidecar is written with the last payload word and the toggle flips
-    // one cycle later, together with the last SRAM write. done_q shares the
-    // ownership reset with the sidecar, so a sidecar cleared by core_rst_n is
-    // never handed over.
-    always_ff @(posedge clk or negedge own_rst_n) begin
-        if (!own_rst_n) begin
-            done_q <= 1'b0;
-        end else begin
-            done_q <= last_word;
-        end
-    end
-
+    // full_q is set with the last payload word, and the toggle flips in the
+    // next cycle together with the last SRAM write. The flag clears only once
+    // the toggle shows the buffer as the core's, and core_rst_n leaves it
+    // alone, so a burst that ends in that reset, or whose flip the reset
+    // wipes, is handed over when the reset ends.
     for (genvar buffer = 0; buffer < 4; buffer++) begin : g_sidecar
+        logic        finish;
+        logic        handed;
         logic        side_clk;
         logic [7:0]  side_tag_q;
         logic [3:0]  side_carrier_q;
@@ -418,29 +410,42 @@ module tsync_writer (
         logic [10:0] side_global_q;
         logic [16:0] side_settings_q;
 
+        assign finish = last_word && current_buf == 2'(buffer);
+        assign handed = fill_toggle_q[buffer] != release_seen[buffer];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                full_q[buffer] <= 1'b0;
+            end else begin
+                full_q[buffer] <= (full_q[buffer] || finish) && !handed;
+            end
+        end
+
+        always_ff @(posedge clk or negedge own_rst_n) begin
+            if (!own_rst_n) begin
+                fill_toggle_q[buffer] <= 1'b0;
+            end else if (full_q[buffer] && !handed) begin
+                fill_toggle_q[buffer] <= !fill_toggle_q[buffer];
+            end
+        end
+
+        // The sidecar has no reset, so that core_rst_n cannot clear a kept
+        // burst. It loads the parser's registers while the ownership reset
+        // holds and the buffer is not full, which leaves it known.
         tsync_cg u_cg (
             .clk     (clk),
-            .enable  ((last_word && current_buf == 2'(buffer)) || !own_rst_n),
+            .enable  (finish || (!own_rst_n && !full_q[buffer])),
             .test_en (scan_en),
             .gclk    (side_clk)
         );
 
-        always_ff @(posedge side_clk or negedge own_rst_n) begin
-            if (!own_rst_n) begin
-                side_tag_q <= 8'd0;
-                side_carrier_q <= 4'd0;
-                side_length_q <= 9'd0;
-                side_discards_q <= 8'd0;
-                side_global_q <= 11'd0;
-                side_settings_q <= 17'd0;
-            end else begin
-                side_tag_q <= tag_q;
-                side_carrier_q <= carrier_q;
-                side_length_q <= length_q;
-                side_discards_q <= header_discards_q;
-                side_global_q <= global_q;
-                side_settings_q <= settings_data[carrier_q];
-            end
+        always_ff @(posedge side_clk) begin
+            side_tag_q <= tag_q;
+            side_carrier_q <= carrier_q;
+            side_length_q <= length_q;
+            side_discards_q <= header_discards_q;
+            side_global_q <= global_q;
+            side_settings_q <= settings_data[carrier_q];
         end
 
         assign side_tag[buffer] = side_tag_q;
@@ -449,14 +454,6 @@ module tsync_writer (
         assign side_discards[buffer] = side_discards_q;
         assign side_global[buffer] = side_global_q;
         assign side_settings[buffer] = side_settings_q;
-
-        always_ff @(posedge clk or negedge own_rst_n) begin
-            if (!own_rst_n) begin
-                fill_toggle_q[buffer] <= 1'b0;
-            end else if (last_q && done_q && wen_q[buffer]) begin
-                fill_toggle_q[buffer] <= !fill_toggle_q[buffer];
-            end
-        end
     end
 
     assign fill_toggle = fill_toggle_q;
