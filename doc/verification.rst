@@ -40,6 +40,10 @@ The bench is made of drivers, a decoder stand-in and monitors.
   pass's sym_last was taken, later beats one per cycle while it holds a
   credit. Its credit count, its passes and its beats are cleared at the
   falling edge of core_rst_n.
+- For a record whose case files give the transmitted bits (llr.hex), the
+  stand-in returns them in every pass at full confidence (LLR +100 or -100)
+  in place of its own beats. The bench looks up the beat of the symbol on
+  offer at the falling edge of core_clk.
 - Where the case files list a decoder fault for a pass, the stand-in ends
   that pass early with llr_last on beat m and sends no more of it, or sends m
   extra beats after the pass's last one and moves llr_last to the final
@@ -118,6 +122,15 @@ Checks
      - Estimates
    * - A burst is estimated only after all of its passes have left.
      - Pairing
+   * - The final timing of a clean burst started at its true timing lies
+       within TIMING_TRUTH_BOUND (51, that is 0.05 sample) of the
+       descriptor's timing. The bound is the settling offset that the
+       datapath arithmetic note gives in section Interpolator.
+     - Estimates
+   * - Every record that a placed or long core reset would remove has been
+       estimated before that reset falls. Such a record is a burst kept
+       through the previous core reset, or its descriptor.
+     - Resets
    * - desc_ready, llr_credit, sym_valid and est_valid are low from the third
        core_clk edge after core_rst_n falls until the second edge after it
        rises. smp_ready behaves the same way for chan_rst_n on chan_clk.
@@ -229,7 +242,13 @@ Runs
        run fails when it made fewer than eight test-mode checks, timed fewer
        than six descriptors, saw no pass count change or no such
        interleaving, or judged no flagged symbol at a pass count of 1 or 8.
-     - DR-8, LLRs, Ports, Symbols
+       The run ends with two clean 16QAM bursts of 448 symbols (raised
+       cosine of roll-off 0.35, no noise, no sample at the 8-bit limits) at
+       true timings of 0.75 and 0.875 sample, eight passes at the reset gains
+       (timing 4, phase 1), each descriptor giving exactly the true timing
+       and phase, and the stand-in returning the transmitted bits. Their
+       final timing is held to the truth bound.
+     - DR-8, LLRs, Ports, Symbols, timing accuracy
    * - test=est_resync
      - reset_core
      - core_rst_n after the first or second word of an estimate was taken,
@@ -243,8 +262,16 @@ Runs
      - DR-4, DR-15
    * - test=reset_fill
      - reset_fill
-     - Eight chan resets, eight core resets and eight of both, each 0 to 7
-       chan_clk edges after the last word of a burst. Then three segments of
+     - First a core reset held low for 600 core_clk cycles, during which
+       three 40-word bursts are sent whole, and then eleven core resets at
+       their minimum length with the stream running, each placing the last
+       word of a 64-word burst at one chan_clk edge, from the first edge
+       after the fall to the third after the rise. These bursts have a pass
+       count of 1, and their descriptors are sent after the reset. Each must
+       pair and give its status-0 estimate, and the run fails when a last
+       word was taken at another edge than its place. Then eight chan
+       resets, eight core resets and eight of both, each 0 to 7 chan_clk
+       edges after the last word of a burst. Then three segments of
        four bursts with est_ready held low, so that all four buffers are
        held, each ended by a core reset, both resets and a chan reset. The
        bursts after the chan reset find a buffer only when the held
@@ -294,7 +321,20 @@ The reset runs follow the reset marks of the case files. At a mark the
 drivers stop at the mark's stream word and descriptor, the run's trigger is
 awaited, and the reset is applied at its minimum length. That is 41.7 ns for
 chan_rst_n and 83.3 ns for core_rst_n, and for both together they fall at the
-same time. The triggers are:
+same time. A core reset alone leaves the writer's parser and the burst being
+filled, so the stream driver resumes as core_rst_n falls and sends words
+during the reset, up to the next mark.
+
+Two kinds of core mark are placed on the running stream. Both first wait
+until every record that their reset would remove has been estimated.
+
+- A placed mark holds the stream at the start of its burst's packet. The
+  stream then runs without a gap, and core_rst_n falls 0.4 to 9.4 ns after
+  the edge that takes word i - 1, so that the burst's last word is taken n
+  chan_clk edges after the fall, where n is the number of its words from
+  word i on.
+- A long mark holds core_rst_n low for 600 core_clk cycles while the stream
+  runs, and the bursts sent in that time must be filled whole inside it. The triggers are:
 
 - mid-pass, at symbol 20, 70 or 120 of a pass,
 - 0 to 7 chan_clk edges after the last word of a burst was taken, where the
@@ -316,8 +356,9 @@ sweep the phase against the other clock. A trigger that is not reached within
 Each reset run fails when it reached none of the events it exists for (a fill
 handshake, a cut burst and a mid-pass reset for test=reset_chan, a fill
 handshake and a mid-pass reset for test=reset_core, a cut estimate for
-test=est_resync, a reset inside an LLR pass for test=llr_reset, and 24 fill
-handshakes and three resets with every buffer held for test=reset_fill).
+test=est_resync, a reset inside an LLR pass for test=llr_reset, and for
+test=reset_fill 24 fill handshakes, three resets with every buffer held,
+eleven placed last words and every burst of a long reset filled inside it).
 
 After a core reset, descriptors before the mark that the block had not taken
 are skipped. Records that the mark removes lose their estimate unless it was
@@ -602,12 +643,13 @@ netlists have not been repeated since the final-pass flag was added.
      - 2,912
      - 1,287 and 1,464
    * - test=limits
-     - pass, 8 test-mode checks, 9 descriptors timed, 2 estimates with
-       status 3
-     - 21
+     - fail on the truth bound, final timing 100 and 144 units late on the
+       two clean bursts; 8 test-mode checks, 11 descriptors timed, 2
+       estimates with status 3
+     - 23
      - 0
-     - 17,280
-     - 3,040 and 14,240
+     - 24,448
+     - 3,936 and 20,512
    * - test=est_resync
      - pass, 6 estimates cut
      - 4
@@ -621,16 +663,22 @@ netlists have not been repeated since the final-pass flag was added.
      - 3,200
      - 544 and 2,656
    * - test=reset_fill
-     - pass, 24 fill handshakes, 3 resets with every buffer held
-     - 22
-     - 38
-     - 3,452
-     - 1,520 and 1,932
+     - fail, no estimate for the three bursts of the long reset and for the
+       last words placed at edges 1 to 10; 11 of 11 last words placed, 24
+       fill handshakes, 3 resets with every buffer held
+     - 23
+     - 51
+     - 3,516
+     - 1,584 and 1,932
 
-The twelve runs take about 3.4 s together in Verilator. The figure of 2,940
+The twelve runs take about 6.2 s together in Verilator, of which
+test=reset_fill takes 1.0 s because each of its 13 missing estimates is
+awaited for 8,000 cycles. The figure of 2,940
 cycles per burst meets the goal of 3,072 with 132 cycles to spare.
 
-With all twelve runs the mutants check caught 26 of the 30 mutants of the
+The coverage and mutant figures below were measured before the clean bursts
+and the core resets on a running stream were added, and have not been
+repeated. With all twelve runs the mutants check caught 26 of the 30 mutants of the
 whole design and 19 of the 20 in control logic. The runs covered 1,008 of
 the RTL's 1,010 lines (99.8%) and 399 of its 402 branches (99.3%). The lines
 and branches left are the saturation of the correlation magnitude, the
@@ -696,7 +744,22 @@ The directed tests of the list above were seen to fail with
 Misses
 ------
 
-No run fails on the current RTL, so tb/pending holds no row.
+Two runs fail on the current RTL, and tb/pending holds no row for them.
+
+- test=reset_fill loses every burst whose last word is taken from the first
+  chan_clk edge after core_rst_n falls to the second edge after it rises,
+  and the three bursts filled inside the long reset. Their descriptors wait
+  for a burst that never comes, so no estimate appears before the next
+  reset. The first error is::
+
+      record 0 (tag 100), due after core reset 1, has no estimate after 8000 cycles
+
+  The burst placed at the third edge after the rise is estimated.
+- test=limits matches the model in every symbol and estimate, and fails on
+  the truth bound, because the timing loop settles late at FARROW_ORDER 2.
+  The first error is::
+
+      record 21 (tag 81): final timing 868 is 100 from the true timing 768, beyond the bound of 51
 
 The self-test of ``make check-latency`` added two stages behind the symbol
 queue, which at FARROW_ORDER 2 give exactly 13 cycles, so the check

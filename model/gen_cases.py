@@ -24,12 +24,17 @@ NO_ORDINAL = 0xFFFF
 KIND_CHAN = 1
 KIND_CORE = 2
 KIND_BOTH = 3
+KIND_RESETS = 3
+MARK_PLACED = 4  # core reset falls as word i - 1 is taken, with the stream running
+MARK_LONG = 8  # core reset held low while the stream runs on
 OUTCOME_ESTIMATED = 0
 OUTCOME_BURST_DROPPED = 1
 OUTCOME_DESC_DROPPED = 2
 OUTCOME_NONE = 3
 FAULT_KINDS = {"early": 1, "extra": 2}
 ALTERNATING_WORD = 0x80807F7F  # I and Q at +127 in the even sample, -128 in the odd
+FULL_LLR = 100
+CLEAN_GAIN = 0.55  # keeps a clean 16QAM burst of roll-off 0.35 inside 8 bits
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -49,6 +54,8 @@ class Record:
     pass_count: int = 0
     modulation: int = 0
     llr_faults: dict = field(default_factory=dict)  # pass index: (kind, beats)
+    known_beats: list | None = None  # beats of the transmitted bits, returned for every pass
+    truth: bool = False  # final timing judged against the descriptor's timing
 
 
 # SCENARIO BUILDER
@@ -71,9 +78,9 @@ class Scenario:
         self.stream.extend((ordinal, word) for word in words)
 
     def mark(self, kind):
-        desc_index = 0xFFFF if kind == KIND_CHAN else len(self.descs)
+        desc_index = 0xFFFF if kind & KIND_RESETS == KIND_CHAN else len(self.descs)
         self.marks.append((kind, len(self.stream), desc_index))
-        if kind in (KIND_CHAN, KIND_BOTH):
+        if kind & KIND_RESETS in (KIND_CHAN, KIND_BOTH):
             self.global_config = GlobalConfig()
             self.carriers = [CarrierConfig() for _ in range(framing.CARRIERS)]
 
@@ -98,10 +105,12 @@ class Scenario:
     # or both reset drops the rest of the packet from the stream.
     def burst(self, tag, carrier, length, tau=None, theta=None, coarse=None, send=True,
               descriptor=True, desc_length=None, desc_carrier=None, header_error=False,
-              truncate=None, cut=None, llr_faults=None, payload=None):
+              truncate=None, cut=None, llr_faults=None, payload=None, clean=False,
+              rolloff=stimulus.ROLLOFF, truth=False):
         ordinal = len(self.records)
         record = Record(ordinal, tag, carrier, length)
         record.llr_faults = dict(llr_faults or {})
+        record.truth = truth
         self.records.append(record)
 
         if tau is None:
@@ -109,7 +118,14 @@ class Scenario:
         if theta is None:
             theta = float(self.rng.uniform(0.0, 2.0 * math.pi))
         carrier_config = self.carriers[carrier]
-        if payload is None:
+        if clean:
+            payload, symbols = stimulus.burst_payload(
+                self.rng, length, carrier_config.modulation, carrier_config.pilot_symbol,
+                carrier_config.pilot_spacing, carrier_config.rate, tau, theta, noise=0.0,
+                rolloff=rolloff, gain=CLEAN_GAIN)
+            record.known_beats = known_beats(symbols, carrier_config.modulation)
+            assert not any(clipped(word) for word in payload), (self.name, ordinal)
+        elif payload is None:
             payload, _ = stimulus.burst_payload(
                 self.rng, length, carrier_config.modulation, carrier_config.pilot_symbol,
                 carrier_config.pilot_spacing, carrier_config.rate, tau, theta)
@@ -131,7 +147,7 @@ class Scenario:
                 count, kind = cut
                 self.emit(words[:count], ordinal)
                 self.mark(kind)
-                if kind == KIND_CORE:
+                if kind & KIND_RESETS == KIND_CORE:
                     self.emit(words[count:], ordinal)
 
         if descriptor:
@@ -141,6 +157,54 @@ class Scenario:
                                     coarse[0], coarse[1])
             self.descs.append((ordinal, desc))
         return ordinal
+
+
+def clipped(word):
+    samples = [(word >> shift) & 0xFF for shift in (0, 8, 16, 24)]
+    return any(sample in (0x7F, 0x80) for sample in samples)
+
+
+# A decoder that has decoded the burst returns its transmitted bits at full
+# confidence, in the beat layout of the stand-in.
+def known_beats(symbols, modulation):
+    beats = []
+    for symbol in symbols:
+        if modulation == 0:
+            bits = [symbol.real < 0, symbol.imag < 0]
+        else:
+            inner = 2.0 * stimulus.QAM16_UNIT
+            bits = [symbol.real < 0, abs(symbol.real) < inner, symbol.imag < 0, abs(symbol.imag) < inner]
+        beat = 0
+        for position, bit in enumerate(bits):
+            beat |= ((-FULL_LLR if bit else FULL_LLR) & 0xFF) << (8 * position)
+        beats.append(beat)
+    return beats
+
+
+class KnownBitsDecoder:
+    def __init__(self, beats):
+        self.beats = beats
+
+    def llr_pass(self, sym_words):
+        return self.beats[:len(sym_words)]
+
+
+def run_record(record, header):
+    if record.known_beats is None:
+        return burst.run_burst(header.payload, header.length, record.descriptor,
+                               header.global_config, header.carrier_config, FARROW_ORDER,
+                               record.llr_faults)
+
+    # run_burst takes its beats from the stand-in module, which the known bits
+    # replace while it runs.
+    standin = burst.standin
+    burst.standin = KnownBitsDecoder(record.known_beats)
+    try:
+        return burst.run_burst(header.payload, header.length, record.descriptor,
+                               header.global_config, header.carrier_config, FARROW_ORDER,
+                               record.llr_faults)
+    finally:
+        burst.standin = standin
 
 
 # EXPECTED OUTCOMES
@@ -155,7 +219,8 @@ def epoch_of(index, bounds):
 
 def evaluate(scenario):
     words = [word for _, word in scenario.stream]
-    chan_points = [index for kind, index, _ in scenario.marks if kind in (KIND_CHAN, KIND_BOTH)]
+    chan_points = [index for kind, index, _ in scenario.marks
+                   if kind & KIND_RESETS in (KIND_CHAN, KIND_BOTH)]
     writer = framing.parse_stream(words, chan_points)
 
     records = scenario.records
@@ -181,10 +246,12 @@ def evaluate(scenario):
     by_desc = {record.desc_index: record for record in records + extras
                if record.desc_index is not None}
 
-    # Core resets split the run into epochs that pair independently.
+    # Core resets split the run into epochs that pair independently. A burst
+    # falls in the epoch of its last word, so one finished while core_rst_n is
+    # low, with the stream running, is kept and pairs after the reset.
     core_marks = [(number + 1, index, desc_index)
                   for number, (kind, index, desc_index) in enumerate(scenario.marks)
-                  if kind in (KIND_CORE, KIND_BOTH)]
+                  if kind & KIND_RESETS in (KIND_CORE, KIND_BOTH)]
     stream_bounds = [index for _, index, _ in core_marks]
     desc_bounds = [desc_index for _, _, desc_index in core_marks]
     completed = sorted(writer.completed, key=lambda accepted: accepted.last_index)
@@ -219,9 +286,7 @@ def evaluate(scenario):
             record.pass_count = header.global_config.pass_count
             record.modulation = header.carrier_config.modulation
         if record.outcome == OUTCOME_ESTIMATED:
-            result = burst.run_burst(header.payload, header.length, record.descriptor,
-                                     header.global_config, header.carrier_config, FARROW_ORDER,
-                                     record.llr_faults)
+            result = run_record(record, header)
             record.passes = result.passes
             status = sched.paired_status(header, record.descriptor, result.llr_error)
             record.estimate = sched.estimate_words(
@@ -236,6 +301,10 @@ def evaluate(scenario):
 
 # FILE WRITING
 
+def known_bits(record):
+    return record.known_beats is not None and record.outcome == OUTCOME_ESTIMATED
+
+
 def write_hex(path, values, digits):
     values = list(values) or [0]
     path.write_text("".join(f"{value:0{digits}X}\n" for value in values))
@@ -247,11 +316,14 @@ def write_scenario(scenario, records, extras, folder):
 
     symbols = []
     offsets = {}
+    known = []
     for record in records:
         if record.outcome == OUTCOME_ESTIMATED:
             offsets[record.ordinal] = len(symbols)
             for pass_words in record.passes:
                 symbols.extend(pass_words)
+            if record.known_beats is not None:
+                known.extend(record.known_beats)
 
     burst_lines = []
     est_lines = []
@@ -262,6 +334,8 @@ def write_scenario(scenario, records, extras, folder):
                            | (record.pass_count << 21)
                            | (record.modulation << 25)
                            | (record.outcome << 26)
+                           | (int(known_bits(record)) << 28)
+                           | (int(record.truth and record.outcome == OUTCOME_ESTIMATED) << 29)
                            | (offsets.get(record.ordinal, 0) << 32)
                            | (record.removable << 56))
         dropped_burst = (sched.burst_dropped_estimate(record.header)
@@ -287,7 +361,7 @@ def write_scenario(scenario, records, extras, folder):
     expected = sum(1 for record in all_records if record.outcome != OUTCOME_NONE)
     header = [FORMAT_VERSION, len(stream_lines), len(records), len(extras), len(desc_lines),
               len(symbols), len(mark_lines), expected, FARROW_ORDER, scenario.seed,
-              len(fault_lines)]
+              len(fault_lines), len(known)]
     header += [0] * (16 - len(header))
 
     write_hex(folder / "header.hex", header, 8)
@@ -298,6 +372,7 @@ def write_scenario(scenario, records, extras, folder):
     write_hex(folder / "sym.hex", symbols, 8)
     write_hex(folder / "resets.hex", mark_lines, 12)
     write_hex(folder / "faults.hex", fault_lines, 12)
+    write_hex(folder / "llr.hex", known, 8)
     return header
 
 
@@ -517,6 +592,14 @@ def limits():
     # the LLRs of the other slot.
     for tag in range(71, 81):
         scenario.burst(tag, 6, 48)
+
+    # Clean 16QAM bursts of roll-off 0.35, each started at its true timing and
+    # phase, with the decoder returning the transmitted bits. The bench holds
+    # their final timing to the truth.
+    scenario.config(7, GlobalConfig(8, 4, 1), CarrierConfig(1, 0, 16, 0))
+    for tag, tau, phase in ((81, 0.75, 300), (82, 0.875, 1700)):
+        scenario.burst(tag, 7, 448, tau=tau, theta=phase * 2.0 * math.pi / 4096.0,
+                       coarse=(round(tau * 1024), phase), clean=True, rolloff=0.35, truth=True)
     return scenario
 
 
@@ -524,8 +607,22 @@ def reset_fill():
     scenario = Scenario("reset_fill", 707, ["reset_fill"])
     short = GlobalConfig(2, 4, 1)
     qpsk = CarrierConfig(0, 1, 8, 12)
-    tag = 150
 
+    # Core resets with the stream running, drawn apart from the rest so that
+    # the later bursts keep their data. A long reset has three whole bursts
+    # filled inside it. Then one burst takes its last word at each chan_clk
+    # edge from the first after the fall of core_rst_n to the third after its
+    # rise. Every one of them is kept and pairs after its reset.
+    sweep_rng, scenario.rng = scenario.rng, np.random.default_rng(708)
+    scenario.config(2, GlobalConfig(1, 4, 1), CarrierConfig())
+    scenario.mark(KIND_CORE | MARK_LONG)
+    for tag in range(100, 103):
+        scenario.burst(tag, 2, 40)
+    for edge in range(1, 12):
+        scenario.burst(102 + edge, 2, 64, cut=(2 + 64 - edge, KIND_CORE | MARK_PLACED))
+    scenario.rng = sweep_rng
+
+    tag = 150
     # Every kind against every chan_clk phase of the fill handshake: the
     # marks follow the end of a burst, and the bench takes phase n mod 8 at
     # the n-th of them. A block starts with four bursts, so that the bursts

@@ -12,13 +12,13 @@ COARSE_PHASE_ERROR = 40  # 2 pi / 4096
 
 
 # Raised-cosine pulse at two samples per symbol, t in samples
-def pulse(t):
+def pulse(t, rolloff=ROLLOFF):
     x = t / 2.0
-    denominator = 1.0 - (2.0 * ROLLOFF * x) ** 2
+    denominator = 1.0 - (2.0 * rolloff * x) ** 2
     singular = np.abs(denominator) < 1e-9
     safe = np.where(singular, 1.0, denominator)
-    shape = np.sinc(x) * np.cos(np.pi * ROLLOFF * x) / safe
-    limit = np.pi / 4.0 * np.sinc(1.0 / (2.0 * ROLLOFF))
+    shape = np.sinc(x) * np.cos(np.pi * rolloff * x) / safe
+    limit = np.pi / 4.0 * np.sinc(1.0 / (2.0 * rolloff))
     shape = np.where(singular, limit, shape)
     return np.where(np.abs(t) <= PULSE_SPAN, shape, 0.0)
 
@@ -55,12 +55,12 @@ def pack_words(samples_i, samples_q):
 # Burst payload: symbol k is centred on sample 2k + tau + k * rate / 2^14,
 # rotated by theta, with light noise, quantized to 8-bit I and Q.
 def burst_payload(rng, length, modulation, pilot_symbol, spacing, rate, tau, theta,
-                  noise=NOISE_SIGMA):
+                  noise=NOISE_SIGMA, rolloff=ROLLOFF, gain=1.0):
     symbols = random_symbols(rng, length, modulation, pilot_symbol, spacing)
     centres = 2.0 * np.arange(length) + tau + np.arange(length) * rate / 16384.0
     sample_index = np.arange(2 * length, dtype=float)
-    signal = pulse(sample_index[:, None] - centres[None, :]) @ symbols
-    signal = signal * np.exp(1j * theta)
+    signal = pulse(sample_index[:, None] - centres[None, :], rolloff) @ symbols
+    signal = signal * gain * np.exp(1j * theta)
     while True:
         noisy = signal + noise * (rng.standard_normal(signal.shape)
                                   + 1j * rng.standard_normal(signal.shape))

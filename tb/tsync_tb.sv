@@ -10,6 +10,7 @@ module tsync_tb;
   localparam int MARK_MAX = 1 << 6;
   localparam int FAULT_MAX = 1 << 6;
   localparam int EST_LOG_MAX = 1 << 10;
+  localparam int KNOWN_MAX = 1 << 12;
 
   localparam logic [31:0] SYNC_WORD = 32'h1ACF_FC1D;
   localparam real CHAN_PERIOD_NS = 10.416;
@@ -19,6 +20,12 @@ module tsync_tb;
   localparam int DRAIN_CYCLES = 3000;
   localparam int TRIGGER_TIMEOUT = 8000;
   localparam int ERROR_PRINT_MAX = 12;
+  localparam int LONG_RESET_CYCLES = 600;
+
+  // Largest offset of the timing loop's settling point from the true timing
+  // on a clean burst, in 2^-10 sample (datapath arithmetic note, section
+  // Interpolator).
+  localparam int TIMING_TRUTH_BOUND = 51;
 
   localparam int STATE_NONE = 0;
   localparam int STATE_PENDING = 1;
@@ -126,6 +133,7 @@ module tsync_tb;
   logic [31:0] sym_mem [0:SYM_MAX-1];
   logic [47:0] mark_mem [0:MARK_MAX-1];
   logic [47:0] fault_mem [0:FAULT_MAX-1];
+  logic [31:0] known_mem [0:KNOWN_MAX-1];
 
   int stream_count = 0;
   int burst_count = 0;
@@ -136,6 +144,7 @@ module tsync_tb;
   int mark_count = 0;
   int expected_estimates = 0;
   int fault_count = 0;
+  int known_count = 0;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -147,9 +156,9 @@ module tsync_tb;
   endfunction
 
   task automatic load_cases();
-    string names [8];
+    string names [9];
     names = '{"header.hex", "stream.hex", "desc.hex", "bursts.hex", "est.hex", "sym.hex", "resets.hex",
-              "faults.hex"};
+              "faults.hex", "llr.hex"};
     foreach (names[n])
       if (!file_exists({case_folder, "/", names[n]})) begin
         fail($sformatf("case file %s/%s cannot be read", case_folder, names[n]));
@@ -174,9 +183,11 @@ module tsync_tb;
     mark_count = header[6];
     expected_estimates = header[7];
     fault_count = header[10];
+    known_count = header[11];
     record_count = burst_count + extra_count;
     if (stream_count > STREAM_MAX || desc_count > DESC_MAX || record_count > RECORD_MAX
-        || sym_count > SYM_MAX || mark_count > MARK_MAX || fault_count > FAULT_MAX) begin
+        || sym_count > SYM_MAX || mark_count > MARK_MAX || fault_count > FAULT_MAX
+        || known_count > KNOWN_MAX) begin
       fail("case counts exceed the bench's arrays");
       finish_run();
       return;
@@ -189,6 +200,7 @@ module tsync_tb;
     $readmemh({case_folder, "/sym.hex"}, sym_mem);
     $readmemh({case_folder, "/resets.hex"}, mark_mem);
     $readmemh({case_folder, "/faults.hex"}, fault_mem);
+    $readmemh({case_folder, "/llr.hex"}, known_mem);
 
     // a short file leaves X behind, which no case may hold
     if ($isunknown(stream_mem[stream_count > 0 ? stream_count - 1 : 0])
@@ -197,7 +209,8 @@ module tsync_tb;
         || $isunknown(est_mem[record_count > 0 ? 9 * record_count - 1 : 0])
         || $isunknown(sym_mem[sym_count > 0 ? sym_count - 1 : 0])
         || $isunknown(mark_mem[mark_count > 0 ? mark_count - 1 : 0])
-        || $isunknown(fault_mem[fault_count > 0 ? fault_count - 1 : 0])) begin
+        || $isunknown(fault_mem[fault_count > 0 ? fault_count - 1 : 0])
+        || $isunknown(known_mem[known_count > 0 ? known_count - 1 : 0])) begin
       fail($sformatf("case files in %s are shorter than their header says", case_folder));
       finish_run();
     end
@@ -218,6 +231,14 @@ module tsync_tb;
 
   function automatic int record_outcome(input int r);
     return int'(record_mem[r][27:26]);
+  endfunction
+
+  function automatic bit record_known(input int r);
+    return record_mem[r][28];
+  endfunction
+
+  function automatic bit record_truth(input int r);
+    return record_mem[r][29];
   endfunction
 
   function automatic int record_removable(input int r);
@@ -319,6 +340,8 @@ module tsync_tb;
   int pass_fault_kind = 0;
   int pass_fault_beats = 0;
   bit sym_hold = 1'b0;
+  bit beat_given = 1'b0;
+  logic [31:0] given_beat = '0;
 
   tsync_tb_decoder #(.HOLD_NS(HOLD_NS)) decoder (
     .core_clk           (core_clk),
@@ -341,6 +364,8 @@ module tsync_tb;
     .fault_beats        (pass_fault_beats),
     .early_hold         (early_hold),
     .hold_ready         (sym_hold),
+    .beat_given         (beat_given),
+    .given_beat         (given_beat),
     .credits            (credits),
     .beats_sent         (beats_sent),
     .passes_taken       (passes_taken),
@@ -427,6 +452,9 @@ module tsync_tb;
   int    stream_limit = 0;
   longint stream_accept_edge = -1;    // chan edge of the last accepted word
   int    stream_ordinal_reached = -1;
+  int    stream_watch_index = -1;
+  int    stream_in_core_reset = 0;    // words taken while core_rst_n is low
+  real   stream_watch_time = 0.0;
   logic  smp_valid_reg = 1'b0;
   logic [31:0] smp_data_reg = '0;
 
@@ -439,6 +467,10 @@ module tsync_tb;
     if (smp_valid && smp_ready && chan_rst_n) begin
       next_index = stream_index + 1;
       stream_accept_edge <= chan_cycle;
+      if (stream_index == stream_watch_index)
+        stream_watch_time <= $realtime;
+      if (!core_rst_n)
+        stream_in_core_reset <= stream_in_core_reset + 1;
       if (stream_mem[stream_index][47:32] != 16'hFFFF && int'(stream_mem[stream_index][47:32]) > stream_ordinal_reached)
         stream_ordinal_reached <= int'(stream_mem[stream_index][47:32]);
     end
@@ -545,9 +577,18 @@ module tsync_tb;
   int first_pass_queue [RECORD_MAX];
   int first_pass_head = 0;
   int first_pass_tail = 0;
+  int known_offset [RECORD_MAX];
+  int truth_records = 0;
 
   task automatic build_expectations();
+    int known_lines;
+    known_lines = 0;
     for (int r = 0; r < record_count; r++) begin
+      known_offset[r] = known_lines;
+      if (record_known(r))
+        known_lines += record_length(r);
+      if (record_truth(r))
+        truth_records++;
       record_alt_ok[r] = 1'b0;
       record_passes_seen[r] = 0;
       record_state[r] = record_outcome(r) <= 2 ? STATE_PENDING : STATE_NONE;
@@ -760,6 +801,35 @@ module tsync_tb;
     end
   endtask
 
+  // KNOWN BITS
+  // Where the case gives the transmitted bits, the stand-in returns them in
+  // place of its own beats. The symbol on offer is placed at the falling edge,
+  // from the state that the monitor left at the rising one, so that the
+  // stand-in reads a settled beat when it takes the symbol.
+  always @(negedge core_clk) begin
+    int record;
+    int index;
+    record = -1;
+    index = 0;
+    if (sym_valid === 1'b1) begin
+      if (sym_in_pass) begin
+        record = sym_record;
+        index = sym_index;
+      end else if (sym_data[29:27] == 3'd0) begin
+        if (first_pass_head != first_pass_tail)
+          record = first_pass_queue[first_pass_head];
+      end else if (slot_busy[sym_data[26]]) begin
+        record = slot_record[sym_data[26]];
+      end
+    end
+    if (record >= 0 && record < burst_count && record_known(record) && index < record_length(record)) begin
+      beat_given <= 1'b1;
+      given_beat <= known_mem[known_offset[record] + index];
+    end else begin
+      beat_given <= 1'b0;
+    end
+  end
+
   // LONG SYMBOL STALLS
   // The stand-in holds sym_ready low for LONG_STALL_CYCLES at symbol
   // LONG_STALL_INDEX of the final pass of every fourth burst, so that a
@@ -862,6 +932,7 @@ module tsync_tb;
   int   est_status_count [8];
   longint est_done_cycle [EST_LOG_MAX];
   int   est_done_count = 0;
+  int   truth_checked = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n)
@@ -936,6 +1007,31 @@ module tsync_tb;
         && record_passes_seen[found] != record_passes(found))
       fail($sformatf("record %0d estimated after %0d of its %0d passes", found,
                      record_passes_seen[found], record_passes(found)));
+    if (found < burst_count && record_truth(found))
+      check_truth(found);
+  endtask
+
+  // The descriptor of a clean burst gives its true timing.
+  function automatic int true_timing(input int r);
+    for (int d = 0; d < desc_count; d++)
+      if (int'(desc_mem[d][63:48]) == r)
+        return int'($signed(desc_mem[d][34:21]));
+    return 0;
+  endfunction
+
+  task automatic check_truth(input int r);
+    int truth;
+    int final_timing;
+    int offset;
+    truth = true_timing(r);
+    final_timing = int'($signed(est_words[1][15:0]));
+    offset = final_timing - truth;
+    truth_checked++;
+    $display("record %0d (tag %0d): final timing %0d, true timing %0d, %0d off", r, record_tag(r), final_timing,
+             truth, offset);
+    if (offset > TIMING_TRUTH_BOUND || offset < -TIMING_TRUTH_BOUND)
+      fail($sformatf("record %0d (tag %0d): final timing %0d is %0d from the true timing %0d, beyond the bound of %0d",
+                     r, record_tag(r), final_timing, offset, truth, TIMING_TRUTH_BOUND));
   endtask
 
   // DESCRIPTOR TIMING
@@ -997,7 +1093,15 @@ module tsync_tb;
   int  phases_timed_out = 0;
 
   function automatic int mark_kind(input int m);
-    return int'(mark_mem[m][47:40]);
+    return int'(mark_mem[m][41:40]);
+  endfunction
+
+  function automatic bit mark_placed(input int m);
+    return mark_mem[m][42];
+  endfunction
+
+  function automatic bit mark_long(input int m);
+    return mark_mem[m][43];
   endfunction
 
   function automatic int mark_desc(input int m);
@@ -1014,6 +1118,18 @@ module tsync_tb;
       if (mark_kind(n) != 1)
         return mark_desc(n);
     return desc_count;
+  endfunction
+
+  function automatic int packet_start(input int index);
+    for (int n = index; n >= 0; n--)
+      if (stream_mem[n][31:0] == SYNC_WORD)
+        return n;
+    return 0;
+  endfunction
+
+  // A placed mark holds the stream at the start of its burst's packet.
+  function automatic int mark_hold(input int m);
+    return mark_placed(m) ? packet_start(mark_stream(m) - 1) : mark_stream(m);
   endfunction
 
   // Returns the ordinal of the burst packet that ends exactly at word index, else -1.
@@ -1240,10 +1356,14 @@ module tsync_tb;
       "reset_both":
         if (marks_done < 2)
           fail("reset_both applied fewer than two resets");
-      "reset_fill":
+      "reset_fill": begin
         if (hits_fill < 24 || hits_full < 3)
           fail($sformatf("reset_fill reached %0d fill handshakes and %0d resets with every buffer held",
                          hits_fill, hits_full));
+        if (placed_total < 11 || placed_hits != placed_total || long_total == 0 || long_whole != long_expected)
+          fail($sformatf("reset_fill placed %0d of %0d last words, and filled %0d of %0d bursts inside %0d long resets",
+                         placed_hits, placed_total, long_whole, long_expected, long_total));
+      end
       "est_resync":
         if (estimates_cut == 0)
           fail("est_resync cut no estimate short");
@@ -1265,12 +1385,96 @@ module tsync_tb;
     endcase
   endtask
 
+  // CORE RESETS ON A RUNNING STREAM
+  // A placed or long mark waits until every record that its reset would
+  // remove has been estimated, and fails for any that has not, because such
+  // a record would otherwise pass as removed. The stream then runs on. A
+  // placed reset falls as word i - 1 is taken, so that the burst's last word
+  // comes a set number of chan_clk edges after the fall.
+  int placed_total = 0;
+  int placed_hits = 0;
+  int placed_done = 0;
+  int long_total = 0;
+  int long_whole = 0;              // bursts filled whole inside long resets
+  int long_expected = 0;
+  real core_fall_time = 0.0;
+
+  function automatic int removable_pending(input int number);
+    int count;
+    count = 0;
+    for (int r = 0; r < record_count; r++)
+      if (record_state[r] == STATE_PENDING && record_removable(r) == number)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int bursts_ending_in(input int first, input int last);
+    int count;
+    count = 0;
+    for (int index = first; index < last; index++)
+      if (burst_ending_at(index) >= 0 && packet_start(index) >= first)
+        count++;
+    return count;
+  endfunction
+
+  task automatic trigger_on_stream(input int m, output bit hit);
+    int waited;
+    waited = 0;
+    while (removable_pending(m + 1) > 0 && waited < TRIGGER_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    hit = waited < TRIGGER_TIMEOUT;
+
+    for (int r = 0; r < record_count; r++)
+      if (record_state[r] == STATE_PENDING && record_removable(r) == m + 1)
+        fail($sformatf("record %0d (tag %0d), due after core reset %0d, has no estimate after %0d cycles",
+                       r, record_tag(r), m, TRIGGER_TIMEOUT));
+    if (mark_placed(m)) begin
+      stream_limit = m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
+      do begin
+        @(posedge chan_clk);
+        #(0.01);
+      end while (stream_index < mark_stream(m));
+      #(0.39 + 0.9 * (placed_done % 11));
+    end else begin
+      #(0.3 + 1.7 * (long_total % 4));
+    end
+  endtask
+
+  // The last word of a placed burst must come at the edge its place gives.
+  task automatic check_placed(input int m, input int last_index);
+    int edges;
+    int waited;
+    waited = 0;
+    while (stream_index <= last_index && waited < TRIGGER_TIMEOUT) begin
+      @(posedge chan_clk);
+      waited++;
+    end
+    edges = int'($floor((stream_watch_time - core_fall_time) / CHAN_PERIOD_NS)) + 1;
+    placed_done++;
+    if (stream_index <= last_index)
+      fail($sformatf("mark %0d: the last word of the placed burst was not taken", m + 1));
+    else if (edges != last_index - mark_stream(m) + 1)
+      fail($sformatf("mark %0d: last word of the burst taken %0d chan_clk edges after core_rst_n fell, placed at %0d",
+                     m + 1, edges, last_index - mark_stream(m) + 1));
+    else
+      placed_hits++;
+    $display("core reset %0d: last word of a burst taken %0d chan_clk edges after the fall", m + 1, edges);
+    stream_watch_index = -1;
+  endtask
+
   task automatic apply_mark(input int m);
     int kind;
     int alt_record;
     int number;
+    int last_index;
+    int stream_at_fall;
+    bit hit;
     kind = mark_kind(m);
     number = m + 1;
+    alt_record = -1;
+    last_index = -1;
 
     // The last three marks of reset_fill end segments of four bursts. Estimates wait from the
     // start of such a segment, so its bursts keep every buffer.
@@ -1278,7 +1482,7 @@ module tsync_tb;
     if (full_segment)
       est_hold = 1'b1;
 
-    stream_limit = mark_stream(m);
+    stream_limit = mark_hold(m);
     if (kind != 1)
       desc_limit = mark_desc(m);
     else
@@ -1296,25 +1500,49 @@ module tsync_tb;
       end
     end
 
-    if (m == 0 && !initial_reset)
+    if (mark_placed(m) || mark_long(m)) begin
+      if (mark_placed(m)) begin
+        last_index = mark_hold(m) + 1 + int'(stream_mem[mark_hold(m) + 1][17:9]);
+        stream_watch_index = last_index;
+        placed_total++;
+      end
+      trigger_on_stream(m, hit);
+      if (!hit)
+        phases_timed_out++;
+    end else if (m == 0 && !initial_reset) begin
       #(170.3 + 0.77 * ($urandom % 64));
-    else
+    end else begin
       run_trigger(m, kind, alt_record);
+    end
     if (alt_record >= 0)
       record_alt_ok[alt_record] = 1'b1;
 
-    // reset at its minimum length
+    // Reset at its minimum length, or at LONG_RESET_CYCLES for a long mark.
+    // A core reset alone leaves the writer's parser, so the stream runs on.
+    stream_at_fall = stream_index;
+    core_fall_time = $realtime;
     if (kind != 1) begin
       desc_skip_to = mark_desc(m);
       desc_flush = 1'b1;
       core_rst_n = 1'b0;
     end
+    if (kind == 2)
+      stream_limit = m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
     if (kind != 2)
       chan_rst_n = 1'b0;
     #(4 * CHAN_PERIOD_NS);
     chan_rst_n = 1'b1;
     if (kind != 1) begin
-      #(4 * CHAN_PERIOD_NS);
+      if (mark_long(m)) begin
+        #(LONG_RESET_CYCLES * core_period_ns - 4 * CHAN_PERIOD_NS);
+        long_total++;
+        long_whole += bursts_ending_in(stream_at_fall, stream_index);
+        long_expected += bursts_ending_in(mark_stream(m), m + 1 < mark_count ? mark_hold(m + 1) : stream_count);
+        $display("core reset %0d: %0d bursts filled whole while it was low", number,
+                 bursts_ending_in(stream_at_fall, stream_index));
+      end else begin
+        #(4 * CHAN_PERIOD_NS);
+      end
       core_rst_n = 1'b1;
       core_reset_number++;
       lose_removable(number);
@@ -1325,10 +1553,12 @@ module tsync_tb;
     est_hold = 1'b0;
     full_segment = 1'b0;
     decoder_enable = 1'b1;
+    if (last_index >= 0)
+      check_placed(m, last_index);
 
     // continue to the next mark; the first word is offered before ready rises
     marks_done++;
-    stream_limit = m + 1 < mark_count ? mark_stream(m + 1) : stream_count;
+    stream_limit = m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
     desc_limit = desc_limit_from(m + 1);
   endtask
 
@@ -1381,10 +1611,13 @@ module tsync_tb;
         lost++;
     $display("waits: %0d sym_ready, %0d est_ready, %0d desc_ready, %0d smp_ready, %0d for an LLR credit",
              sym_wait_cycles, est_wait_cycles, desc_wait_cycles, smp_wait_cycles, credit_wait_cycles);
-    if (marks_done > 0)
+    if (marks_done > 0) begin
       $display("resets at %0d fill handshakes, %0d cut bursts, %0d mid-pass (%0d in a final pass), %0d releases, %0d mid-estimate, %0d LLR passes, %0d buffers held, %0d timed out",
                hits_fill, hits_mid_fill, hits_mid_pass, hits_mid_final, hits_release, hits_mid_estimate, hits_llr,
                hits_full, phases_timed_out);
+      $display("stream words taken in core resets %0d; last words placed %0d of %0d; bursts filled in long resets %0d of %0d",
+               stream_in_core_reset, placed_hits, placed_total, long_whole, long_expected);
+    end
     if (test_mode_start || desc_timed)
       $display("test mode checks %0d; descriptors timed against an LLR return %0d",
                test_mode_checks, desc_timed_releases);
@@ -1569,6 +1802,8 @@ module tsync_tb;
       fail($sformatf("%0d bursts never sent a first pass", first_pass_tail - first_pass_head));
     if (faults_applied != fault_count)
       fail($sformatf("the stand-in applied %0d of %0d decoder faults", faults_applied, fault_count));
+    if (truth_checked != truth_records)
+      fail($sformatf("%0d of %0d clean bursts had their final timing judged", truth_checked, truth_records));
     if (test_name == "workload" || test_name == "slow_decoder")
       report_throughput();
     check_trigger_coverage();

@@ -27,6 +27,8 @@ module tsync_tb_decoder #(
   input  int          fault_beats,
   input  bit          early_hold,        // an early llr_last goes out while the rest of its pass waits
   input  bit          hold_ready,        // sym_ready held low
+  input  bit          beat_given,        // the bench gives the beat of the symbol on offer
+  input  logic [31:0] given_beat,
 
   output int          credits,
   output int          beats_sent,
@@ -149,7 +151,7 @@ module tsync_tb_decoder #(
       end else if (sym_valid && sym_ready) begin
         if (sym_data[30])
           pass_first = beat_tail;
-        beat_data[beat_tail % BEAT_DEPTH] = llr_beat(sym_data);
+        beat_data[beat_tail % BEAT_DEPTH] = beat_given ? given_beat : llr_beat(sym_data);
         beat_last[beat_tail % BEAT_DEPTH] = sym_last;
         beat_tail_next = beat_tail + 1;
 
