@@ -38,16 +38,18 @@ We keep the position of symbol k in units of 2^-14 sample:
      - 25, signed
      - 2^-14 sample
      -
-   * - n = P >> 14
+   * - n = (P + 2^13) >> 14
      - 11, signed
      - sample
-     -
+     - nearest sample
    * - mu = P[13:6]
-     - 8, unsigned
+     - 8, signed
      - 2^-8 sample
-     - 0 to 255, truncated
+     - -128 to 127, truncated
 
-The interpolation point is n + mu/256.
+The interpolation point is n + mu/256, within half a sample of n. The reader
+holds P + 2^13 in its position register, so n is the register's integer part
+and mu is its bits 13:6 with bit 13 inverted.
 
 Reader sequencing
 -----------------
@@ -75,7 +77,12 @@ Symbol k is a pilot when k mod P is 0, P being the pilot spacing.
 Interpolator
 ------------
 
-Taps are taken at offsets from n:
+Taps are taken at offsets from an origin. At orders 2 and 4 the origin is n,
+the centre tap, and the Horner scheme takes mu as it is, so the polynomial is
+evaluated within half a sample of its centre. The cubic has no centre tap. Its
+four taps are centred on the interval from the origin to the next sample, so
+the origin is the sample below the point (n, or n - 1 when mu is negative) and
+the Horner scheme takes P[13:6] unsigned, 0 to 255.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +195,8 @@ above. The matrices are exact integers:
      - 1
 
 The derivative coefficients are d_i = (i + 1) c_(i+1). Both polynomials are
-evaluated by Horner's scheme with two fractional bits in the accumulator:
+evaluated by Horner's scheme with two fractional bits in the accumulator and
+the Horner mu above:
 
     h = 4 c_N,  then for i = N-1 down to 0:  h = ((h * mu + 128) >> 8) + 4 c_i
 
@@ -339,6 +347,48 @@ The arctangent steps A_0 to A_14 are 8192, 4836, 2555, 1297, 651, 326, 163,
 A slot load sets the timing and phase and runs the rotating CORDIC alone, in
 about 17 cycles.
 
+Timing accuracy
+---------------
+
+On a noise-free burst with exact soft symbols the loop settles where D
+crosses zero. That point is off the true timing by the interpolator's own
+bias and by the clipping of the 8-bit samples, which depends on the symbols
+and the carrier phase. We take the model's figures from 448-symbol bursts
+(16QAM at phase 0 and QPSK at an eighth of a turn) with a raised-cosine pulse
+of roll-off 0.35 at fractional delays of 0 to 15/16 sample in steps of 1/16
+(``model/check_model.py``), and from eight-pass closed loops at gains 4 and 1
+on random clean bursts of either modulation, roll-off 0.35 or 0.5 and any
+phase (600 at order 2, 200 at orders 3 and 4). The limit covers both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order N
+     - Zero of D, largest offset
+     - Closed loop, largest offset
+     - Limit
+   * - 2
+     - 0.047 sample
+     - 0.057 sample
+     - 0.0625 sample
+   * - 3
+     - 0.137 sample
+     - 0.137 sample
+     - 0.15 sample
+   * - 4
+     - 0.032 sample
+     - 0.034 sample
+     - 0.04 sample
+
+The design runs at order 2. Its final timing on a clean 448-symbol burst
+must lie within 0.0625 sample (64 in units of 2^-10) of the true timing.
+
+The parabola's derivative is the same on both sides of the half sample at
+which its taps move. The cubic's taps move at each sample, where its
+derivative steps, and the zero of D is drawn to that step, so the cubic keeps
+its larger bias. Shorter bursts settle further off, because their first and
+last symbols weigh more and miss taps outside the burst.
+
 Pipeline
 --------
 
@@ -410,9 +460,9 @@ update with the model. The decoder's sym_ready is random. The bench also
 counts the rotated y' values at -2048 or 2047 and compares the count with the
 model's.
 
-y never reaches the 12-bit limits. At orders 2 and 3 the rotated I and Q are
-at most 904, and at order 4 at most 1,006. y' does, for full-scale samples of
-alternating sign. At order 2 and mu = 255 g reaches 12,192, which is 2,873
-after the derotator at an eighth of a turn. Order 4 reaches 2,093 at mu =
-209, and order 3 stays at 1,682. The script therefore adds, at orders 2 and
-4, one such case for each quadrant of the phase.
+Neither y nor y' reaches the 12-bit limits. At orders 2 and 3 the rotated I
+and Q are at most 904, and at order 4 at most 1,006. The largest y' comes
+from full-scale samples of alternating sign at an eighth of a turn, and is
+1,443 at order 2 (mu = -128) and 1,683 at orders 3 and 4. The script adds, at
+every order, one such case for each quadrant of the phase, and the count of
+y' values at the limits must be zero.

@@ -4,6 +4,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 os.environ.setdefault("OMP_NUM_THREADS", "1")
 
 import filecmp
+import math
 import random
 import sys
 import tempfile
@@ -324,17 +325,103 @@ def farrow_exact_on_polynomials():
         bound = Fraction(order, 2)
         for _ in range(300):
             values = [generator.randint(-128, 127) for _ in offsets]
-            mu = generator.randrange(1 << datapath.MU_BITS)
+            _, mu = datapath.horner_point(0, generator.randrange(-128, 128), order)
             point = Fraction(mu, 1 << datapath.MU_BITS)
             y, dy = datapath.interpolate(values, mu, order)
             exact, slope = lagrange(values, offsets, point)
             expect(abs(y - scale * exact) <= bound, f"order {order} y at mu {mu}: {y} against {float(scale * exact)}")
             expect(abs(dy - scale * slope) <= bound, f"order {order} y' at mu {mu}: {dy} against {float(scale * slope)}")
-        for mu in (0, 128, 255):
+        for offset in (-128, -1, 0, 127):
+            _, mu = datapath.horner_point(0, offset, order)
             values = [generator.randint(-128, 127) for _ in offsets]
             y, _ = datapath.interpolate(values, mu, order)
             exact, _ = lagrange(values, offsets, Fraction(mu, 1 << datapath.MU_BITS))
             expect(abs(y - scale * exact) <= bound, f"order {order} at mu {mu}")
+
+
+# TIMING DETECTOR
+
+# Settling limits in samples, clean 448-symbol bursts
+SETTLING_LIMIT = {2: 0.0625, 3: 0.15, 4: 0.04}
+CLEAN_LENGTH = 448
+CLEAN_ROLLOFF = 0.35
+
+
+def raised_cosine(t, rolloff):
+    import numpy as np
+    import stimulus
+    x = t / 2.0
+    denominator = 1.0 - (2.0 * rolloff * x) ** 2
+    singular = np.abs(denominator) < 1e-9
+    shape = np.sinc(x) * np.cos(np.pi * rolloff * x) / np.where(singular, 1.0, denominator)
+    shape = np.where(singular, np.pi / 4.0 * np.sinc(1.0 / (2.0 * rolloff)), shape)
+    return np.where(np.abs(t) <= stimulus.PULSE_SPAN, shape, 0.0)
+
+
+def clean_burst(tau, modulation, theta, seed):
+    """Noise-free sample words and the exact soft symbols of one burst."""
+    import numpy as np
+    import stimulus
+    generator = np.random.default_rng(seed)
+    symbols = stimulus.random_symbols(generator, CLEAN_LENGTH, modulation, 0, 16)
+    centres = 2.0 * np.arange(CLEAN_LENGTH) + tau
+    times = np.arange(2 * CLEAN_LENGTH, dtype=float)[:, None] - centres[None, :]
+    signal = raised_cosine(times, CLEAN_ROLLOFF) @ symbols * np.exp(1j * theta)
+    words = stimulus.pack_words(stimulus.quantize(signal.real), stimulus.quantize(signal.imag))
+    peak = np.max(np.abs(symbols.real))
+    soft = [(round(datapath.SOFT_LEVEL * s.real / peak) & 0xFF)
+            | ((round(datapath.SOFT_LEVEL * s.imag / peak) & 0xFF) << 8) for s in symbols]
+    return words, soft
+
+
+def settling_point(words, soft, modulation, theta, order, timing):
+    """First timing, going from the truth the way the detector pushes, at
+    which the detector's sign turns or it reads zero."""
+    cos, sin = datapath.cordic_rotate(round(theta / (2 * math.pi) * 65536))
+
+    def detector(at):
+        result = datapath.run_pass(words, CLEAN_LENGTH, at, 0, cos, sin, order, pass_num=1, mod=modulation,
+                                   spacing=16, soft_words=soft, fill=CLEAN_LENGTH)
+        return result.sums.timing
+
+    start = detector(timing)
+    if start == 0:
+        return timing
+    step = 32 if start > 0 else -32
+    near = timing
+    while abs(near + step - timing) <= 1024:
+        value = detector(near + step)
+        if value == 0 or (value > 0) != (start > 0):
+            break
+        near += step
+    else:
+        return None
+    far = near + step
+    while abs(far - near) > 1:
+        middle = (near + far) // 2
+        value = detector(middle)
+        if value != 0 and (value > 0) == (start > 0):
+            near = middle
+        else:
+            far = middle
+    return far
+
+
+@check
+def timing_detector_zero():
+    worst = {}
+    for order in (2, 3, 4):
+        for step in range(16):
+            tau = step / 16
+            timing = round(tau * 1024)
+            for modulation, theta in ((1, 0.0), (0, math.pi / 4)):
+                words, soft = clean_burst(tau, modulation, theta, 40 + step)
+                settled = settling_point(words, soft, modulation, theta, order, timing)
+                offset = 1.0 if settled is None else abs(settled - timing) / 1024
+                worst[order] = max(worst.get(order, 0.0), offset)
+    print("     largest settling offsets " + ", ".join(f"order {order} {offset:.3f}" for order, offset in worst.items()))
+    for order, offset in worst.items():
+        expect(offset <= SETTLING_LIMIT[order], f"order {order} settles {offset:.3f} sample off, limit {SETTLING_LIMIT[order]}")
 
 
 # GENERATED CASES

@@ -74,8 +74,9 @@ def symbol_position(timing, rate, k):
 
 
 def split_position(position):
-    n = position >> POS_FRAC
-    mu = (position >> (POS_FRAC - MU_BITS)) & ((1 << MU_BITS) - 1)
+    """Nearest sample n and the signed offset mu from it, in -128 to 127."""
+    n = (position + (1 << (POS_FRAC - 1))) >> POS_FRAC
+    mu = signed(position >> (POS_FRAC - MU_BITS), MU_BITS)
     return n, mu
 
 
@@ -125,8 +126,16 @@ def window(words, length, top):
     return samples
 
 
-def taps(samples, n, order):
-    base = 2 + (n & 1)
+def horner_point(n, mu, order):
+    """Tap origin and Horner mu. The cubic has no centre tap, so it keeps the
+    sample below the point as its origin, with mu in 0 to 255."""
+    if order == 3 and mu < 0:
+        return n - 1, mu + (1 << MU_BITS)
+    return n, mu
+
+
+def taps(samples, n, origin, order):
+    base = 2 + (n & 1) + origin - n
     return [samples[base + offset] for offset in TAPS[order]]
 
 
@@ -165,9 +174,10 @@ def derotate(y_i, y_q, cos, sin, order):
 
 def symbol_value(samples, n, mu, cos, sin, order):
     """Derotated (I, Q, dI, dQ) of one symbol from its six window samples."""
-    values = taps(samples, n, order)
-    y_i, dy_i = interpolate([v[0] for v in values], mu, order)
-    y_q, dy_q = interpolate([v[1] for v in values], mu, order)
+    origin, point = horner_point(n, mu, order)
+    values = taps(samples, n, origin, order)
+    y_i, dy_i = interpolate([v[0] for v in values], point, order)
+    y_q, dy_q = interpolate([v[1] for v in values], point, order)
     out_i, out_q = derotate(y_i, y_q, cos, sin, order)
     der_i, der_q = derotate(dy_i, dy_q, cos, sin, order)
     return out_i, out_q, der_i, der_q

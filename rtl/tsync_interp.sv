@@ -8,8 +8,8 @@ module tsync_interp #(
 
     input  logic                   win_valid,
     input  logic [95:0]            win_word,     // words top-2, top-1, top from bit 0
-    input  logic                   win_odd,
-    input  logic [7:0]             win_mu,
+    input  logic                   win_odd,      // nearest sample odd
+    input  logic [7:0]             win_mu,       // signed offset from the nearest sample
     input  logic [7:0]             win_meta,
 
     output logic                   hor_valid,
@@ -26,14 +26,17 @@ module tsync_interp #(
 
     // One multiply-add of the Horner scheme. The coefficient enters above
     // the eight fractional bits of mu and the two of the accumulator, and the
-    // product is rounded half up.
+    // product is rounded half up. The cubic takes mu as unsigned, from the
+    // sample below the point.
     function automatic logic signed [HW-1:0] horner_step(
         input logic signed [HW-1:0] acc,
         input logic [7:0]           mu,
         input logic signed [CW+2:0] coef
     );
         logic signed [HW+9:0] sum;
-        sum = acc * $signed({1'b0, mu}) + ((HW+10)'(coef) <<< 10) + (HW+10)'(128);
+        logic signed [8:0]    factor;
+        factor = (N == 3) ? $signed({1'b0, mu}) : $signed({mu[7], mu});
+        sum = acc * factor + ((HW+10)'(coef) <<< 10) + (HW+10)'(128);
         return sum[HW+7:8];
     endfunction
 
@@ -52,6 +55,15 @@ module tsync_interp #(
         for (int t = 0; t <= N; t++) begin
             tap_i[t] = win_odd ? sample_i[TAP_BASE+t+1] : sample_i[TAP_BASE+t];
             tap_q[t] = win_odd ? sample_q[TAP_BASE+t+1] : sample_q[TAP_BASE+t];
+        end
+
+        // The cubic moves its taps one sample down for a point below the
+        // nearest sample.
+        if (N == 3 && win_mu[7]) begin
+            for (int t = 0; t <= N; t++) begin
+                tap_i[t] = win_odd ? sample_i[t+1] : sample_i[t];
+                tap_q[t] = win_odd ? sample_q[t+1] : sample_q[t];
+            end
         end
     end
 

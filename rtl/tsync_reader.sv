@@ -58,7 +58,7 @@ module tsync_reader (
     logic [1:0]         cur_pilot_sym;
     logic [5:0]         cur_pilot_sp;
     logic signed [7:0]  cur_rate;
-    logic signed [24:0] position;        // 2^-14 sample
+    logic signed [24:0] position;        // 2^-14 sample, half a sample ahead
     logic signed [10:0] last_word;
     logic [8:0]         symbol;
     logic [5:0]         pilot_count;
@@ -93,6 +93,13 @@ module tsync_reader (
 
     assign pass_ack = pass_req & ~running;
 
+    // The position is held half a sample ahead of the symbol, so that its
+    // integer part is the nearest sample and the step decision stays as short
+    // as with a truncated one.
+    logic signed [24:0] start_position;
+
+    assign start_position = (25'($signed(slot_timing[pass_slot])) <<< 4) + 25'sd8192;
+
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
@@ -118,8 +125,8 @@ module tsync_reader (
             cur_pilot_sym <= pass_pilot_sym;
             cur_pilot_sp <= pass_pilot_sp;
             cur_rate <= pass_rate;
-            position <= 25'($signed(slot_timing[pass_slot])) <<< 4;
-            last_word <= 11'($signed(slot_timing[pass_slot][15:11])) - 11'sd2;
+            position <= start_position;
+            last_word <= 11'($signed(start_position[24:15])) - 11'sd2;
             symbol <= '0;
             pilot_count <= '0;
         end else begin
@@ -180,7 +187,7 @@ module tsync_reader (
             issue_buf <= cur_buf;
             issue_symbol <= step_symbol;
             issue_odd <= position[14];
-            issue_mu <= position[13:6];
+            issue_mu <= {~position[13], position[12:6]};    // signed, from the nearest sample
             issue_meta <= {last, first, cur_num, cur_slot, cur_mod, pilot};
             issue_src <= pilot ? SRC_PILOT : soft_needed ? SRC_BUFFER : SRC_ZERO;
             issue_pilot_sym <= cur_pilot_sym;

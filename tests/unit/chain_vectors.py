@@ -26,10 +26,11 @@ def derivative_limits(words, length, timing, rate, cos, sin, order):
 
 def alternating_case(order, quadrant):
     """Full-scale samples of alternating sign at the mu of the largest y' and
-    an eighth of a turn into the quadrant, which drive y' beyond 12 bits."""
+    an eighth of a turn into the quadrant."""
     taps = len(dp.TAPS[order])
-    best = max((abs(dp.interpolate([(127, -128)[(i + start) % 2] for i in range(taps)], mu, order)[1]), mu)
-               for mu in range(256) for start in (0, 1))
+    best = max((abs(dp.interpolate([(127, -128)[(i + start) % 2] for i in range(taps)],
+                                   dp.horner_point(0, mu, order)[1], order)[1]), mu)
+               for mu in range(-128, 128) for start in (0, 1))
     timing = 4 * best[1]
     phase = 8192 + 16384 * quadrant
     return timing, phase
@@ -59,7 +60,7 @@ def main():
     amplitude = rng.choice([20, 60, 127])
     words = [sample_word(rng, amplitude) for _ in range(length)]
 
-    # SATURATION CASE
+    # LARGEST DERIVATIVE CASE
     if saturate:
         length = 448
         timing, phase = alternating_case(order, int(sys.argv[4]))
@@ -83,9 +84,6 @@ def main():
 
     saturated = (derivative_limits(words, length, slot.timing, rate, slot.cos, slot.sin, order)
                  + derivative_limits(words, length, after0.timing, rate, after0.cos, after0.sin, order))
-    if saturate and saturated == 0:
-        sys.exit(f"saturation case at order {order} reaches no limit")
-
     params = [length, timing & 0xffff, rate & 0xff, phase, mod, spacing, pilot_bits, gain_timing,
               gain_phase, fill, saturated]
     write_hex(out / "params.hex", params, 8)

@@ -28,13 +28,14 @@ for order in 2 3 4; do
     done
 done
 
-# DERIVATIVE SATURATION
-# Order 3 keeps y' within 12 bits for every input, so only orders 2 and 4 run.
-for order in 2 4; do
+# LARGEST DERIVATIVE
+# Every order keeps y' within 12 bits about the nearest sample, so the case
+# checks the Horner widths and that nothing reaches the derotator's limits.
+for order in 2 3 4; do
     for quadrant in 0 1 2 3; do
         python3 tests/unit/chain_vectors.py $out/saturate$order-$quadrant $order 1 $quadrant
         result=$(timeout 300 $out/order$order/Vtb_chain +vectors=$out/saturate$order-$quadrant | grep BENCH || true)
-        check "order $order saturation quadrant $quadrant" "$result"
+        check "order $order largest derivative quadrant $quadrant" "$result"
     done
 done
 

@@ -45,19 +45,6 @@ top_bench() {
     timeout 300 $out/$1/top/Vtsync_tb +test=limits +period_ns=8.333 > $out/$1/limits.log 2>&1 || true
 }
 
-# DERIVATIVE SATURATION
-# The positive limit wraps instead of saturating.
-fault derivative_wrap tsync_derot.sv "            return 12'sd2047;" "            return scaled[11:0];"
-d=$out/derivative_wrap
-verilator --binary --timing -Wno-fatal -Wno-WIDTH -GFARROW_ORDER=2 --top-module tb_chain -Mdir $d/chain -j $jobs \
-    tests/unit/tb_chain.sv $d/tsync_reader.sv $d/tsync_interp.sv $d/tsync_derot.sv $d/tsync_symq.sv \
-    $d/tsync_softmap.sv $d/tsync_em.sv $d/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v > $d/chain_build.log 2>&1
-python3 tests/unit/chain_vectors.py $d/vectors 2 1 1
-timeout 300 $d/chain/Vtb_chain +vectors=$d/vectors > $d/chain.log 2>&1 || true
-expect_failure "unit saturation case" $d/chain.log "derivative values at the limits"
-top_bench derivative_wrap
-expect_failure "test=limits, derivative wraps" $d/limits.log "record 7 (tag 67) pass 2"
-
 # BOTH SLOTS ASKING AT ONCE
 # A tie between the slots issues no pass.
 fault tie_stall tsync_sched.sv "    assign issue = !pass_req_q && candidate != 2'b00;" \
