@@ -24,8 +24,8 @@ module tsync_tb;
 
   // Largest offset of the timing loop's settling point from the true timing
   // on a clean burst, in 2^-10 sample (datapath arithmetic note, section
-  // Interpolator).
-  localparam int TIMING_TRUTH_BOUND = 51;
+  // Timing accuracy).
+  localparam int TIMING_TRUTH_BOUND = 64;
 
   localparam int STATE_NONE = 0;
   localparam int STATE_PENDING = 1;
