@@ -582,8 +582,8 @@ port changes.
 smp_ready is low from two chan_clk cycles after chan_rst_n falls until two
 cycles after it rises. desc_ready, llr_credit, sym_valid and est_valid are low
 from two core_clk cycles after core_rst_n falls until two cycles after it
-rises. A transfer accepted in the two cycles before a reset acts is lost with
-the rest of that domain's state. The first transfer after a reset ends can
+rises. A transfer accepted in the two cycles before a reset acts may be lost
+with the rest of that domain's state. The first transfer after a reset ends can
 come in the first cycle in which the ready is high again.
 
 The writer is not in reset during a core reset alone, so smp_ready stays high

@@ -226,7 +226,7 @@ Clock domain crossings
   edges.
 
 Every crossing path is bounded by set_max_delay with -ignore_clock_latency at
-one period of the faster clock and has no hold check, because the receiving
+one period of the receiving clock and has no hold check, because the receiving
 side samples it only through a synchronizer or after one.
 
 Resets
