@@ -609,17 +609,17 @@ def reset_fill():
     qpsk = CarrierConfig(0, 1, 8, 12)
 
     # Core resets with the stream running, drawn apart from the rest so that
-    # the later bursts keep their data. A long reset has three whole bursts
-    # filled inside it. Then one burst takes its last word at each chan_clk
+    # the later bursts keep their data. A long reset has four whole bursts
+    # filled inside it, one in every buffer. Then one burst takes its last word at each chan_clk
     # edge from the first after the fall of core_rst_n to the third after its
     # rise. Every one of them is kept and pairs after its reset.
     sweep_rng, scenario.rng = scenario.rng, np.random.default_rng(708)
     scenario.config(2, GlobalConfig(1, 4, 1), CarrierConfig())
     scenario.mark(KIND_CORE | MARK_LONG)
-    for tag in range(100, 103):
+    for tag in range(100, 104):
         scenario.burst(tag, 2, 40)
     for edge in range(1, 12):
-        scenario.burst(102 + edge, 2, 64, cut=(2 + 64 - edge, KIND_CORE | MARK_PLACED))
+        scenario.burst(103 + edge, 2, 64, cut=(2 + 64 - edge, KIND_CORE | MARK_PLACED))
     scenario.rng = sweep_rng
 
     tag = 150
