@@ -328,7 +328,8 @@ other slot's pass goes on.
   2^17 - 1, counting v shifts.
 - Vectoring CORDIC on (R, J): if R is negative, negate both and start z at
   32768, else at 0. For i = 0 to 14, if the y value is not negative,
-  x += y >> i, y -= x >> i, z += A_i, else the opposite signs. z is the
+  x += y >> i, y -= x >> i, z += A_i, else the opposite signs, where x and
+  y both step from their values before the step. z is the
   angle theta (16 bits, 2 pi/65536) and x the magnitude times the CORDIC gain.
 - Correlation magnitude: min(32767, (x << v) >> 13).
 - Phase: phase + (theta >> gp), modulo 2^16, gp being the phase gain.
@@ -337,9 +338,10 @@ other slot's pass goes on.
   8191.
 - Cosine and sine of the new phase by a rotating CORDIC: x = 53063 and z =
   phase, or x = -53063 and z = phase - 32768 when the phase lies in the second
-  or third quadrant. For i = 0 to 14, if z is not negative, x -= y >> i,
-  y += x >> i, z -= A_i, else the opposite signs. C = (x + 2) >> 2 and
-  S = (y + 2) >> 2.
+  or third quadrant (phase bits 15:14 of 01 or 10). For i = 0 to 14, if z is
+  not negative, x -= y >> i, y += x >> i, z -= A_i, else the opposite signs,
+  where x and y both step from their values before the step.
+  C = (x + 2) >> 2 and S = (y + 2) >> 2.
 
 The arctangent steps A_0 to A_14 are 8192, 4836, 2555, 1297, 651, 326, 163,
 81, 41, 20, 10, 5, 3, 1 and 1, and the CORDIC runs on 20-bit x and y.
@@ -432,9 +434,10 @@ and edge 0 is the SRAM read clock edge.
      - u_em
      - correlation products, then accumulators
 
-At order 3 sym_valid rises with edge 9, which is ten cycles counting the read
-cycle, against a limit of 13. Order 4 takes eleven and order 2 nine. The two
-priming reads come before the first symbol's read and are not counted.
+Counted from the read of a symbol's own sample word, sym_valid rises nine
+cycles later at order 2, ten at order 3 and eleven at order 4. The symbol
+latency of the interface counts from the pass's first read, two priming
+reads earlier, and is therefore 11, 12 and 13 cycles.
 
 Pass handshake
 --------------

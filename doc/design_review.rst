@@ -48,7 +48,7 @@ verification plan.
      - high
      - Buffer ownership belongs to core_rst_n, the chan half through a
        synchronized copy. chan_rst_n alone abandons only the burst being
-       filled.
+       filled and the bursts kept through a core reset.
      - test=reset_chan, test=reset_core, test=reset_both, each with an access
        in the first cycle after the reset ends
    * - DR-5
@@ -109,9 +109,13 @@ verification plan.
      - The first outline gave 54.5% in the reduced revision, with the reduced
        height rounded apart from the strip.
      - medium
-     - Outline derived by formula with a stated core margin; strip and macro
-       move are 0.1H on the grid.
-     - floorplan check in CI; utilization check on the reduced revision
+     - Outline derived by formula with a stated core margin. The strip is
+       rounded up to whole rows (33 rows, 124.74 um, against one tenth of the
+       base die's height, 122.472 um), and the north macros move with the
+       edge.
+     - floorplan check in CI, which holds the reduced edge within one row
+       south of nine tenths of the base height; utilization check on the
+       reduced revision
    * - DR-13
      - An estimate has no start marker. A core reset after the hub controller
        took its first word leaves the controller one word out of step for

@@ -393,8 +393,10 @@ low until it sees sym_valid. The scaling of I and Q is given in the plan's
 arithmetic section. Passes of slots A and B follow each other in any order
 the scheduler chooses; symbols of two passes never mix.
 
-With sym_ready high and no other pass waiting, the first symbol of a pass
-leaves at most 13 core_clk cycles after the sample buffer is read for it.
+With sym_ready high and no other pass waiting, sym_valid rises with the
+first symbol of a pass 11 core_clk cycles after the pass's first read of
+the sample buffer, its two priming reads included (12 at FARROW_ORDER 3,
+13 at 4). The limit is 13 cycles.
 
 Bit 31 is 1 on every symbol of the burst's last pass, whose pass number
 equals the burst's pass count, and 0 on the symbols of every earlier pass.

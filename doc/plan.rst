@@ -123,12 +123,13 @@ place in the queue when it leaves. u_symq is bypassed when empty.
    * - 6 + N
      - symbol output register, u_symq bypass
 
-With the parabolic filter that the design uses (N = 2) a symbol is at the
-port nine cycles after its sample-buffer read; the cubic filter takes ten
-and the quartic eleven. The decoder's input buffering fixes the limit at 13
-cycles, so at least two cycles stay free for a stage that does not fit
-8.333 ns at the slow corner. The cycle table as built is in the datapath
-arithmetic note.
+The table counts from the read of a symbol's own sample word. The symbol
+latency of the interface counts from the pass's first read, two priming
+reads earlier, so it is 11 cycles with the parabolic filter that the
+design uses (N = 2), 12 with the cubic and 13 with the quartic. The
+decoder's input buffering fixes the limit at 13 cycles, so two cycles stay
+free at order 2 for a stage that does not fit 8.333 ns at the slow corner.
+The cycle table as built is in the datapath arithmetic note.
 
 A pass takes the burst's length in symbol cycles, plus two or three priming
 reads and the occasional slip cycle of the timing accumulator, plus the
@@ -735,10 +736,53 @@ reduced_130, in mW): clock tree 5.56, 5.28, 6.46, 8.00; registers 10.56,
   in signoff/pending with its best figure and cause, and the release goes
   on from the best routed databases.
 - Release. The four revisions keep their names, limits files and goals and
-  get new GDS. Releases 1.0 and 1.1 rebuild byte for byte, and releases
-  2.0 and 3.0 stay buildable from commit bb9345a. ``make signoff`` on main
-  builds all eight revisions within about 4.5 hours and ends with exit 0
-  when nothing is missed.
+  get new GDS. Releases 1.0 and 1.1 rebuild byte for byte from the same
+  commit, and releases 2.0 and 3.0 stay buildable from commit bb9345a.
+
+Repairs: release 4.0
+--------------------
+
+Release 4.0 repairs two faults of the RTL and two of the layout in every
+revision that it delivers: base_lp, reduced_lp, base_130 and reduced_130.
+Every earlier release carries both RTL faults.
+
+- Bursts that end in a core reset. The writer keeps taking samples through
+  a core reset alone, but the burst whose last word came while the
+  ownership reset was asserted never flipped its fill toggle and lost its
+  sidecar, and its buffer was filled again. The writer now holds a full
+  flag per buffer on chan_rst_n, and the sidecars have no reset (see
+  Resets). Up to four bursts are kept, and the header rule holds the port
+  off after that. The ports and the reset lengths stay as they are.
+- The interpolator's evaluation point. At orders 2 and 4 the taps were
+  taken from the sample below the position, with mu in [0, 1), so near
+  mu = 1 the derivative was a one-sided difference and the timing loop
+  settled up to a quarter sample late on a clean burst. These orders are
+  now evaluated about the nearest sample, with mu signed in [-1/2, 1/2).
+  The reader's position register carries the half-sample offset, so the
+  read sequence, the window and the latency are unchanged. The cubic,
+  whose four taps already straddle its interval, keeps the sample below.
+  The arithmetic note gives each order's limit on the loop's settling
+  point, and the bench holds order 2 to it.
+- The north strip. The outline rounds the strip up to whole rows, 33 rows
+  (124.74 um) against one tenth of the base height (122.472 um), so the
+  reduced die is 2,449.44 x 1,099.98 um and no part of the block reaches
+  into the strip. The north macros and pins move south with the edge, and
+  the floorplan check holds the edge within one row south of nine tenths
+  of the base die's height.
+- Hold buffers. Both outlines repair hold by class, 0.1 ns and 0.2 ns at
+  the SRAM inputs and the ports, so the reduced outline no longer keeps
+  about 3,000 hold buffers for its utilization. Its utilization is what
+  the netlist gives. If that falls outside 55% within one point it is a
+  listed miss, and no cell is added.
+- Sources. The final-pass flag and the soft-buffer writes are part of the
+  RTL, bench, model and case files, so every delivered revision and every
+  check reads the same sources. The revisions of releases 1.0 and 1.1 are
+  no longer built, and the ECO scripts and patches in ``eco/`` run at
+  commit c345d10.
+- The four revisions keep their names, configurations and power goals, and
+  the limits files carry the die-area minimum of the new reduced outline
+  (2,690,000 um2). Throughput and latency must stay within the
+  requirements, and the figures are given again where they move.
 
 Levels
 ------

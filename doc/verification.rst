@@ -10,12 +10,10 @@ estimate word against them. The design stands once, as ``dut``, with its
 parameters at their defaults and scan_in held at 0. scan_en and test_mode are
 0 except at the start of test=limits.
 
-This note describes the bench of release 1.1, with the final-pass flag of
-symbol bit 31. Release 1.0's bench, model and cases stay in tb/, model/ and
-tests/ as they were. The bench, model and unit bench changes of release 1.1
-are in eco/final_pass.patch, which make applies to a copy of them in
-build/eco1/src, where the case files are made again from the patched model.
-The ECO revisions' sign-off runs the bench from that copy.
+The bench, the model and the case files are those of the delivered design,
+with the final-pass flag of symbol bit 31 and the soft buffers left
+unwritten in a burst's final pass. Every revision's sign-off runs this
+bench, the grade's at its own core_clk period.
 
 Each run is one plusargs entry. The sign-off command builds the bench in
 Verilator and adds ``+period_ns`` with the core_clk period, which the bench
@@ -235,8 +233,8 @@ Runs
        negative coarse timing and at extreme rate settings. One 448-symbol
        pass gets 70 extra beats, so the mapper's beat index stops at its top,
        and another ends on its first beat. Four bursts of full-scale samples
-       of alternating sign saturate y' after the derotator at both limits of
-       I' and Q'. Descriptors are timed against the LLRs of the other slot.
+       of alternating sign drive y' after the derotator to its largest
+       values. Descriptors are timed against the LLRs of the other slot.
        The pass count changes from 1 to 8 and from 8 to 3 between bursts,
        and passes of both slots interleave with different pass counts. The
        run fails when it made fewer than eight test-mode checks, timed fewer
@@ -430,8 +428,7 @@ only once the previous one has been read.
 
 ``tests/unit/selftest.sh`` puts one fault into a copy of the RTL for each
 directed test and fails unless the test then fails with the expected message.
-The faults are a derotator whose positive limit wraps (saturation case and
-test=limits), a scheduler that issues no pass when both slots ask
+The faults are a scheduler that issues no pass when both slots ask
 (scheduler bench and test=limits), reset bridges that ignore test_mode
 (test=limits), and final-pass flags swapped between the slots (scheduler
 bench and test=limits).
@@ -483,12 +480,13 @@ test. Otherwise the rule that excludes it is named.
      - The same rules keep the rotated I and Q within 904, or 1,006 at
        FARROW_ORDER 4, against the limit of 2,047.
    * - y' after the derotator saturated at 12 bits
-     - reachable
-     - Full-scale samples of alternating sign give 2,873 after the derotator
-       at mu = 255 and an eighth of a turn, at FARROW_ORDER 2. Covered by
-       the saturation cases of tb_chain at orders 2 and 4 and by the four
-       bursts of tags 67 to 70 in test=limits, which put 252 values at the
-       limits. Order 3 never saturates.
+     - ruled out
+     - Datapath arithmetic note, section Verification. With mu within a
+       half sample of the centre tap, 8-bit samples give y' of at most
+       1,443 at FARROW_ORDER 2 and 1,683 at orders 3 and 4 after the
+       derotator, against the limit of 2,047. The full-scale case of
+       tb_chain at each order checks that no value reaches the limits, and
+       tags 67 to 70 of test=limits give the largest values.
    * - test_mode at 1, with the reset bypass
      - reachable
      - test=limits starts in test mode and makes eight port checks with
@@ -717,12 +715,6 @@ The directed tests of the list above were seen to fail with
    * - Fault
      - Test
      - First error
-   * - positive limit of the derotator wraps
-     - tb_chain, saturation case
-     - MISMATCH 0 derivative values at the limits, model 448
-   * - positive limit of the derotator wraps
-     - test=limits
-     - record 7 (tag 67) pass 2 symbol 0: sym_data 490b91bd, model 4900600e
    * - no pass issued when both slots ask
      - tb_sched
      - 2 of the two passes not issued within 200 cycles after both slots
