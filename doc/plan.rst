@@ -759,7 +759,9 @@ Every earlier release carries both RTL faults.
   settled up to a quarter sample late on a clean burst. These orders are
   now evaluated about the nearest sample, with mu signed in [-1/2, 1/2).
   The reader's position register carries the half-sample offset, so the
-  read sequence, the window and the latency are unchanged. The cubic,
+  words read follow the nearest sample (one word later than before where
+  the position lies in the upper half of a sample of odd index), while
+  the read logic, the window and the latency stay as they were. The cubic,
   whose four taps already straddle its interval, keeps the sample below.
   The arithmetic note gives each order's limit on the loop's settling
   point, and the bench holds order 2 to it.
@@ -769,11 +771,23 @@ Every earlier release carries both RTL faults.
   into the strip. The north macros and pins move south with the edge, and
   the floorplan check holds the edge within one row south of nine tenths
   of the base die's height.
-- Hold buffers. Both outlines repair hold by class, 0.1 ns and 0.2 ns at
-  the SRAM inputs and the ports, so the reduced outline no longer keeps
-  about 3,000 hold buffers for its utilization. Its utilization is what
-  the netlist gives. If that falls outside 55% within one point it is a
-  listed miss, and no cell is added.
+- Hold buffers. Both outlines repair hold by class, so the reduced outline
+  no longer keeps about 3,000 hold buffers for its utilization:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Class of hold check
+       - Margin past the check
+     * - SRAM data, address and enable inputs
+       - 0.2 ns
+     * - input and output ports
+       - 0.2 ns
+     * - register to register, scan shift, clock-gate enables
+       - 0.1 ns
+
+  Its utilization is what the netlist gives. If that falls outside 55%
+  within one point it is a listed miss, and no cell is added.
 - Sources. The final-pass flag and the soft-buffer writes are part of the
   RTL, bench, model and case files, so every delivered revision and every
   check reads the same sources. The revisions of releases 1.0 and 1.1 are
