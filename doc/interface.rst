@@ -575,8 +575,9 @@ port changes.
      - 4 chan_clk cycles (41.7 ns)
    * - core_rst_n
      - the core domain and, through a synchronized copy, the buffer ownership
-       in the chan domain: every burst handed to the core and not yet
-       estimated is dropped without an estimate, and its buffer is free again
+       in the chan domain: every burst handed to the core whose estimate has
+       not been taken in full is dropped without an estimate, and its buffer
+       is free again
      - the writer's parser, the burst being filled and every burst that ends
        during the reset, which is kept and estimated
      - 8 chan_clk cycles (83.3 ns)
@@ -590,14 +591,25 @@ come in the first cycle in which the ready is high again.
 
 The writer is not in reset during a core reset alone, so smp_ready stays high
 and bursts keep arriving. A burst whose last payload word is taken at the
-first rising edge of chan_clk after core_rst_n falls, or later, is kept. Its
-buffer stays held until the reset ends and is then handed to the core, where
-the burst pairs with its descriptor and is estimated like any other. A burst
-whose last payload word was taken earlier counts as handed to the core, and is
-dropped unless it was already estimated. Up to four bursts can be kept. After
-that, the header of the next burst holds smp_ready low until a buffer is
-released. A chan_rst_n that comes while a burst is kept abandons that burst,
-so its descriptor is later dropped with status 2.
+second rising edge of chan_clk after core_rst_n falls, or later, is kept. One
+whose last word is taken at the first edge is kept as well, unless core_rst_n
+falls too close to that edge for the synchronizer to take it there. That burst
+is then treated as one that ended before the fall. A burst whose last payload
+word was taken before the fall counts as handed to the core, and is dropped
+unless the last word of its estimate was taken.
+
+The buffers of kept bursts stay held until the reset ends. The kept bursts are
+then handed to the core in the order in which they were filled, and each pairs
+with its descriptor and is estimated like any other burst. Because the core
+reset empties the descriptor queue, a kept burst pairs only with a descriptor
+accepted after the reset ends. A descriptor accepted before the reset is lost,
+and its kept burst is then dropped with status 1 when a later descriptor
+arrives, unless the descriptor is sent again.
+
+Up to four bursts can be kept. After that, the header of the next burst holds
+smp_ready low until a buffer is released. A chan_rst_n that comes while a
+burst is kept abandons that burst, so its descriptor is later dropped with
+status 2.
 
 A reset that falls in the middle of an estimate cuts it short; the next
 estimate starts again with a first word. A reset in the middle of a pass

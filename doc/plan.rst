@@ -256,12 +256,30 @@ A burst that ends during a core reset must not be lost, because the writer
 keeps taking samples through it. The writer therefore holds a full flag per
 buffer, on chan_rst_n. It is set with the last payload word and cleared once
 the fill toggle shows the buffer as the core's. A full buffer is never free to
-the writer, and its toggle flips as soon as the ownership reset is released. A
-flip that the ownership reset wipes in the cycle it is made leaves the flag
-set, so it is made again. The sidecars have no reset, so that the ownership
-reset cannot clear a kept burst. They load the parser's registers while that
-reset is asserted and their buffer is not full, which leaves them known after
-reset.
+the writer. A flip that the ownership reset wipes in the cycle it is made
+leaves the flag set, so it is made again. The sidecars have no reset, so that
+the ownership reset cannot clear a kept burst. They load the parser's
+registers while that reset is asserted and their buffer is not full, which
+leaves them known after reset.
+
+Kept bursts must reach the core in the order in which they were filled. The
+core synchronizes each fill toggle in two stages and takes flips seen in the
+same cycle by buffer index, so flips that arrive together could be reordered.
+The writer therefore keeps the fill order in a queue of four buffer indices,
+on chan_rst_n, which is pushed with the last payload word:
+
+- Only the buffer at the head of the queue may flip its toggle.
+- The head is popped in the cycle after its full flag clears, so the next
+  head flips three chan_clk cycles (31.3 ns) after it at the earliest.
+- Three cycles cover the two core_clk periods (16.7 ns) that a flip can take
+  to be captured plus the crossing bound of one core_clk period (8.3 ns).
+  Two cycles (20.8 ns) would not cover both.
+
+After a core reset the oldest kept burst flips its toggle at the first
+chan_clk edge after the ownership reset is released, and the others follow
+in fill order. In normal operation the queue holds only the burst just
+filled, so its toggle still flips one cycle after the last payload word. A
+chan_rst_n empties the queue together with the flags.
 
 The minimum low time of chan_rst_n is 4 chan_clk cycles (41.7 ns): two
 cycles for the bridge to see it and two to hold it. That of core_rst_n is

@@ -392,13 +392,50 @@ module tsync_writer (
     assign sbuf_waddr = waddr_q;
     assign sbuf_wdata = wdata_q;
 
+    // FILL ORDER
+
+    // Kept bursts are handed over oldest first, because the core takes flips
+    // seen in one cycle by buffer index. Only the head may flip, and it is
+    // popped the cycle after its flag clears, so flips come three chan_clk
+    // cycles apart. Two would not cover two core_clk periods plus the skew
+    // that the crossing constraint allows.
+    logic [1:0] order_q [4];
+    logic [1:0] order_write_q;
+    logic [1:0] order_read_q;
+    logic [1:0] order_head;
+    logic       order_pop;
+
+    assign order_head = order_q[order_read_q];
+
+    // equal pointers with a flag set mean four entries
+    assign order_pop = (order_write_q != order_read_q || full_q != 4'd0) && !full_q[order_head];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 4; index++) begin
+                order_q[index] <= 2'd0;
+            end
+            order_write_q <= 2'd0;
+            order_read_q <= 2'd0;
+        end else begin
+            if (last_word) begin
+                order_q[order_write_q] <= current_buf;
+                order_write_q <= order_write_q + 2'd1;
+            end
+            if (order_pop) begin
+                order_read_q <= order_read_q + 2'd1;
+            end
+        end
+    end
+
     // SIDECARS AND FILL TOGGLES
 
     // full_q is set with the last payload word, and the toggle flips in the
-    // next cycle together with the last SRAM write. The flag clears only once
-    // the toggle shows the buffer as the core's, and core_rst_n leaves it
-    // alone, so a burst that ends in that reset, or whose flip the reset
-    // wipes, is handed over when the reset ends.
+    // next cycle together with the last SRAM write, unless an older kept
+    // burst waits. The flag clears only once the toggle shows the buffer as
+    // the core's, and core_rst_n leaves it alone, so a burst that ends in
+    // that reset, or whose flip the reset wipes, is handed over when the
+    // reset ends.
     for (genvar buffer = 0; buffer < 4; buffer++) begin : g_sidecar
         logic        finish;
         logic        handed;
@@ -424,7 +461,7 @@ module tsync_writer (
         always_ff @(posedge clk or negedge own_rst_n) begin
             if (!own_rst_n) begin
                 fill_toggle_q[buffer] <= 1'b0;
-            end else if (full_q[buffer] && !handed) begin
+            end else if (full_q[buffer] && !handed && order_head == 2'(buffer)) begin
                 fill_toggle_q[buffer] <= !fill_toggle_q[buffer];
             end
         end
