@@ -125,9 +125,10 @@ Checks
        descriptor's timing. The bound is the settling offset that the
        datapath arithmetic note gives in section Interpolator.
      - Estimates
-   * - Every record that a placed or long core reset would remove has been
-       estimated before that reset falls. Such a record is a burst kept
-       through the previous core reset, or its descriptor.
+   * - Every record that a placed or long core reset would remove, other
+       than at a held mark, has been estimated before that reset falls.
+       Such a record is a burst kept through the previous core reset, or its
+       descriptor.
      - Resets
    * - desc_ready, llr_credit, sym_valid and est_valid are low from the third
        core_clk edge after core_rst_n falls until the second edge after it
@@ -261,7 +262,14 @@ Runs
    * - test=reset_fill
      - reset_fill
      - First a core reset held low for 600 core_clk cycles, during which
-       three 40-word bursts are sent whole, and then eleven core resets at
+       four 40-word bursts are sent whole, one into each buffer. Then four
+       held segments of 40-word bursts, each ended by a core reset of 600
+       cycles that falls 20 words into a payload while the core holds the
+       other three buffers. That burst and three whole ones after
+       it are kept. Their descriptors follow the reset in fill order, and
+       each must give its status-0 estimate. The kept bursts start in buffer
+       0, 1, 2 and 3 in turn, so the last three segments fill them out of
+       index order. Then eleven core resets at
        their minimum length with the stream running, each placing the last
        word of a 64-word burst at one chan_clk edge, from the first edge
        after the fall to the third after the rise. These bursts have a pass
@@ -323,8 +331,9 @@ same time. A core reset alone leaves the writer's parser and the burst being
 filled, so the stream driver resumes as core_rst_n falls and sends words
 during the reset, up to the next mark.
 
-Two kinds of core mark are placed on the running stream. Both first wait
-until every record that their reset would remove has been estimated.
+Three kinds of core mark are placed on the running stream. Placed and long
+marks first wait until every record that their reset would remove has been
+estimated.
 
 - A placed mark holds the stream at the start of its burst's packet. The
   stream then runs without a gap, and core_rst_n falls 0.4 to 9.4 ns after
@@ -332,7 +341,24 @@ until every record that their reset would remove has been estimated.
   chan_clk edges after the fall, where n is the number of its words from
   word i on.
 - A long mark holds core_rst_n low for 600 core_clk cycles while the stream
-  runs, and the bursts sent in that time must be filled whole inside it. The triggers are:
+  runs, and the bursts sent in that time must be filled whole inside it.
+- A held mark is placed and long. It holds the stream at the start of its
+  segment until every earlier record has its estimate, and then holds
+  est_ready low. Each time the writer holds a first payload word with every
+  buffer full, one estimate is let out, r times (bits 7:5 of the kind).
+  core_rst_n then falls as at a placed mark, and the records that it removes
+  are not awaited.
+
+In a held segment the bench follows the buffer of each burst from the ports.
+The interface leaves open which free buffer the writer takes, and the bench
+assumes the lowest. Only the first four bursts of a segment and the three
+whole bursts kept through its reset rest on that rule, because every other
+burst waits with all buffers full and takes the one just released. The bench
+prints the buffers of each kept sequence. The run fails unless four kept
+bursts follow every held reset, the four sequences start in different
+buffers and three of them are out of index order.
+
+The triggers are:
 
 - mid-pass, at symbol 20, 70 or 120 of a pass,
 - 0 to 7 chan_clk edges after the last word of a burst was taken, where the
@@ -356,7 +382,8 @@ handshake, a cut burst and a mid-pass reset for test=reset_chan, a fill
 handshake and a mid-pass reset for test=reset_core, a cut estimate for
 test=est_resync, a reset inside an LLR pass for test=llr_reset, and for
 test=reset_fill 24 fill handshakes, three resets with every buffer held,
-eleven placed last words and every burst of a long reset filled inside it).
+eleven placed last words, every burst of a long reset filled inside it and
+the kept sequences above).
 
 After a core reset, descriptors before the mark that the block had not taken
 are skipped. Records that the mark removes lose their estimate unless it was

@@ -27,6 +27,8 @@ KIND_BOTH = 3
 KIND_RESETS = 3
 MARK_PLACED = 4  # core reset falls as word i - 1 is taken, with the stream running
 MARK_LONG = 8  # core reset held low while the stream runs on
+MARK_HELD = 16  # buffers held by the core when a placed core reset falls
+RELEASES_SHIFT = 5  # estimates let out in a held segment, bits 7:5 of the kind
 OUTCOME_ESTIMATED = 0
 OUTCOME_BURST_DROPPED = 1
 OUTCOME_DESC_DROPPED = 2
@@ -603,6 +605,31 @@ def limits():
     return scenario
 
 
+# Four segments, each from an idle block with est_ready held low. Bursts 1 to
+# 4 fill every buffer, and each later burst finds its header held until the
+# bench lets one estimate out, so it takes exactly the buffer just released.
+# After r releases the burst being filled sits in the buffer of burst r while
+# bursts r + 1 to r + 3 hold the other three, and a long core reset falls in
+# its payload. It and three whole bursts after it are kept, and they fill the
+# four buffers starting from the buffer of burst r. With the lowest free
+# buffer taken from an idle block that is buffer r - 1, so the kept bursts
+# are out of index order for r = 2 to 4 and in order for r = 1.
+def kept_out_of_order(scenario):
+    outer_rng, scenario.rng = scenario.rng, np.random.default_rng(709)
+    tag = 218
+    for releases in range(1, 5):
+        for _ in range(3 + releases):
+            scenario.burst(tag, 2, 40)
+            tag += 1
+        kind = KIND_CORE | MARK_PLACED | MARK_LONG | MARK_HELD | releases << RELEASES_SHIFT
+        scenario.burst(tag, 2, 40, cut=(2 + 20, kind))
+        tag += 1
+        for _ in range(3):
+            scenario.burst(tag, 2, 40)
+            tag += 1
+    scenario.rng = outer_rng
+
+
 def reset_fill():
     scenario = Scenario("reset_fill", 707, ["reset_fill"])
     short = GlobalConfig(2, 4, 1)
@@ -610,14 +637,17 @@ def reset_fill():
 
     # Core resets with the stream running, drawn apart from the rest so that
     # the later bursts keep their data. A long reset has four whole bursts
-    # filled inside it, one in every buffer. Then one burst takes its last word at each chan_clk
-    # edge from the first after the fall of core_rst_n to the third after its
-    # rise. Every one of them is kept and pairs after its reset.
+    # filled inside it, one in every buffer. Four long resets follow that
+    # keep bursts out of fill order by index. Then one burst takes its last
+    # word at each chan_clk edge from the first after the fall of core_rst_n
+    # to the third after its rise. Every one of them is kept and pairs after
+    # its reset.
     sweep_rng, scenario.rng = scenario.rng, np.random.default_rng(708)
     scenario.config(2, GlobalConfig(1, 4, 1), CarrierConfig())
     scenario.mark(KIND_CORE | MARK_LONG)
     for tag in range(100, 104):
         scenario.burst(tag, 2, 40)
+    kept_out_of_order(scenario)
     for edge in range(1, 12):
         scenario.burst(103 + edge, 2, 64, cut=(2 + 64 - edge, KIND_CORE | MARK_PLACED))
     scenario.rng = sweep_rng

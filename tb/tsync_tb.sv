@@ -541,19 +541,27 @@ module tsync_tb;
   bit   est_hold = 1'b0;
   int   est_hold_left = 0;
   int   est_words_seen = 0;
+  bit   est_gated = 1'b0;           // est_ready only while fewer than est_granted words are taken
+  int   est_granted = 0;
+  int   est_words_taken = 0;
 
   assign #(HOLD_NS) est_ready = est_ready_reg;
 
   always @(posedge core_clk) begin
     int words;
+    int taken;
     words = est_words_seen;
-    if (est_valid === 1'b1 && est_ready === 1'b1)
+    taken = est_words_taken;
+    if (est_valid === 1'b1 && est_ready === 1'b1) begin
       words = est_data[31] ? 1 : words + 1;
+      taken++;
+    end
     est_words_seen <= words;
+    est_words_taken <= taken;
     if (est_stop_after > 0 && words == est_stop_after && est_valid === 1'b1 && est_ready === 1'b1)
       est_hold <= 1'b1;
 
-    if (est_hold || (est_stop_after > 0 && words == est_stop_after)) begin
+    if (est_hold || (est_stop_after > 0 && words == est_stop_after) || (est_gated && taken >= est_granted)) begin
       est_ready_reg <= 1'b0;
     end else if (est_mode == 1) begin
       if (est_hold_left > 0) begin
@@ -990,6 +998,7 @@ module tsync_tb;
       return;
     end
     record_state[found] = STATE_MATCHED;
+    order_release(found);
     if (form_equal(found, 0)) begin
       estimates_matched++;
     end else if (record_alt_ok[found] && form_word(found, 2, 0)[31] && form_equal(found, 2)) begin
@@ -1104,6 +1113,14 @@ module tsync_tb;
     return mark_mem[m][43];
   endfunction
 
+  function automatic bit mark_held(input int m);
+    return mark_mem[m][44];
+  endfunction
+
+  function automatic int mark_releases(input int m);
+    return int'(mark_mem[m][47:45]);
+  endfunction
+
   function automatic int mark_desc(input int m);
     return int'(mark_mem[m][39:24]);
   endfunction
@@ -1127,9 +1144,26 @@ module tsync_tb;
     return 0;
   endfunction
 
-  // A placed mark holds the stream at the start of its burst's packet.
+  function automatic int fill_start(input int m);
+    return packet_start(mark_stream(m) - 1);
+  endfunction
+
+  // A held mark starts with 3 + r bursts before the one it cuts.
+  function automatic int held_start(input int m);
+    int first;
+    first = int'(stream_mem[mark_stream(m) - 1][47:32]) - 3 - mark_releases(m);
+    for (int n = fill_start(m); n >= 0; n--)
+      if (stream_mem[n][31:0] == SYNC_WORD && int'(stream_mem[n][47:32]) == first)
+        return n;
+    return 0;
+  endfunction
+
+  // A placed mark holds the stream at the start of its burst's packet, a
+  // held mark at the start of its segment.
   function automatic int mark_hold(input int m);
-    return mark_placed(m) ? packet_start(mark_stream(m) - 1) : mark_stream(m);
+    if (mark_held(m))
+      return held_start(m);
+    return mark_placed(m) ? fill_start(m) : mark_stream(m);
   endfunction
 
   // Returns the ordinal of the burst packet that ends exactly at word index, else -1.
@@ -1363,6 +1397,9 @@ module tsync_tb;
         if (placed_total < 11 || placed_hits != placed_total || long_total == 0 || long_whole != long_expected)
           fail($sformatf("reset_fill placed %0d of %0d last words, and filled %0d of %0d bursts inside %0d long resets",
                          placed_hits, placed_total, long_whole, long_expected, long_total));
+        if (order_resets != held_marks() || order_resets < 4 || order_firsts != 15 || order_out < 3)
+          fail($sformatf("reset_fill kept bursts out of index order at %0d of %0d resets with held buffers, started in buffers %b",
+                         order_out, order_resets, order_firsts[3:0]));
       end
       "est_resync":
         if (estimates_cut == 0)
@@ -1399,6 +1436,14 @@ module tsync_tb;
   int long_expected = 0;
   real core_fall_time = 0.0;
 
+  function automatic int held_marks();
+    int count;
+    count = 0;
+    for (int m = 0; m < mark_count; m++)
+      count += int'(mark_held(m));
+    return count;
+  endfunction
+
   function automatic int removable_pending(input int number);
     int count;
     count = 0;
@@ -1430,16 +1475,179 @@ module tsync_tb;
       if (record_state[r] == STATE_PENDING && record_removable(r) == m + 1)
         fail($sformatf("record %0d (tag %0d), due after core reset %0d, has no estimate after %0d cycles",
                        r, record_tag(r), m, TRIGGER_TIMEOUT));
-    if (mark_placed(m)) begin
-      stream_limit = m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
-      do begin
-        @(posedge chan_clk);
-        #(0.01);
-      end while (stream_index < mark_stream(m));
-      #(0.39 + 0.9 * (placed_done % 11));
-    end else begin
+    if (mark_placed(m))
+      fall_at_word(m);
+    else
       #(0.3 + 1.7 * (long_total % 4));
+  endtask
+
+  task automatic fall_at_word(input int m);
+    stream_limit = m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
+    do begin
+      @(posedge chan_clk);
+      #(0.01);
+    end while (stream_index < mark_stream(m));
+    #(0.39 + 0.9 * (placed_done % 11));
+  endtask
+
+  // BUFFERS HELD AT A LONG CORE RESET
+  // The bench follows the buffer of every burst in a held segment. With
+  // several buffers free it takes the writer to fill the lowest, which only
+  // the first four bursts from the idle block and the bursts kept through the
+  // reset rely on. Every other burst of the segment waits at its first payload
+  // word with all four buffers full, and takes the one that the estimate let
+  // out has released.
+  bit order_watch = 1'b0;
+  int order_owner [4];              // record in each buffer, -1 when free
+  bit order_ended [4];
+  int order_free_at_claim [4];
+  int order_kept [$];               // buffers of the kept bursts in fill order
+  int order_freed = 0;
+  int order_resets = 0;
+  int order_out = 0;
+  int order_firsts = 0;             // one bit for each buffer that a kept sequence started in
+
+  function automatic bit first_payload(input int index);
+    if (index < 2 || stream_mem[index][47:32] == 16'hFFFF)
+      return 1'b0;
+    return stream_mem[index - 2][31:0] == SYNC_WORD && stream_mem[index - 1][31:30] == 2'b00
+        && stream_mem[index - 1][47:32] == stream_mem[index][47:32];
+  endfunction
+
+  function automatic int pending_before(input int ordinal);
+    int count;
+    count = 0;
+    for (int r = 0; r < ordinal && r < record_count; r++)
+      if (record_state[r] == STATE_PENDING)
+        count++;
+    return count;
+  endfunction
+
+  always @(posedge chan_clk)
+    if (order_watch && smp_valid === 1'b1 && smp_ready === 1'b1 && chan_rst_n) begin
+      if (first_payload(stream_index))
+        order_claim(int'(stream_mem[stream_index][47:32]));
+      if (burst_ending_at(stream_index) >= 0)
+        for (int b = 0; b < 4; b++)
+          if (order_owner[b] == int'(stream_mem[stream_index][47:32]))
+            order_ended[b] = 1'b1;
     end
+
+  task automatic order_claim(input int record);
+    int free;
+    int chosen;
+    free = 0;
+    chosen = -1;
+    for (int b = 3; b >= 0; b--)
+      if (order_owner[b] < 0) begin
+        free++;
+        chosen = b;
+      end
+    if (chosen < 0) begin
+      fail($sformatf("record %0d (tag %0d) took a sample buffer while the bench counts none free",
+                     record, record_tag(record)));
+      return;
+    end
+    order_owner[chosen] = record;
+    order_ended[chosen] = 1'b0;
+    order_free_at_claim[chosen] = free;
+    if (!core_rst_n)
+      order_kept.push_back(chosen);
+  endtask
+
+  task automatic order_release(input int record);
+    for (int b = 0; b < 4; b++)
+      if (order_watch && order_owner[b] == record)
+        order_owner[b] = -1;
+  endtask
+
+  // Bursts that ended before the fall were the core's, so their buffers are
+  // free again. The one being filled is kept.
+  task automatic order_fall();
+    order_freed = 0;
+    order_kept.delete();
+    for (int b = 0; b < 4; b++)
+      if (order_owner[b] >= 0 && order_ended[b]) begin
+        order_owner[b] = -1;
+        order_freed++;
+      end
+    for (int b = 0; b < 4; b++)
+      if (order_owner[b] >= 0) begin
+        order_kept.push_back(b);
+        if (order_free_at_claim[b] != 1)
+          fail($sformatf("the burst being filled at the fall found %0d buffers free, not one",
+                         order_free_at_claim[b]));
+      end
+  endtask
+
+  task automatic order_report(input int number);
+    string buffers;
+    string verdict;
+    bit out;
+    buffers = "";
+    out = 1'b0;
+    foreach (order_kept[n]) begin
+      if (n > 0)
+        buffers = {buffers, ", "};
+      buffers = {buffers, $sformatf("%0d", order_kept[n])};
+      if (n > 0 && order_kept[n] < order_kept[n - 1])
+        out = 1'b1;
+    end
+    verdict = "in";
+    if (out)
+      verdict = "out of";
+    $display("core reset %0d: %0d held buffers freed, kept bursts filled buffers %s, %s index order",
+             number, order_freed, buffers, verdict);
+    if (order_kept.size() != 4 || order_freed < 2)
+      fail($sformatf("core reset %0d kept %0d bursts with %0d held buffers, expected 4 kept and at least 2 held",
+                     number, order_kept.size(), order_freed));
+    else
+      order_firsts |= 1 << order_kept[0];
+    order_resets++;
+    order_out += int'(out);
+    order_watch = 1'b0;
+  endtask
+
+  // From an idle block, with est_ready held low, one estimate is let out each
+  // time the writer holds a first payload word, r times. The reset then falls
+  // as a placed one does.
+  task automatic trigger_held(input int m, output bit hit);
+    int waited;
+    int stalled;
+    int index;
+    waited = 0;
+    while (pending_before(int'(stream_mem[mark_hold(m)][47:32])) > 0 && waited < TRIGGER_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    hit = waited < TRIGGER_TIMEOUT;
+    wait_chan_edges(16);
+
+    for (int b = 0; b < 4; b++)
+      order_owner[b] = -1;
+    order_watch = 1'b1;
+    est_granted = est_words_taken;
+    est_gated = 1'b1;
+    stream_limit = m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
+    for (int n = 0; n < mark_releases(m); n++) begin
+      stalled = 0;
+      waited = 0;
+      while (stalled < 8 && waited < TRIGGER_TIMEOUT) begin
+        @(posedge chan_clk);
+        #(2.0);
+        waited++;
+        stalled = smp_valid === 1'b1 && smp_ready === 1'b0 && first_payload(stream_index) ? stalled + 1 : 0;
+      end
+      index = stream_index;
+      est_granted += 3;
+      while (stream_index <= index && waited < TRIGGER_TIMEOUT) begin
+        @(posedge chan_clk);
+        waited++;
+      end
+      if (waited >= TRIGGER_TIMEOUT)
+        hit = 1'b0;
+    end
+    fall_at_word(m);
   endtask
 
   // The last word of a placed burst must come at the edge its place gives.
@@ -1491,7 +1699,7 @@ module tsync_tb;
     // reach the mark
     while (stream_index < stream_limit)
       @(posedge chan_clk);
-    if (kind != 1) begin
+    if (kind != 1 && !mark_held(m)) begin
       int waited;
       waited = 0;
       while (desc_index < desc_limit && waited < TRIGGER_TIMEOUT) begin
@@ -1502,11 +1710,14 @@ module tsync_tb;
 
     if (mark_placed(m) || mark_long(m)) begin
       if (mark_placed(m)) begin
-        last_index = mark_hold(m) + 1 + int'(stream_mem[mark_hold(m) + 1][17:9]);
+        last_index = fill_start(m) + 1 + int'(stream_mem[fill_start(m) + 1][17:9]);
         stream_watch_index = last_index;
         placed_total++;
       end
-      trigger_on_stream(m, hit);
+      if (mark_held(m))
+        trigger_held(m, hit);
+      else
+        trigger_on_stream(m, hit);
       if (!hit)
         phases_timed_out++;
     end else if (m == 0 && !initial_reset) begin
@@ -1525,6 +1736,8 @@ module tsync_tb;
       desc_skip_to = mark_desc(m);
       desc_flush = 1'b1;
       core_rst_n = 1'b0;
+      if (mark_held(m))
+        order_fall();
     end
     if (kind == 2)
       stream_limit = m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
@@ -1551,7 +1764,10 @@ module tsync_tb;
     end
     est_stop_after = 0;
     est_hold = 1'b0;
+    est_gated = 1'b0;
     full_segment = 1'b0;
+    if (mark_held(m))
+      order_report(number);
     decoder_enable = 1'b1;
     if (last_index >= 0)
       check_placed(m, last_index);
@@ -1617,6 +1833,9 @@ module tsync_tb;
                hits_full, phases_timed_out);
       $display("stream words taken in core resets %0d; last words placed %0d of %0d; bursts filled in long resets %0d of %0d",
                stream_in_core_reset, placed_hits, placed_total, long_whole, long_expected);
+      if (order_resets > 0)
+        $display("resets with held buffers %0d, kept bursts out of index order in %0d, started in buffers %b",
+                 order_resets, order_out, order_firsts[3:0]);
     end
     if (test_mode_start || desc_timed)
       $display("test mode checks %0d; descriptors timed against an LLR return %0d",
