@@ -613,3 +613,116 @@ configurations. Each row names the test or run that covers it.
        measure.
      - sinks per leaf buffer per domain before and after, in run record
        power_closure
+
+Repairs (after release 3.1)
+---------------------------
+
+The plan's section on release 4.0, with the Resets, Floorplan and
+interpolator text that it changes, was read against the requirements, the
+interface specification and the datapath arithmetic note, and its cases
+were worked by hand and by a small script written from the note's formulas.
+Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The plan did not say when the fill toggle flips. If it flipped with
+       the last word, a burst ending at the first chan_clk edge after
+       core_rst_n falls would clear its flag at the next edge and lose its
+       toggle to the reset that acts after it.
+     - high
+     - The toggle flips one edge after the flag is set, and the flag clears
+       one edge after the flip, so a flip that the reset wipes leaves the
+       flag set (plan, Resets).
+     - test=reset_fill, a burst whose last word lands at each chan_clk edge
+       from the first after the fall to the third after the rise
+   * - RV-2
+     - With the fall inside the bridge's setup window at the first edge,
+       the reset acts one edge later, and a burst that ends at that edge
+       behaves as one that ended before the fall.
+     - low
+     - The interface gives the boundary at the second edge and says the
+       first may go either way.
+     - reasoning on the bridge; the simulated bench takes the fall at the
+       first edge
+   * - RV-3
+     - After a long core reset every kept toggle flipped at once, and the
+       scheduler takes flips of one cycle by buffer index. With buffers 0
+       and 1 held by the core and tag 20 filling buffer 2 at the fall,
+       tags 20 to 23 reached the core as 21, 22, 20, 23, so descriptor 20
+       and burst 20 were dropped.
+     - high
+     - The writer keeps the fill order in a four-entry queue on chan_rst_n
+       and lets only its head flip, so kept toggles flip oldest first,
+       three chan_clk cycles apart.
+     - test=reset_fill, four long resets with the kept bursts started in
+       buffers 0 to 3 (failed before the fix at tag 231 with status 2)
+   * - RV-4
+     - A descriptor accepted just before a core reset is emptied from the
+       queue, so the burst kept through the reset pairs with a later
+       descriptor and is dropped with status 1.
+     - medium
+     - The interface says a kept burst pairs only with a descriptor
+       accepted after the reset.
+     - none; the bench sends every kept burst's descriptor after its
+       reset, and the verification plan lists the case
+   * - RV-5
+     - The sidecars load the parser's registers while the ownership reset
+       is asserted, also for the buffer being filled, which could give a
+       kept burst the wrong discarded count.
+     - none
+     - No fault: the last word loads the sidecar again from the header's
+       registers, which the parser holds for the whole packet.
+     - reading of the writer; test=reset_fill compares every estimate word
+       of the kept bursts with the model
+   * - RV-6
+     - "The read sequence is unchanged" is false: the words read follow the
+       nearest sample, one word later for a position in the upper half of
+       a sample of odd index.
+     - low
+     - The plan says which words are read.
+     - every bench run compares each symbol with the model; the unit chain
+       bench at orders 2, 3 and 4
+   * - RV-7
+     - The Floorplan section still gave the 32-row strip, the 1,103.76 um
+       die and a macro move of 0.1H.
+     - medium
+     - The Floorplan section gives the 33-row outline and its figures.
+     - floorplan check and utilization check on the reduced revisions
+   * - RV-8
+     - At the freeze area the 33-row core gives 54.83%, and about 3,000 hold
+       buffers fewer take off at least 21,800 um2, which leaves the reduced
+       outline at about 54.0% or under, outside 55% within one point.
+     - medium
+     - The plan states the utilization from the final layouts, and a miss
+       stands in signoff/pending with its cause.
+     - make check-utilization on reduced_lp and reduced_130
+   * - RV-9
+     - "0.1 ns and 0.2 ns at the SRAM inputs and the ports" gave no margin
+       to the scan, register and clock-gate classes.
+     - low
+     - A table gives the margin of each class.
+     - sign-off hold at the fast corner and the fill-margin hold check
+   * - RV-10
+     - An estimate waiting in the estimate queue is cut by a core reset, so
+       "dropped unless already estimated" was false for it.
+     - low
+     - The interface says "unless the last word of its estimate was taken".
+     - test=est_resync, test=reset_core
+
+Checked and found sound: the reduced die (2,449.44 x 1,099.98 um,
+2,694,335 um2 against the minimum of 2,690,000 um2, its edge 2.27 um south
+of nine tenths of the base height), no west or east pin in the strip, four
+kept bursts and a fifth held off, a chan reset during or after a core
+reset with a burst kept, the release of a kept buffer, the signed mu and
+the cubic's origin, the widths of n, P and T at the timing clamp and at the
+last symbol, the Lagrange matrices of the three orders, and the largest
+values after the derotator (904 and 1,442 at order 2, 1,006 and 1,683 at
+order 4).

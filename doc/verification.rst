@@ -481,6 +481,13 @@ test. Otherwise the rule that excludes it is named.
      - ``make check-latency`` measures it on the data path alone, 11 cycles
        at FARROW_ORDER 2 from the pass's first read slot with its two
        priming reads. Its self-test adds three stages and must fail.
+   * - A burst kept through a core reset whose descriptor was accepted
+       before the reset
+     - reachable, not tested
+     - Interface specification, section Resets: the descriptor is lost with
+       the queue, and the kept burst is dropped with status 1 when a later
+       descriptor arrives. No run sends a kept burst's descriptor before
+       its reset.
    * - An LLR beat in the first cycle after a core reset
      - ruled out
      - Interface specification, section LLRs. The decoder holds no credit
@@ -668,8 +675,8 @@ netlists have not been repeated since the final-pass flag was added.
      - 2,912
      - 1,287 and 1,464
    * - test=limits
-     - fail on the truth bound, final timing 100 and 144 units late on the
-       two clean bursts; 8 test-mode checks, 11 descriptors timed, 2
+     - pass, the two clean bursts end 17 and 12 units of 2^-10 sample off
+       the truth (bound 64); 8 test-mode checks, 11 descriptors timed, 2
        estimates with status 3
      - 23
      - 0
@@ -688,18 +695,17 @@ netlists have not been repeated since the final-pass flag was added.
      - 3,200
      - 544 and 2,656
    * - test=reset_fill
-     - fail, no estimate for the three bursts of the long reset and for the
-       last words placed at edges 1 to 10; 11 of 11 last words placed, 24
+     - pass, 11 of 11 last words placed, 4 bursts filled in the long
+       reset, kept bursts out of index order after 3 of 4 held resets, 24
        fill handshakes, 3 resets with every buffer held
-     - 23
-     - 51
-     - 3,516
-     - 1,584 and 1,932
+     - 63
+     - 50
+     - 5,544
+     - 3,612 and 1,932
 
-The twelve runs take about 6.2 s together in Verilator, of which
-test=reset_fill takes 1.0 s because each of its 13 missing estimates is
-awaited for 8,000 cycles. The figure of 2,940
-cycles per burst meets the goal of 3,072 with 132 cycles to spare.
+The twelve runs take 14 s in the sign-off's bench check, the build
+included. The figure of 2,940 cycles per burst meets the goal of 3,072
+with 132 cycles to spare.
 
 The coverage and mutant figures below were measured before the clean bursts
 and the core resets on a running stream were added, and have not been
