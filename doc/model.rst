@@ -237,16 +237,23 @@ of zeros and a count of 0 in the header.
        timing 8191 and -8192, rate settings 127 and -128, pilot spacings 2
        and 63, gains 0 and 15, 70 extra beats after a 448-symbol pass and an
        early end on the first beat of a pass, four bursts of full-scale
-       samples of alternating sign at mu = 255 and an eighth of a turn into
-       each quadrant, whose y' saturates after the derotator, and ten
-       48-symbol bursts of three passes
+       samples of alternating sign at an eighth of a turn into each
+       quadrant, which give the largest y' after the derotator, ten
+       48-symbol bursts of three passes, and two clean 16QAM bursts of 448
+       symbols (roll-off 0.35) at 0.75 and 0.875 sample, started at their
+       true timing, whose decoder returns the transmitted bits
    * - reset_fill
      - reset_fill
-     - 24 resets right after the end of a burst, cycling through chan, core
-       and both, then three segments of four bursts that hold all four
-       buffers, each ended by a core reset, both resets and a chan reset
+     - a long core reset with four whole bursts inside it, four long core
+       resets that fall while the core holds three buffers, so that the
+       kept bursts fill the buffers out of index order, eleven core resets
+       that place a burst's last word at each chan_clk edge from the first
+       after the fall to the third after the rise, 24 resets right after the
+       end of a burst, cycling through chan, core and both, then three
+       segments of four bursts that hold all four buffers, each ended by a
+       core reset, both resets and a chan reset
 
-Every folder holds these eight files:
+Every folder holds these nine files:
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +285,9 @@ Every folder holds these eight files:
    * - faults.hex
      - 48
      - decoder fault
+   * - llr.hex
+     - 32
+     - LLR beat of the transmitted bits, for the bursts that carry them
 
 .. list-table:: header.hex
    :header-rows: 1
@@ -306,7 +316,9 @@ Every folder holds these eight files:
      - seed
    * - 10
      - decoder faults
-   * - 11 to 15
+   * - 11
+     - lines of llr.hex
+   * - 12 to 15
      - 0
 
 Bursts are numbered (their ordinal) in the order of their packets in the
@@ -351,7 +363,12 @@ their timing against the stream is free.
    * - 27:26
      - outcome: 0 estimated, 1 dropped as burst, 2 descriptor dropped, 3 no
        estimate
-   * - 31:28
+   * - 28
+     - the decoder returns the transmitted bits from llr.hex in every pass,
+       in place of the stand-in's beats
+   * - 29
+     - the final timing is judged against the true timing
+   * - 31:30
      - 0
    * - 55:32
      - line in sym.hex of pass 1, symbol 0 (0 unless the outcome is 0)
@@ -426,8 +443,18 @@ Reset marks
      - stream index i
    * - 39:24
      - descriptor index j, FFFF for a chan reset alone
-   * - 47:40
+   * - 41:40
      - kind: 1 chan_rst_n alone, 2 core_rst_n alone, 3 both
+   * - 42
+     - placed: core_rst_n falls as word i - 1 is taken, with the stream
+       running
+   * - 43
+     - long: core_rst_n is held low for 600 core_clk cycles while the stream
+       runs on
+   * - 44
+     - held: the core holds buffers when the reset falls
+   * - 47:45
+     - estimates let out one by one before a held mark
 
 At a mark the bench sends the stream words before i, and for kinds 2 and 3
 also the descriptors before j, as the block takes them, and then holds them
@@ -449,6 +476,9 @@ The model assumes the following at each kind:
   burst whose packet ended before i, and whose estimate was not taken
   completely before the reset, gives no estimate. The burst being filled at i
   survives, and its descriptor lies at or after j.
+- A placed or long core reset does not hold the stream back. A burst is
+  put in the epoch of its last word, so a burst whose last word is taken
+  during the reset is kept and pairs after it, in fill order.
 - A reset of both domains cuts the burst being filled, whose descriptor lies at
   or after j and gives a status-2 estimate after the reset. The first mark of
   reset_both is at i = 0 and j = 0, before any traffic.
@@ -481,6 +511,9 @@ or raises.
 - For each Farrow order the interpolator and its derivative match exact
   Lagrange interpolation of random taps within order / 2 LSB, the bound of
   the Horner rounding.
+- For each Farrow order the timing detector's zero on clean bursts, at
+  fractional delays of 0 to 15/16 sample, lies within the limit of the
+  datapath arithmetic note, section Timing accuracy.
 - The case folders and README equal a fresh generation.
 
 Every check was seen to fail on a copy of the model with one fault put in.

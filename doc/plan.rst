@@ -319,19 +319,24 @@ after the clock tree, repair and routing (fill and decap left out). With the
      - 2,413.92 x 1,186.92
      - 49.1%
    * - reduced
-     - 2,449.44 x 1,103.76
-     - 2,413.92 x 1,065.96
-     - 54.7%
+     - 2,449.44 x 1,099.98
+     - 2,413.92 x 1,062.18
+     - 54.8%
 
-The strip is 32 rows (120.96 um) against 0.1H = 121.99 um, and the rounding
-of margins and rows to the grid leaves the reduced revision 0.3 point under
-55%.
+The utilization is that of the freeze area. The strip is rounded up to
+whole rows, 33 rows (124.74 um) against one tenth of the base die's height
+(122.472 um), so that no part of the reduced revision lies in it. The
+reduced core then has 281 rows. The final layouts of release 4.0 come to
+54.04% (reduced_lp) and 54.16% (reduced_130), because their netlists are
+smaller than the freeze netlist and the outline was kept (run record
+repairs).
 
 - West strip (x below 290 um): burst writer, clock entry and sample pins.
 - Sample buffers in two columns of two from x = 290 to 1,700 um. The south
   row is flush with the south core edge and mirrored (MX) so its pins face
   north. The north row is flush with the north core edge (R0) with its pins
-  facing south. Both rows face a central band about 800 um tall.
+  facing south. Both rows face a central band, 747 um tall in the base
+  outline and 623 um in the reduced one.
 - Central band: capture registers along both pin edges, the chan-domain
   write fan-out, the window and the interpolator.
 - East part (x above 1,700 um): derotator, estimator, scheduler and soft
@@ -367,7 +372,8 @@ Pins:
 
 No west or east pin lies in the north tenth of the base height. In the
 reduced revision the north row of sample buffers and the two north
-soft-symbol buffers move south by 0.1H, flush with the new edge. West, south
+soft-symbol buffers move south by the strip, 124.74 um, flush with the new
+edge. West, south
 and east pins keep their exact places and north pins keep their order.
 
 Clock tree
