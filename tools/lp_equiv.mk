@@ -2,11 +2,12 @@
 
 # EQUIVALENCE OF THE GATED NETLIST
 # The gated netlist, or a placed one (LP_EQ_NETLIST), against the RTL, with
-# the stages of the synthesis as hints. The self-test moves one inferred clock gate
-# onto the enable of another. The registers behind it then part from the
-# RTL's within a few cycles, and the checker ends with a difference (exit 1)
-# or finds no relation (exit 2); either fails the proof, a refused netlist
-# (exit 3) does not count.
+# the stages of the synthesis as hints. The self-test ties low the enable
+# of the inferred gate of the descriptor queue's write pointer, which then
+# never advances, and the checker must end with a difference (exit 1) or
+# find no relation (exit 2); a refused netlist (exit 3) does not count.
+# Tying a gate high proves nothing: the step keeps each register's hold
+# multiplexer, so such a copy was proved equal.
 LP_EQ_DIR     = build/eqcheck_lp
 LP_EQ_BAD     = $(LP_EQ_DIR)/bad/tsync.v
 LP_EQ_REF     = $(LP_EQ_DIR)/ref/tsync_ref.v
@@ -56,19 +57,18 @@ lp-equiv: $(LP_EQ_NETLIST) $(LP_EQ_REF)
 lp-equiv-selftest: $(LP_NETLIST) $(LP_EQ_REF)
 	mkdir -p $(dir $(LP_EQ_BAD))
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	  gates = re.findall(r'sg13g2_slgcp_1 (clock_gate_\d+) \(\n    \.CLK\(core_clk\),\n    \.GATE\(([^)]*)\)', text); \
-	  first, second = [g for g in gates if not g[1].startswith('clock_gate')][:2]; \
-	  old = 'sg13g2_slgcp_1 %s (\n    .CLK(core_clk),\n    .GATE(%s)' % first; \
-	  sys.stdout.write(text.replace(old, 'sg13g2_slgcp_1 %s (\n    .CLK(core_clk),\n    .GATE(%s)' % (first[0], second[1]), 1)); \
-	  print('moved %s from %s to %s' % (first[0], first[1], second[1]), file=sys.stderr)" $(LP_NETLIST) > $(LP_EQ_BAD)
+	  name = re.search(r'^GATE (clock_gate_\d+) .*u_descq\.write_ptr_q', open(sys.argv[2]).read(), re.M).group(1); \
+	  new, count = re.subn(r'(sg13g2_slgcp_1 %s \(\n    \.CLK\(core_clk\),\n    \.GATE\()[^)]*' % name, r\"\g<1>1'b0\", text); \
+	  assert count == 1, name; sys.stdout.write(new); \
+	  print('tied the enable of %s low' % name, file=sys.stderr)" $(LP_NETLIST) $(LP_DIR)clock_gates.txt > $(LP_EQ_BAD)
 	@changed=$$(diff $(LP_NETLIST) $(LP_EQ_BAD) | grep -c '^>'); \
 	if [ "$$changed" != 1 ]; then echo "lp-equiv-selftest: $$changed lines changed, 1 expected" >&2; exit 1; fi
 	$(call equiv_job,$(LP_EQ_DIR)/selftest,$(LP_EQ_BAD))
 	@status=$$(cat $(LP_EQ_DIR)/selftest/exit_code); \
 	if [ "$$status" != 1 ] && [ "$$status" != 2 ]; then \
-	  echo "lp-equiv-selftest: the copy with a moved gate ended with exit $$status, 1 or 2 expected" >&2; exit 1; fi; \
+	  echo "lp-equiv-selftest: the copy with a gate always closed ended with exit $$status, 1 or 2 expected" >&2; exit 1; fi; \
 	grep -Eq 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(LP_EQ_DIR)/selftest/run.log; \
-	echo "lp-equiv-selftest: the copy with a moved gate was not proved (exit $$status)"
+	echo "lp-equiv-selftest: the copy with a gate always closed was not proved (exit $$status)"
 
 # EQUIVALENCE OF THE SPEED GRADE'S GATED NETLIST
 # The same proof on the grade's gated netlist, with the stages of its own
