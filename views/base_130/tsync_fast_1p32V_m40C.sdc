@@ -68,51 +68,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_settings[6].settings_q[1]$_DFF_PP0_/CLK early 0.4710 ns, late 0.5206 ns
-#   core_clk u_reader.g_capture[0].held[24]$_DFF_P_/CLK early 0.6118 ns, late 0.6762 ns
+#   chan_clk u_writer.g_settings[7].settings_q[16]$_DFF_PP0_/CLK early 0.4789 ns, late 0.5293 ns
+#   core_clk u_em.g_slot[0].sin_r[11]$_DFFE_PP0P_/CLK early 0.6268 ns, late 0.6928 ns
 
 # samples
-set_input_delay -clock chan_clk -max 4.7206 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 0.4710 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.7290 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -0.5206 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 4.7293 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 0.4789 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.7211 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -0.5293 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 4.4762 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 0.6118 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 3.1882 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -0.6762 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 4.4928 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 0.6268 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 3.1732 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -0.6928 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 3.9762 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 0.6118 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 2.6882 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -0.6762 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 3.9928 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 0.6268 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 2.6732 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -0.6928 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 4.8762 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 0.6118 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 3.5882 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -0.6762 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 4.8928 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 0.6268 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 3.5732 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -0.6928 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 5.2762 [get_ports est_ready]
-set_input_delay -clock core_clk -min 0.6118 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.9882 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -0.6762 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 5.2928 [get_ports est_ready]
+set_input_delay -clock core_clk -min 0.6268 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.9732 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -0.6928 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 4.7206 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 0.4710 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.7290 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -0.5206 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 4.8762 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 0.6118 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3.5882 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -0.6762 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 4.7293 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 0.4789 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.7211 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -0.5293 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 4.8928 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 0.6268 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3.5732 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -0.6928 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

@@ -68,51 +68,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_settings[9].settings_q[4]$_DFF_PP0_/CLK early 1.0522 ns, late 1.1629 ns
-#   core_clk u_sched.u_descq.g_entry[2].entry_q[7]$_DFF_PP0_/CLK early 1.4037 ns, late 1.5515 ns
+#   chan_clk u_writer.g_settings[6].settings_q[7]$_DFF_PP1_/CLK early 1.0642 ns, late 1.1763 ns
+#   core_clk u_interp.st_cq[0][1][10]$_DFF_P_/CLK early 1.4374 ns, late 1.5887 ns
 
 # samples
-set_input_delay -clock chan_clk -max 5.3629 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 1.0522 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.1478 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -1.1629 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 5.3763 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 1.0642 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.1358 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -1.1763 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 5.3515 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 1.4037 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 2.3963 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -1.5515 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 5.3887 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 1.4374 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 2.3626 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -1.5887 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 4.8515 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 1.4037 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 1.8963 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -1.5515 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 4.8887 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 1.4374 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 1.8626 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -1.5887 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 5.7515 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 1.4037 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 2.7963 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -1.5515 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 5.7887 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 1.4374 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 2.7626 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -1.5887 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 6.1515 [get_ports est_ready]
-set_input_delay -clock core_clk -min 1.4037 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.1963 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -1.5515 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 6.1887 [get_ports est_ready]
+set_input_delay -clock core_clk -min 1.4374 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.1626 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -1.5887 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 5.3629 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 1.0522 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.1478 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -1.1629 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 5.7515 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 1.4037 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 2.7963 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -1.5515 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 5.3763 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 1.0642 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.1358 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -1.1763 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 5.7887 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 1.4374 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 2.7626 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -1.5887 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

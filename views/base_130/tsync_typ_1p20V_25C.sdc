@@ -68,51 +68,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_settings[8].settings_q[5]$_DFF_PP0_/CLK early 0.6822 ns, late 0.7540 ns
-#   core_clk u_symq.store[8][26]$_DFFE_PP_/CLK early 0.9001 ns, late 0.9948 ns
+#   chan_clk u_writer.g_settings[6].settings_q[1]$_DFF_PP0_/CLK early 0.6914 ns, late 0.7642 ns
+#   core_clk u_sched.u_descq.g_entry[5].entry_q[18]$_DFF_PP0_/CLK early 0.9204 ns, late 1.0172 ns
 
 # samples
-set_input_delay -clock chan_clk -max 4.9540 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 0.6822 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.5178 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -0.7540 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 4.9642 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 0.6914 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.5086 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -0.7642 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 4.7948 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 0.9001 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 2.8999 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -0.9948 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 4.8172 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 0.9204 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 2.8796 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -1.0172 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 4.2948 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 0.9001 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 2.3999 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -0.9948 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 4.3172 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 0.9204 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 2.3796 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -1.0172 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 5.1948 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 0.9001 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 3.2999 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -0.9948 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 5.2172 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 0.9204 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 3.2796 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -1.0172 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 5.5948 [get_ports est_ready]
-set_input_delay -clock core_clk -min 0.9001 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.6999 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -0.9948 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 5.6172 [get_ports est_ready]
+set_input_delay -clock core_clk -min 0.9204 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.6796 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -1.0172 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 4.9540 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 0.6822 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.5178 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -0.7540 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 5.1948 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 0.9001 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3.2999 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -0.9948 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 4.9642 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 0.6914 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.5086 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -0.7642 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 5.2172 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 0.9204 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3.2796 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -1.0172 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

@@ -67,51 +67,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_settings[2].settings_q[9]$_DFF_PP0_/CLK early 0.4721 ns, late 0.5218 ns
-#   core_clk u_derot.prod_yi_cos[26]$_DFF_P_/CLK early 0.6090 ns, late 0.6731 ns
+#   chan_clk u_writer.g_sidecar[3].side_settings_q[9]$_DFF_P_/CLK early 0.4748 ns, late 0.5247 ns
+#   core_clk u_sched.u_estq.g_entry[1].entry_q[7]$_DFF_PP0_/CLK early 0.5866 ns, late 0.6484 ns
 
 # samples
-set_input_delay -clock chan_clk -max 4.7218 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 0.4721 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.7279 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -0.5218 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 4.7247 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 0.4748 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.7252 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -0.5247 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 4.4731 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 0.6090 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 3.1910 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -0.6731 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 4.4484 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 0.5866 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 3.2134 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -0.6484 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 3.9731 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 0.6090 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 2.6910 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -0.6731 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 3.9484 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 0.5866 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 2.7134 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -0.6484 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 4.8731 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 0.6090 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 3.5910 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -0.6731 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 4.8484 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 0.5866 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 3.6134 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -0.6484 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 5.2731 [get_ports est_ready]
-set_input_delay -clock core_clk -min 0.6090 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.9910 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -0.6731 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 5.2484 [get_ports est_ready]
+set_input_delay -clock core_clk -min 0.5866 [get_ports est_ready]
+set_output_delay -clock core_clk -max 4.0134 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -0.6484 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 4.7218 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 0.4721 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.7279 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -0.5218 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 4.8731 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 0.6090 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3.5910 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -0.6731 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 4.7247 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 0.4748 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.7252 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -0.5247 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 4.8484 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 0.5866 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3.6134 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -0.6484 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

@@ -67,51 +67,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_sidecar[1].side_settings_q[11]$_DFF_PP0_/CLK early 1.0734 ns, late 1.1863 ns
-#   core_clk u_sched.u_descq.g_entry[5].entry_q[30]$_DFF_PP0_/CLK early 1.3964 ns, late 1.5434 ns
+#   chan_clk u_writer.g_settings[13].settings_q[1]$_DFF_PP0_/CLK early 1.0549 ns, late 1.1660 ns
+#   core_clk u_symq.store[12][12]$_DFFE_PP_/CLK early 1.3511 ns, late 1.4933 ns
 
 # samples
-set_input_delay -clock chan_clk -max 5.3863 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 1.0734 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.1266 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -1.1863 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 5.3660 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 1.0549 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.1451 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -1.1660 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 5.3434 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 1.3964 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 2.4036 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -1.5434 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 5.2933 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 1.3511 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 2.4489 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -1.4933 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 4.8434 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 1.3964 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 1.9036 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -1.5434 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 4.7933 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 1.3511 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 1.9489 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -1.4933 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 5.7434 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 1.3964 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 2.8036 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -1.5434 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 5.6933 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 1.3511 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 2.8489 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -1.4933 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 6.1434 [get_ports est_ready]
-set_input_delay -clock core_clk -min 1.3964 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.2036 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -1.5434 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 6.0933 [get_ports est_ready]
+set_input_delay -clock core_clk -min 1.3511 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.2489 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -1.4933 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 5.3863 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 1.0734 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.1266 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -1.1863 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 5.7434 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 1.3964 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 2.8036 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -1.5434 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 5.3660 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 1.0549 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.1451 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -1.1660 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 5.6933 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 1.3511 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 2.8489 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -1.4933 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

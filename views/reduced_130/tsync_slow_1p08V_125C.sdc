@@ -68,51 +68,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.tag_q[0]$_DFFE_PP0P_/CLK early 1.0147 ns, late 1.1215 ns
-#   core_clk u_symq.store[12][18]$_DFFE_PP_/CLK early 1.3771 ns, late 1.5220 ns
+#   chan_clk u_writer.g_settings[2].settings_q[1]$_DFF_PP0_/CLK early 1.1386 ns, late 1.2585 ns
+#   core_clk u_em.g_capture[2].held[7]$_DFF_P_/CLK early 1.4198 ns, late 1.5693 ns
 
 # samples
-set_input_delay -clock chan_clk -max 5.3215 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 1.0147 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.1853 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -1.1215 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 5.4585 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 1.1386 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.0614 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -1.2585 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 5.3220 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 1.3771 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 2.4229 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -1.5220 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 5.3693 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 1.4198 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 2.3802 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -1.5693 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 4.8220 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 1.3771 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 1.9229 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -1.5220 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 4.8693 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 1.4198 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 1.8802 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -1.5693 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 5.7220 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 1.3771 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 2.8229 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -1.5220 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 5.7693 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 1.4198 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 2.7802 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -1.5693 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 6.1220 [get_ports est_ready]
-set_input_delay -clock core_clk -min 1.3771 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.2229 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -1.5220 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 6.1693 [get_ports est_ready]
+set_input_delay -clock core_clk -min 1.4198 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.1802 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -1.5693 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 5.3215 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 1.0147 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.1853 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -1.1215 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 5.7220 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 1.3771 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 2.8229 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -1.5220 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 5.4585 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 1.1386 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.0614 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -1.2585 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 5.7693 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 1.4198 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 2.7802 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -1.5693 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

@@ -68,51 +68,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.tag_q[0]$_DFFE_PP0P_/CLK early 0.6554 ns, late 0.7244 ns
-#   core_clk u_reader.win_word[90]$_DFFE_PP_/CLK early 0.8844 ns, late 0.9775 ns
+#   chan_clk u_writer.g_sidecar[2].side_discards_q[7]$_DFF_P_/CLK early 0.7336 ns, late 0.8108 ns
+#   core_clk u_softmap.beat[3][19]$_DFFE_PP_/CLK early 0.9093 ns, late 1.0050 ns
 
 # samples
-set_input_delay -clock chan_clk -max 4.9244 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 0.6554 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.5446 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -0.7244 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 5.0108 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 0.7336 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.4664 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -0.8108 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 4.7775 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 0.8844 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 2.9156 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -0.9775 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 4.8050 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 0.9093 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 2.8907 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -1.0050 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 4.2775 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 0.8844 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 2.4156 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -0.9775 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 4.3050 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 0.9093 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 2.3907 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -1.0050 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 5.1775 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 0.8844 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 3.3156 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -0.9775 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 5.2050 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 0.9093 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 3.2907 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -1.0050 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 5.5775 [get_ports est_ready]
-set_input_delay -clock core_clk -min 0.8844 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.7156 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -0.9775 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 5.6050 [get_ports est_ready]
+set_input_delay -clock core_clk -min 0.9093 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.6907 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -1.0050 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 4.9244 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 0.6554 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.5446 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -0.7244 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 5.1775 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 0.8844 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3.3156 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -0.9775 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 5.0108 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 0.7336 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.4664 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -0.8108 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 5.2050 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 0.9093 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3.2907 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -1.0050 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

@@ -67,51 +67,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_sidecar[3].side_tag_q[7]$_DFF_PP0_/CLK early 0.4746 ns, late 0.5246 ns
-#   core_clk u_softmap.beat[1][3]$_DFFE_PP_/CLK early 0.5733 ns, late 0.6337 ns
+#   chan_clk u_writer.g_settings[6].settings_q[15]$_DFF_PP0_/CLK early 0.5140 ns, late 0.5681 ns
+#   core_clk u_reader.s1_meta[6]$_DFF_PP0_/CLK early 0.5894 ns, late 0.6515 ns
 
 # samples
-set_input_delay -clock chan_clk -max 4.7246 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 0.4746 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.7254 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -0.5246 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 4.7681 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 0.5140 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.6860 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -0.5681 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 4.4337 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 0.5733 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 3.2267 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -0.6337 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 4.4515 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 0.5894 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 3.2106 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -0.6515 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 3.9337 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 0.5733 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 2.7267 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -0.6337 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 3.9515 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 0.5894 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 2.7106 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -0.6515 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 4.8337 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 0.5733 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 3.6267 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -0.6337 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 4.8515 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 0.5894 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 3.6106 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -0.6515 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 5.2337 [get_ports est_ready]
-set_input_delay -clock core_clk -min 0.5733 [get_ports est_ready]
-set_output_delay -clock core_clk -max 4.0267 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -0.6337 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 5.2515 [get_ports est_ready]
+set_input_delay -clock core_clk -min 0.5894 [get_ports est_ready]
+set_output_delay -clock core_clk -max 4.0106 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -0.6515 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 4.7246 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 0.4746 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.7254 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -0.5246 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 4.8337 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 0.5733 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3.6267 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -0.6337 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 4.7681 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 0.5140 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.6860 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -0.5681 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 4.8515 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 0.5894 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3.6106 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -0.6515 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

@@ -67,51 +67,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_settings[6].settings_q[3]$_DFF_PP0_/CLK early 1.0748 ns, late 1.1880 ns
-#   core_clk u_derot.prod_dyi_cos[2]$_DFF_P_/CLK early 1.3073 ns, late 1.4449 ns
+#   chan_clk u_writer.g_sidecar[2].side_length_q[7]$_DFF_P_/CLK early 1.1767 ns, late 1.3005 ns
+#   core_clk u_sched.g_info[0].tag_q[3]$_DFF_PP0_/CLK early 1.3525 ns, late 1.4948 ns
 
 # samples
-set_input_delay -clock chan_clk -max 5.3880 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 1.0748 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.1252 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -1.1880 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 5.5005 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 1.1767 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.0233 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -1.3005 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 5.2449 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 1.3073 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 2.4927 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -1.4449 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 5.2948 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 1.3525 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 2.4475 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -1.4948 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 4.7449 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 1.3073 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 1.9927 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -1.4449 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 4.7948 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 1.3525 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 1.9475 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -1.4948 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 5.6449 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 1.3073 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 2.8927 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -1.4449 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 5.6948 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 1.3525 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 2.8475 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -1.4948 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 6.0449 [get_ports est_ready]
-set_input_delay -clock core_clk -min 1.3073 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.2927 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -1.4449 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 6.0948 [get_ports est_ready]
+set_input_delay -clock core_clk -min 1.3525 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.2475 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -1.4948 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 5.3880 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 1.0748 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.1252 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -1.1880 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 5.6449 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 1.3073 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 2.8927 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -1.4449 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 5.5005 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 1.1767 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.0233 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -1.3005 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 5.6948 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 1.3525 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 2.8475 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -1.4948 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by

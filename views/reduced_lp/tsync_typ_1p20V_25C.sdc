@@ -67,51 +67,51 @@ set_load 0.020 [all_outputs]
 # Sign-off times the outputs against the register itself and so credits
 # the clock path that it shares with the launching register, which makes
 # the output delays here tighter by up to that path's early-late spread.
-#   chan_clk u_writer.g_settings[11].settings_q[8]$_DFF_PP0_/CLK early 0.6939 ns, late 0.7669 ns
-#   core_clk u_sched.g_info[0].length_q[7]$_DFF_PP0_/CLK early 0.8416 ns, late 0.9302 ns
+#   chan_clk u_writer.g_settings[4].settings_q[8]$_DFF_PP0_/CLK early 0.7602 ns, late 0.8402 ns
+#   core_clk u_sched.u_descq.g_entry[3].entry_q[8]$_DFF_PP0_/CLK early 0.8678 ns, late 0.9592 ns
 
 # samples
-set_input_delay -clock chan_clk -max 4.9669 [get_ports {smp_data* smp_valid}]
-set_input_delay -clock chan_clk -min 0.6939 [get_ports {smp_data* smp_valid}]
-set_output_delay -clock chan_clk -max 3.5061 [get_ports smp_ready]
-set_output_delay -clock chan_clk -min -0.7669 [get_ports smp_ready]
+set_input_delay -clock chan_clk -max 5.0402 [get_ports {smp_data* smp_valid}]
+set_input_delay -clock chan_clk -min 0.7602 [get_ports {smp_data* smp_valid}]
+set_output_delay -clock chan_clk -max 3.4398 [get_ports smp_ready]
+set_output_delay -clock chan_clk -min -0.8402 [get_ports smp_ready]
 
 # descriptors
-set_input_delay -clock core_clk -max 4.7302 [get_ports {desc_data* desc_valid}]
-set_input_delay -clock core_clk -min 0.8416 [get_ports {desc_data* desc_valid}]
-set_output_delay -clock core_clk -max 2.9584 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -0.9302 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 4.7592 [get_ports {desc_data* desc_valid}]
+set_input_delay -clock core_clk -min 0.8678 [get_ports {desc_data* desc_valid}]
+set_output_delay -clock core_clk -max 2.9322 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -0.9592 [get_ports desc_ready]
 
 # symbols
-set_input_delay -clock core_clk -max 4.2302 [get_ports sym_ready]
-set_input_delay -clock core_clk -min 0.8416 [get_ports sym_ready]
-set_output_delay -clock core_clk -max 2.4584 [get_ports {sym_data* sym_last sym_valid}]
-set_output_delay -clock core_clk -min -0.9302 [get_ports {sym_data* sym_last sym_valid}]
+set_input_delay -clock core_clk -max 4.2592 [get_ports sym_ready]
+set_input_delay -clock core_clk -min 0.8678 [get_ports sym_ready]
+set_output_delay -clock core_clk -max 2.4322 [get_ports {sym_data* sym_last sym_valid}]
+set_output_delay -clock core_clk -min -0.9592 [get_ports {sym_data* sym_last sym_valid}]
 
 # LLRs
-set_input_delay -clock core_clk -max 5.1302 [get_ports {llr_data* llr_last llr_valid}]
-set_input_delay -clock core_clk -min 0.8416 [get_ports {llr_data* llr_last llr_valid}]
-set_output_delay -clock core_clk -max 3.3584 [get_ports llr_credit]
-set_output_delay -clock core_clk -min -0.9302 [get_ports llr_credit]
+set_input_delay -clock core_clk -max 5.1592 [get_ports {llr_data* llr_last llr_valid}]
+set_input_delay -clock core_clk -min 0.8678 [get_ports {llr_data* llr_last llr_valid}]
+set_output_delay -clock core_clk -max 3.3322 [get_ports llr_credit]
+set_output_delay -clock core_clk -min -0.9592 [get_ports llr_credit]
 
 # estimates
-set_input_delay -clock core_clk -max 5.5302 [get_ports est_ready]
-set_input_delay -clock core_clk -min 0.8416 [get_ports est_ready]
-set_output_delay -clock core_clk -max 3.7584 [get_ports {est_data* est_valid}]
-set_output_delay -clock core_clk -min -0.9302 [get_ports {est_data* est_valid}]
+set_input_delay -clock core_clk -max 5.5592 [get_ports est_ready]
+set_input_delay -clock core_clk -min 0.8678 [get_ports est_ready]
+set_output_delay -clock core_clk -max 3.7322 [get_ports {est_data* est_valid}]
+set_output_delay -clock core_clk -min -0.9592 [get_ports {est_data* est_valid}]
 
 # scan chains
 # Chain 0 runs on chan_clk and chains 1 to 7 on core_clk. The scan ports get
 # 4.2 ns outside the block in both modes, which also holds at the functional
 # period, because the flops time their scan input whatever scan_en holds.
-set_input_delay -clock chan_clk -max 4.9669 [get_ports {scan_in[0]}]
-set_input_delay -clock chan_clk -min 0.6939 [get_ports {scan_in[0]}]
-set_output_delay -clock chan_clk -max 3.5061 [get_ports {scan_out[0]}]
-set_output_delay -clock chan_clk -min -0.7669 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -max 5.1302 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 0.8416 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3.3584 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -0.9302 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock chan_clk -max 5.0402 [get_ports {scan_in[0]}]
+set_input_delay -clock chan_clk -min 0.7602 [get_ports {scan_in[0]}]
+set_output_delay -clock chan_clk -max 3.4398 [get_ports {scan_out[0]}]
+set_output_delay -clock chan_clk -min -0.8402 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -max 5.1592 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 0.8678 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3.3322 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -0.9592 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # CROSSINGS
 # core_clk and chan_clk are asynchronous. Each crossing below is bounded by
