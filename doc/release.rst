@@ -1,6 +1,72 @@
 tsync releases
 ==============
 
+Release 4.0
+-----------
+
+Release 4.0 repairs two faults of the RTL and two of the layout, and one
+more RTL fault that the design review of the repairs found, in all four
+revisions of release 3.1 (run record repairs). Every port keeps its
+function and timing budget except as listed.
+
+- A burst whose last payload word is taken during a core reset is kept and
+  estimated when the reset ends (interface specification, section
+  Resets). Before, it was lost, and its buffer was filled again. Kept
+  bursts are handed to the core in the order in which they were filled.
+- At FARROW_ORDER 2 the interpolator is evaluated about the nearest
+  sample, with mu in [-1/2, 1/2). Before, the timing loop settled up to a
+  quarter sample late on a clean burst. The datapath arithmetic note
+  gives each order's limit on the settling point (0.0625 sample at order
+  2). Estimates of the same bursts therefore differ from release 3.1's.
+- The reduced outline keeps clear of the north strip: its die is
+  2,449.44 x 1,099.98 um (33 rows removed, 124.74 um), 3.78 um less than
+  before, and its north macros and pins move south with the edge. West,
+  south and east pins are unchanged.
+- Both outlines repair hold by class, so the reduced revisions no longer
+  carry about 3,000 hold buffers for their utilization.
+- The final-pass flag and the soft-buffer writes are part of the sources.
+  The revisions of releases 1.0 and 1.1 are no longer built at this
+  release's commit.
+
+Every earlier release (1.0, 1.1, 2.0, 3.0 and 3.1) carries both RTL
+faults: a burst that ends during a core reset is lost, and clean bursts
+settle late at FARROW_ORDER 2. The reduced revisions of all earlier
+releases reach 1.512 um into the north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict (--record, working build)
+     - Counted + bound (mW)
+     - Setup, after fill margin, hold (ns)
+   * - base_lp
+     - SIGNOFF PASS, 30 checks passed
+     - 28.36 + 0.22, goal 29.4
+     - +0.454, +0.335, +0.100
+   * - reduced_lp
+     - SIGNOFF PASS, 31 checks passed
+     - 28.56 + 0.22, goal 29.2
+     - +0.770, +0.711, +0.092
+   * - base_130
+     - SIGNOFF PASS, 30 checks passed
+     - 30.91 + 0.25, goal 34.57
+     - +0.303, +0.260, +0.050
+   * - reduced_130
+     - SIGNOFF PASS, 31 checks passed
+     - 31.45 + 0.25, goal 34.33
+     - +0.305, +0.261, +0.105
+
+The four layouts were signed off with ``--record`` in the working build
+(run record repairs), and every revision check, ``make lp-checks`` and
+``make grade-checks`` passed. Symbol latency stays 11 cycles and the
+workload 2,940 cycles per burst. Utilization of the reduced outline is
+54.04% (reduced_lp) and 54.16% (reduced_130). Release 4.0 is not yet cut:
+the ``make signoff SIGNOFF_ARGS=--release`` run from a clean checkout has
+not been made, so no commit and no GDS checksums are given here. Releases
+1.0, 1.1 and 3.1 build from commit c345d10, and releases 2.0 and 3.0 from
+commit bb9345a.
+
 Release 3.1
 -----------
 

@@ -322,6 +322,32 @@ core.
      - the working build's eight GDS byte for byte; 602,713, 628,439,
        602,261, 631,094 um2
      - release_3_1.rst
+   * - repairs trials, four revisions
+     - folded sources before the RTL repairs, then the repaired RTL without
+       the fill-order queue, in the new outline with hold by class
+     - routed and filled; sign-off of reduced_lp (first) and of three
+       revisions (second) stopped before its end for the next netlist
+     - slack item passed on reduced_lp (both)
+     -
+     - slack item passed
+     - 0
+     - LVS passed on reduced_lp
+     - reduced_lp 54.02% (first), 53.95% (second, outside 55% within one
+       point); reduced_130 54.06% (second)
+     - repairs.rst
+   * - repairs, four revisions
+     - repaired sources (kept bursts, fill order, centred interpolator),
+       reduced outline 2,449.44 x 1,099.98 um, hold by class in both
+       outlines
+     - sign-off --record, SIGNOFF PASS on all four; counted 28.36, 28.56,
+       30.91 and 31.45 mW, each with its bound within its goal
+     - +0.454, +0.770, +0.303, +0.305 (extracted); +0.335, +0.711, +0.260, +0.261 (fill margin)
+     - 0
+     - +0.100, +0.092, +0.050, +0.105
+     - 0
+     - 0
+     - 599,565, 601,797, 600,073, 604,874 um2; reduced 54.04%, 54.16%
+     - repairs.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
