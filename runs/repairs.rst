@@ -264,8 +264,9 @@ Other checks
   clock-gate step keeps each register's hold multiplexer. The self-test now
   ties the descriptor queue's write-pointer gate closed, and the checker
   ends NOT-EQUIVALENT (exit 1).
-- ``make ci`` on a clean clone of commit 0d47194, with an empty HOME, passed
-  5 of 5 steps in 9.3 minutes, with layouts running beside it.
+- ``make ci`` on a clean clone with an empty HOME passed 5 of 5 steps: in
+  9.3 minutes at commit 0d47194, with layouts running beside it, and in
+  6.6 minutes at commit 0690f17.
 - The sign-off's coverage and mutant checks on the repaired sources: lines
   99.8%, branches 99.3%, mutants 26 of 30 and 19 of 20 in control logic.
 
