@@ -355,35 +355,52 @@ Timing accuracy
 On a noise-free burst with exact soft symbols the loop settles where D
 crosses zero. That point is off the true timing by the interpolator's own
 bias and by the clipping of the 8-bit samples, which depends on the symbols
-and the carrier phase. We take the model's figures from 448-symbol bursts
-(16QAM at phase 0 and QPSK at an eighth of a turn) with a raised-cosine pulse
-of roll-off 0.35 at fractional delays of 0 to 15/16 sample in steps of 1/16
-(``model/check_model.py``), and from eight-pass closed loops at gains 4 and 1
-on random clean bursts of either modulation, roll-off 0.35 or 0.5 and any
-phase (600 at order 2, 200 at orders 3 and 4). The limit covers both.
+and the carrier phase. The model's self-checks (``model/check_model.py``)
+give two sets of figures. The zero of D is found on 448-symbol bursts
+(16QAM at phase 0 and QPSK at an eighth of a turn) with a raised-cosine
+pulse of roll-off 0.35, at fractional delays of 0 to 15/16 sample in steps
+of 1/16. The closed loop runs 200 random clean bursts per order, of either
+modulation, roll-off 0.35 or 0.5, any fractional delay and any phase, at the
+reset gains (timing 4, phase 1). Its first pass sees the pilots alone and
+every later pass the exact soft symbols, and its coarse phase is within
+400 units of 2 pi / 4096 (35 degrees) of the truth. Each burst is run once from
+a descriptor that gives the true timing and once from one whose timing is
+up to 300 units of 2^-10 sample off.
 
 .. list-table::
    :header-rows: 1
 
    * - Order N
      - Zero of D, largest offset
-     - Closed loop, largest offset
+     - Closed loop from the true timing, 8 passes
+     - From up to 300 units off, 8 passes
+     - From up to 300 units off, 16 passes
      - Limit
    * - 2
      - 0.047 sample
-     - 0.057 sample
+     - 0.048 sample
+     - 0.067 sample
+     - 0.045 sample
      - 0.0625 sample
    * - 3
      - 0.137 sample
-     - 0.137 sample
+     - 0.133 sample
+     - 0.133 sample
+     - 0.134 sample
      - 0.15 sample
    * - 4
      - 0.032 sample
-     - 0.034 sample
+     - 0.033 sample
+     - 0.032 sample
+     - 0.029 sample
      - 0.04 sample
 
 The design runs at order 2. Its final timing on a clean 448-symbol burst
-must lie within 0.0625 sample (64 in units of 2^-10) of the true timing.
+whose descriptor gives the true timing must lie within 0.0625 sample (64 in
+units of 2^-10) of the true timing. The limit bounds the settling point,
+not how fast the loop gets there. From a descriptor off the truth, a burst
+with few passes can end further off, and the off-truth columns give the
+largest errors of the model's run, not limits.
 
 The parabola's derivative is the same on both sides of the half sample at
 which its taps move. The cubic's taps move at each sample, where its

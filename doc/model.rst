@@ -514,6 +514,11 @@ or raises.
 - For each Farrow order the timing detector's zero on clean bursts, at
   fractional delays of 0 to 15/16 sample, lies within the limit of the
   datapath arithmetic note, section Timing accuracy.
+- For each Farrow order, 200 random clean bursts run in a closed loop of
+  eight passes from a descriptor that gives the true timing end within the
+  same limit. The same bursts are also run from a descriptor up to 300
+  units of 2^-10 sample off, for eight and sixteen passes, and their
+  largest errors are printed.
 - The case folders and README equal a fresh generation.
 
 Every check was seen to fail on a copy of the model with one fault put in.
@@ -522,5 +527,5 @@ Farrow coefficient, a stand-in threshold of 341, a changed digit in a symbol
 file, a length limit of 449, a count that is not cleared at a burst header, a
 count that saturates at 256, a tag field one bit off, a chan reset that keeps
 the configuration table, a configuration packet that is never applied, a
-status field one bit off, an early end that keeps every beat and a fault that
-leaves the status alone.
+status field one bit off, an early end that keeps every beat, a fault that
+leaves the status alone and a timing update of the wrong sign.

@@ -358,7 +358,7 @@ def raised_cosine(t, rolloff):
     return np.where(np.abs(t) <= stimulus.PULSE_SPAN, shape, 0.0)
 
 
-def clean_burst(tau, modulation, theta, seed):
+def clean_burst(tau, modulation, theta, seed, rolloff=CLEAN_ROLLOFF):
     """Noise-free sample words and the exact soft symbols of one burst."""
     import numpy as np
     import stimulus
@@ -366,7 +366,7 @@ def clean_burst(tau, modulation, theta, seed):
     symbols = stimulus.random_symbols(generator, CLEAN_LENGTH, modulation, 0, 16)
     centres = 2.0 * np.arange(CLEAN_LENGTH) + tau
     times = np.arange(2 * CLEAN_LENGTH, dtype=float)[:, None] - centres[None, :]
-    signal = raised_cosine(times, CLEAN_ROLLOFF) @ symbols * np.exp(1j * theta)
+    signal = raised_cosine(times, rolloff) @ symbols * np.exp(1j * theta)
     words = stimulus.pack_words(stimulus.quantize(signal.real), stimulus.quantize(signal.imag))
     peak = np.max(np.abs(symbols.real))
     soft = [(round(datapath.SOFT_LEVEL * s.real / peak) & 0xFF)
@@ -422,6 +422,68 @@ def timing_detector_zero():
     print("     largest settling offsets " + ", ".join(f"order {order} {offset:.3f}" for order, offset in worst.items()))
     for order, offset in worst.items():
         expect(offset <= SETTLING_LIMIT[order], f"order {order} settles {offset:.3f} sample off, limit {SETTLING_LIMIT[order]}")
+
+
+# CLOSED LOOP
+
+# Random clean bursts per order, and the start error of the second set
+LOOP_BURSTS = 200
+LOOP_START_ERROR = 300  # 2^-10 sample
+LOOP_PHASE_ERROR = 400  # 2 pi / 4096
+LOOP_PASSES = 8
+LOOP_LONG_PASSES = 16
+LOOP_WORKERS = 4
+
+
+def closed_loop(words, soft, modulation, order, timing, phase, passes):
+    """Final timing after the given passes at the reset gains. Pass 0 sees the
+    pilots alone, and every later pass the exact soft symbols."""
+    gains = GlobalConfig()
+    slot = datapath.initial_slot(timing, phase)
+    for pass_num in range(passes):
+        result = datapath.run_pass(words, CLEAN_LENGTH, slot.timing, 0, slot.cos, slot.sin, order,
+                                   pass_num=pass_num, mod=modulation, spacing=16,
+                                   soft_words=soft if pass_num else None, fill=CLEAN_LENGTH if pass_num else 0)
+        slot = datapath.update(result.sums, slot.timing, slot.phase, gains.timing_gain, gains.phase_gain)
+    return slot.timing
+
+
+def loop_errors(case):
+    """Final timing errors of one burst: from the truth, and from the start
+    error after the short and the long run."""
+    order, seed, tau, theta, modulation, rolloff, phase, start = case
+    words, soft = clean_burst(tau, modulation, theta, seed, rolloff)
+    truth = round(tau * 1024)
+    return (abs(closed_loop(words, soft, modulation, order, truth, phase, LOOP_PASSES) - truth),
+            abs(closed_loop(words, soft, modulation, order, truth + start, phase, LOOP_PASSES) - truth),
+            abs(closed_loop(words, soft, modulation, order, truth + start, phase, LOOP_LONG_PASSES) - truth))
+
+
+@check
+def closed_loop_settling():
+    import multiprocessing
+    generator = random.Random(7)
+    cases = []
+    for order in (2, 3, 4):
+        for burst in range(LOOP_BURSTS):
+            tau = generator.random()
+            theta = generator.uniform(0.0, 2.0 * math.pi)
+            modulation = generator.randrange(2)
+            rolloff = generator.choice((0.35, 0.5))
+            phase_error = generator.randint(-LOOP_PHASE_ERROR, LOOP_PHASE_ERROR)
+            phase = (round(theta / (2.0 * math.pi) * 65536) + 16 * phase_error) & 0xFFFF
+            start = generator.randint(-LOOP_START_ERROR, LOOP_START_ERROR)
+            cases.append((order, 1000 * order + burst, tau, theta, modulation, rolloff, phase, start))
+    with multiprocessing.Pool(LOOP_WORKERS) as pool:
+        errors = pool.map(loop_errors, cases)
+    for order in (2, 3, 4):
+        worst = [max(error[column] for case, error in zip(cases, errors) if case[0] == order) / 1024
+                 for column in range(3)]
+        print(f"     order {order}: {worst[0]:.3f} sample from the truth after {LOOP_PASSES} passes, "
+              f"{worst[1]:.3f} and {worst[2]:.3f} from up to {LOOP_START_ERROR} units off "
+              f"after {LOOP_PASSES} and {LOOP_LONG_PASSES}")
+        expect(worst[0] <= SETTLING_LIMIT[order],
+               f"order {order} ends {worst[0]:.3f} sample from the true timing, limit {SETTLING_LIMIT[order]}")
 
 
 # GENERATED CASES
