@@ -595,16 +595,23 @@ second rising edge of chan_clk after core_rst_n falls, or later, is kept. One
 whose last word is taken at the first edge is kept as well, unless core_rst_n
 falls too close to that edge for the synchronizer to take it there. That burst
 is then treated as one that ended before the fall. A burst whose last payload
-word was taken before the fall counts as handed to the core, and is dropped
-unless the last word of its estimate was taken.
+word was taken before the fall, and that is not still kept, counts as handed
+to the core, and is dropped unless the last word of its estimate was taken.
 
 The buffers of kept bursts stay held until the reset ends. The kept bursts are
 then handed to the core in the order in which they were filled, and each pairs
-with its descriptor and is estimated like any other burst. Because the core
-reset empties the descriptor queue, a kept burst pairs only with a descriptor
-accepted after the reset ends. A descriptor accepted before the reset is lost,
-and its kept burst is then dropped with status 1 when a later descriptor
-arrives, unless the descriptor is sent again.
+with its descriptor and is estimated like any other burst. The first is handed
+over at the third chan_clk edge after core_rst_n rises (the fourth if the
+synchronizer takes the rise one edge late), and each further one three
+chan_clk cycles later. If core_rst_n falls again before all are handed over,
+a burst handed over at the first chan_clk edge after the fall, or earlier,
+counts as handed to the core, and the rest are kept again. When the
+synchronizer takes the fall one edge late, this holds for the second edge too.
+
+Because the core reset empties the descriptor queue, a kept burst pairs only
+with a descriptor accepted after the reset ends. A descriptor accepted before
+the reset is lost, and its kept burst is then dropped with status 1 when a
+later descriptor arrives, unless the descriptor is sent again.
 
 Up to four bursts can be kept. After that, the header of the next burst holds
 smp_ready low until a buffer is released. A chan_rst_n that comes while a

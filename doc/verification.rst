@@ -121,9 +121,9 @@ Checks
    * - A burst is estimated only after all of its passes have left.
      - Pairing
    * - The final timing of a clean burst started at its true timing lies
-       within TIMING_TRUTH_BOUND (51, that is 0.05 sample) of the
-       descriptor's timing. The bound is the settling offset that the
-       datapath arithmetic note gives in section Interpolator.
+       within TIMING_TRUTH_BOUND (64, that is 0.0625 sample) of the
+       descriptor's timing. The bound is the limit that the datapath
+       arithmetic note gives in section Timing accuracy.
      - Estimates
    * - Every record that a placed or long core reset would remove, other
        than at a held mark, has been estimated before that reset falls.
@@ -447,6 +447,15 @@ build threads and UNIT_RTL another RTL folder.
        pass count and every buffer is released. final_pass of each slot in
        every cycle from pass_ack until its LLRs are back. The run fails when
        fewer than three ties occurred.
+   * - tb_writer, burst writer
+     - Four bursts kept through a core reset. core_rst_n then rises and
+       falls again 5 ns after the 1st to the 12th chan_clk edge that
+       follows, and rises once more.
+     - The edges at which the kept bursts are handed over after each rise
+       (the third, then every third) and no two at once, the count handed
+       over before the second reset acts, and that the rest are handed over
+       after the third rise, as the interface specification gives in
+       section Resets.
 
 The scheduler bench drives slot_ready as the estimator does (datapath
 arithmetic note, section Pass handshake). It fills buffers and sends
@@ -457,8 +466,9 @@ only once the previous one has been read.
 directed test and fails unless the test then fails with the expected message.
 The faults are a scheduler that issues no pass when both slots ask
 (scheduler bench and test=limits), reset bridges that ignore test_mode
-(test=limits), and final-pass flags swapped between the slots (scheduler
-bench and test=limits).
+(test=limits), final-pass flags swapped between the slots (scheduler
+bench and test=limits), and a writer that hands every kept burst over at
+once (writer bench).
 
 Weaknesses
 ----------
@@ -488,6 +498,13 @@ test. Otherwise the rule that excludes it is named.
        the queue, and the kept burst is dropped with status 1 when a later
        descriptor arrives. No run sends a kept burst's descriptor before
        its reset.
+   * - A second core reset while kept bursts are being handed over
+     - reachable, unit bench only
+     - tb_writer runs it at the writer's ports. No top-level run lets
+       core_rst_n fall again before every kept burst is handed over, so
+       the core's side of it is not run: no estimate for a burst handed
+       over before the second reset, and the bursts kept again pairing
+       after it.
    * - An LLR beat in the first cycle after a core reset
      - ruled out
      - Interface specification, section LLRs. The decoder holds no credit

@@ -6,6 +6,7 @@ jobs=${UNIT_JOBS:-4}
 rtl=${UNIT_RTL:-rtl}
 sources="$rtl/tsync_reader.sv $rtl/tsync_interp.sv $rtl/tsync_derot.sv $rtl/tsync_symq.sv $rtl/tsync_softmap.sv $rtl/tsync_em.sv $rtl/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v"
 sched_sources="$rtl/tsync_sched.sv $rtl/tsync_sync.sv $rtl/tsync_descq.sv $rtl/tsync_estq.sv $rtl/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v"
+writer_sources="$rtl/tsync_writer.sv $rtl/tsync_rst_sync.sv $rtl/tsync_sync.sv $rtl/tsync_crc8.sv $rtl/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v"
 failed=0
 mkdir -p $out
 
@@ -44,5 +45,13 @@ verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module tb_sched -Mdir $o
     tests/unit/tb_sched.sv $sched_sources > $out/build_sched.log 2>&1
 result=$(timeout 300 $out/sched/Vtb_sched | tee $out/sched.log | grep BENCH || true)
 check "scheduler, both slots asking at once" "$result"
+
+# BURST WRITER
+# Kept bursts handed over between two core resets
+verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module tb_writer -Mdir $out/writer -j $jobs \
+    tests/unit/tb_writer.sv $writer_sources > $out/build_writer.log 2>&1
+python3 tests/unit/writer_stream.py $out/writer_stream.hex
+result=$(timeout 300 $out/writer/Vtb_writer +stream=$out/writer_stream.hex | tee $out/writer.log | grep BENCH || true)
+check "writer, second core reset during the hand-over" "$result"
 
 exit $failed

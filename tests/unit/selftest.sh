@@ -76,4 +76,16 @@ fault no_bypass tsync_rst_sync.sv "    assign rst_out_n = test_mode ? rst_in_n :
 top_bench no_bypass
 expect_failure "test=limits, no reset bypass" $out/no_bypass/limits.log "test mode, both resets released"
 
+# HAND-OVER ORDER
+# Every kept burst flips at once, not the head of the fill order alone.
+fault all_flip tsync_writer.sv "            end else if (full_q[buffer] && !handed && order_head == 2'(buffer)) begin" \
+    "            end else if (full_q[buffer] && !handed) begin"
+d=$out/all_flip
+verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module tb_writer -Mdir $d/writer -j $jobs tests/unit/tb_writer.sv \
+    $d/tsync_writer.sv $d/tsync_rst_sync.sv $d/tsync_sync.sv $d/tsync_crc8.sv $d/tsync_cg.sv tb/cells/sg13g2_slgcp_1.v \
+    > $d/writer_build.log 2>&1
+python3 tests/unit/writer_stream.py $d/writer_stream.hex
+timeout 300 $d/writer/Vtb_writer +stream=$d/writer_stream.hex > $d/writer.log 2>&1 || true
+expect_failure "unit writer, every kept burst flips at once" $d/writer.log "more than one flip"
+
 exit $status
