@@ -425,9 +425,12 @@ scan-inserted netlist and is never stitched again.
 RTL freeze
 ----------
 
-The RTL is frozen at the version that both revisions were signed off with.
-Later changes, if any, are ECOs: scripts on the frozen design's database,
-with any RTL change as a patch that make applies to a copy.
+Releases 1.0 to 3.1 keep the RTL with which both revisions of release 1.0
+were signed off. Their later changes are ECOs: scripts on the frozen
+design's database, with any RTL change as a patch that make applies to a
+copy. The sections from here to Power closure describe those releases,
+which build at the commits that the README names. Release 4.0 changes the
+sources themselves (Repairs: release 4.0).
 
 Late change 1: final-pass flag
 ------------------------------
@@ -437,8 +440,9 @@ count reaches only this block. From release 1.1, symbol word bit 31 carries
 that flag (interface specification, Symbols). The change is made as a
 metal-only ECO on the routed databases of release 1.0, with the spare cells
 that both revisions carry, and writes the revisions ``base_eco1`` and
-``reduced_eco1``. rtl/, flow/, constraints/ and the release 1.0 sign-off
-configuration stay as they are, so make still builds release 1.0.
+``reduced_eco1``. It leaves rtl/, flow/, constraints/ and the release 1.0
+sign-off configuration alone, so releases 1.0 and 1.1 build from one
+commit.
 
 Logic
 ~~~~~
@@ -576,8 +580,8 @@ function at no more than 29.4 mW (``base_lp``) and 29.2 mW (``reduced_lp``),
 Counted at every clock edge with the default groups applied as Liberty
 means them, release 2.0 saves 11.5% (base) and 11.1% (reduced) against
 release 1.1 (power count of run record release_3_0). The RTL,
-bench, case files and model stay as in release 1.1, and make still builds
-releases 1.0 and 1.1 byte for byte.
+bench, case files and model stay as in release 1.1, and releases 1.0 and
+1.1 build byte for byte from the same commit.
 
 - Clock gating. Registers whose input cone holds them whenever one shared
   net is at one level get a clock gate (sg13g2_slgcp_1) on that net, in
