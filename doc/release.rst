@@ -37,35 +37,52 @@ releases reach 1.512 um into the north strip.
    :header-rows: 1
 
    * - Revision
-     - Verdict (--record, working build)
+     - Verdict (--release, clean checkout)
      - Counted + bound (mW)
      - Setup, after fill margin, hold (ns)
    * - base_lp
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
      - 28.36 + 0.22, goal 29.4
      - +0.454, +0.335, +0.100
    * - reduced_lp
-     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 32 checks passed
      - 28.56 + 0.22, goal 29.2
      - +0.770, +0.711, +0.092
    * - base_130
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
      - 30.91 + 0.25, goal 34.57
      - +0.303, +0.260, +0.050
    * - reduced_130
-     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 32 checks passed
      - 31.45 + 0.25, goal 34.33
      - +0.305, +0.261, +0.105
 
-The four layouts were signed off with ``--record`` in the working build
-(run record repairs), and every revision check, ``make lp-checks`` and
-``make grade-checks`` passed. Symbol latency stays 11 cycles and the
-workload 2,940 cycles per burst. Utilization of the reduced outline is
-54.04% (reduced_lp) and 54.16% (reduced_130). Release 4.0 is not yet cut:
-the ``make signoff SIGNOFF_ARGS=--release`` run from a clean checkout has
-not been made, so no commit and no GDS checksums are given here. Releases
-1.0, 1.1 and 3.1 build from commit c345d10, and releases 2.0 and 3.0 from
-commit bb9345a.
+Release 4.0 is commit 3e27041. It was judged from a clean checkout by
+``make signoff SIGNOFF_ARGS=--release`` (run record release_4_0), which
+rebuilt synthesis and the four layouts and gave SIGNOFF PASS with nothing
+open on all four, with the figures above to the last printed digit. Every
+revision check, ``make lp-checks`` and ``make grade-checks`` passed, and
+the target ended with exit 0 after 107.2 minutes. Symbol latency stays 11
+cycles and the workload 2,940 cycles per burst. Utilization of the
+reduced outline is 54.04% (reduced_lp) and 54.16% (reduced_130). The
+sha256 checksums of the final GDS, from that release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - sha256 of final.gds
+   * - base_lp
+     - f459564c5b771dd74a8f096825dc12caa2d106a3884f1c1fe2d2e980ef70ebf8
+   * - reduced_lp
+     - 4def8ce7d702fe1c31565a6135107f098452744df77ef30fd49d3e417d288454
+   * - base_130
+     - 786e9decb6e10b67e03aadb2b524944414dce78527842c1006d7d72123aa6938
+   * - reduced_130
+     - 586641fe3e10a97a3708f3925c1f9fe154292a6a84c6db879b8b944ad9673c65
+
+Releases 1.0, 1.1 and 3.1 build from commit c345d10, and releases 2.0 and
+3.0 from commit bb9345a.
 
 Release 3.1
 -----------

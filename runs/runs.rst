@@ -348,6 +348,30 @@ core.
      - 0
      - 599,565, 601,797, 600,073, 604,874 um2; reduced 54.04%, 54.16%
      - repairs.rst
+   * - release_4_0, four revisions
+     - commit 3e27041 from a clean checkout beside the locked files, empty
+       build folder and HOME
+     - make signoff with sign-off --release, SIGNOFF PASS on all four with
+       the lock check on each, every project check and the power count
+       passed, 107.2 minutes
+     - +0.454, +0.770, +0.303, +0.305
+     - 0
+     - +0.100, +0.092, +0.050, +0.105
+     - 0
+     - 0
+     - 599,565, 601,797, 600,073, 604,874 um2; reduced 54.04%, 54.16%
+     - release_4_0.rst
+   * - tree trial, reduced_lp
+     - release 4.0 netlist and outline, tree builder without the slew aim
+     - clock tree; core_clk 782 buffers (621 leaves) against 965 (761)
+       with the aim
+     -
+     -
+     -
+     -
+     -
+     - 1,378,881 um2 against 1,378,145 after the tree
+     - release_4_0.rst
 
 The project's own checks have records of their own: checks_clock.rst,
 checks_utilization.rst, checks_latency.rst, checks_scan.rst,
