@@ -248,7 +248,10 @@ of zeros and a count of 0 in the header.
        resets that fall while the core holds three buffers, so that the
        kept bursts fill the buffers out of index order, eleven core resets
        that place a burst's last word at each chan_clk edge from the first
-       after the fall to the third after the rise, 24 resets right after the
+       after the fall to the third after the rise, two placed core resets
+       that keep a burst whose descriptor was sent before them (once sent
+       again after the reset), five long core resets that fall again 1, 2,
+       5, 8 and 11 chan_clk edges after they rise, 24 resets right after the
        end of a burst, cycling through chan, core and both, then three
        segments of four bursts that hold all four buffers, each ended by a
        core reset, both resets and a chan reset
@@ -280,7 +283,7 @@ Every folder holds these nine files:
      - 32
      - expected symbol word
    * - resets.hex
-     - 48
+     - 64
      - reset mark
    * - faults.hex
      - 48
@@ -295,7 +298,7 @@ Every folder holds these nine files:
    * - Line
      - Content
    * - 0
-     - format version, 2
+     - format version, 3
    * - 1
      - stream words
    * - 2
@@ -455,6 +458,11 @@ Reset marks
      - held: the core holds buffers when the reset falls
    * - 47:45
      - estimates let out one by one before a held mark
+   * - 55:48
+     - second fall: n, the chan_clk edge after the rise of a long core
+       reset after which core_rst_n falls again, 0 for none
+   * - 63:56
+     - 0
 
 At a mark the bench sends the stream words before i, and for kinds 2 and 3
 also the descriptors before j, as the block takes them, and then holds them
@@ -482,6 +490,19 @@ The model assumes the following at each kind:
 - A reset of both domains cuts the burst being filled, whose descriptor lies at
   or after j and gives a status-2 estimate after the reset. The first mark of
   reset_both is at i = 0 and j = 0, before any traffic.
+- A descriptor before j may belong to the burst that a placed core reset
+  keeps. The bench sends it before the stream reaches that burst, and it is
+  lost with the descriptor queue. Its burst is then dropped with status 1
+  against the next descriptor, unless the scenario sends the descriptor
+  again after j.
+- A long core reset with a second fall keeps exactly four bursts, and the
+  bench holds the stream after them. After the rise the kept bursts are
+  handed to the core in fill order at chan_clk edges 3, 6, 9 and 12, as the
+  interface specification gives in section Resets, and core_rst_n falls
+  again a few ns after edge n. Those handed over by edge n + 1 are dropped
+  without an estimate, and the descriptors sent for them after the last
+  rise are dropped with status 2 against the next burst. The others pair as
+  kept bursts of the last rise.
 
 At the end of a run every record with outcome 0, 1 or 2 has given its form-0
 estimate once, except a removable record whose estimate was cut or not sent
@@ -506,6 +527,10 @@ or raises.
 - Stand-in beats match hand-computed values.
 - A decoder fault sets status 3. Extra beats change nothing else, and an
   early end changes the update after the next pass.
+- A kept burst whose descriptor was sent before its reset is dropped with
+  status 1, and pairs when the descriptor is sent again. For a second fall
+  after each edge from 1 to 12, the kept bursts handed to the core before it
+  match a table written by hand.
 - Bit 31 is set on every symbol of the last pass and on no other, at pass
   counts 1, 3 and 8.
 - For each Farrow order the interpolator and its derivative match exact
@@ -528,4 +553,6 @@ file, a length limit of 449, a count that is not cleared at a burst header, a
 count that saturates at 256, a tag field one bit off, a chan reset that keeps
 the configuration table, a configuration packet that is never applied, a
 status field one bit off, an early end that keeps every beat, a fault that
-leaves the status alone and a timing update of the wrong sign.
+leaves the status alone, a timing update of the wrong sign, a first hand-over
+at the fourth edge after the rise and a second fall that takes effect one
+edge early.

@@ -486,6 +486,37 @@ def closed_loop_settling():
                f"order {order} ends {worst[0]:.3f} sample from the true timing, limit {SETTLING_LIMIT[order]}")
 
 
+# KEPT BURSTS
+
+# Kept bursts handed to the core before a second fall n edges after the rise,
+# for n = 1 to 12, from hand-overs at edges 3, 6, 9 and 12.
+HANDED_BY_EDGE = [0, 1, 1, 1, 2, 2, 2, 3, 3, 3, 4, 4]
+
+
+@check
+def kept_burst_outcomes():
+    scenario = gen_cases.Scenario("kept", 11, [])
+    placed = gen_cases.KIND_CORE | gen_cases.MARK_PLACED
+    scenario.burst(20, 0, 40, cut=(2 + 30, placed), ahead=True)
+    scenario.burst(21, 0, 40)
+    scenario.burst(22, 0, 40, cut=(2 + 30, placed), ahead=True, resend=True)
+    tag = 23
+    for edges in range(1, 13):
+        scenario.mark(gen_cases.KIND_CORE | gen_cases.MARK_LONG, second_fall=edges)
+        for _ in range(5):
+            scenario.burst(tag, 0, 40)
+            tag += 1
+    records, _, _ = gen_cases.evaluate(scenario)
+    outcomes = [record.outcome for record in records]
+    expect(outcomes[:3] == [gen_cases.OUTCOME_BURST_DROPPED, gen_cases.OUTCOME_ESTIMATED,
+                            gen_cases.OUTCOME_ESTIMATED], f"descriptor sent before the reset: {outcomes[:3]}")
+    expect(records[0].estimate == sched.burst_dropped_estimate(records[0].header), "status 1 estimate of a kept burst")
+    for edges, handed in enumerate(HANDED_BY_EDGE, start=1):
+        kept = outcomes[3 + 5 * (edges - 1):3 + 5 * edges]
+        expected = [gen_cases.OUTCOME_DESC_DROPPED] * handed + [gen_cases.OUTCOME_ESTIMATED] * (5 - handed)
+        expect(kept == expected, f"second fall after edge {edges}: outcomes {kept}, expected {expected}")
+
+
 # GENERATED CASES
 
 @check

@@ -18,7 +18,7 @@ import sched
 import stimulus
 from framing import CarrierConfig, GlobalConfig, SYNC_WORD
 
-FORMAT_VERSION = 2
+FORMAT_VERSION = 3
 FARROW_ORDER = 2
 NO_ORDINAL = 0xFFFF
 KIND_CHAN = 1
@@ -29,6 +29,9 @@ MARK_PLACED = 4  # core reset falls as word i - 1 is taken, with the stream runn
 MARK_LONG = 8  # core reset held low while the stream runs on
 MARK_HELD = 16  # buffers held by the core when a placed core reset falls
 RELEASES_SHIFT = 5  # estimates let out in a held segment, bits 7:5 of the kind
+KEPT_BURSTS = 4  # bursts filled inside a long reset that falls again
+FIRST_HANDOVER_EDGE = 3  # chan_clk edge after the rise that hands over the first kept burst
+HANDOVER_SPACING = 3
 OUTCOME_ESTIMATED = 0
 OUTCOME_BURST_DROPPED = 1
 OUTCOME_DESC_DROPPED = 2
@@ -58,6 +61,7 @@ class Record:
     llr_faults: dict = field(default_factory=dict)  # pass index: (kind, beats)
     known_beats: list | None = None  # beats of the transmitted bits, returned for every pass
     truth: bool = False  # final timing judged against the descriptor's timing
+    handed: bool = False  # handed to the core just before a second core reset
 
 
 # SCENARIO BUILDER
@@ -71,7 +75,8 @@ class Scenario:
         self.stream = []  # (ordinal, word)
         self.descs = []  # (ordinal, Descriptor)
         self.records = []
-        self.marks = []  # (kind, stream index, descriptor index)
+        self.marks = []  # (kind, stream index, descriptor index, edges to a second fall)
+        self.ahead = set()  # descriptors sent before the reset that keeps their burst
         self.global_config = GlobalConfig()
         self.carriers = [CarrierConfig() for _ in range(framing.CARRIERS)]
         self.truth = {}
@@ -79,9 +84,10 @@ class Scenario:
     def emit(self, words, ordinal=NO_ORDINAL):
         self.stream.extend((ordinal, word) for word in words)
 
-    def mark(self, kind):
+    def mark(self, kind, second_fall=0):
         desc_index = 0xFFFF if kind & KIND_RESETS == KIND_CHAN else len(self.descs)
-        self.marks.append((kind, len(self.stream), desc_index))
+        assert not second_fall or kind == KIND_CORE | MARK_LONG, (self.name, kind)
+        self.marks.append((kind, len(self.stream), desc_index, second_fall))
         if kind & KIND_RESETS in (KIND_CHAN, KIND_BOTH):
             self.global_config = GlobalConfig()
             self.carriers = [CarrierConfig() for _ in range(framing.CARRIERS)]
@@ -104,11 +110,13 @@ class Scenario:
         self.descs.append((NO_ORDINAL, sched.Descriptor(tag, carrier, length, timing, phase)))
 
     # A cut places a reset mark after the given number of packet words. A chan
-    # or both reset drops the rest of the packet from the stream.
+    # or both reset drops the rest of the packet from the stream. With ahead,
+    # the descriptor goes before the cut's core reset, and with resend it goes
+    # again after it.
     def burst(self, tag, carrier, length, tau=None, theta=None, coarse=None, send=True,
               descriptor=True, desc_length=None, desc_carrier=None, header_error=False,
               truncate=None, cut=None, llr_faults=None, payload=None, clean=False,
-              rolloff=stimulus.ROLLOFF, truth=False):
+              rolloff=stimulus.ROLLOFF, truth=False, ahead=False, resend=False):
         ordinal = len(self.records)
         record = Record(ordinal, tag, carrier, length)
         record.llr_faults = dict(llr_faults or {})
@@ -142,6 +150,15 @@ class Scenario:
         if truncate is not None:
             words = words[:2 + truncate]
 
+        desc = sched.Descriptor(tag,
+                                carrier if desc_carrier is None else desc_carrier,
+                                length if desc_length is None else desc_length,
+                                coarse[0], coarse[1])
+        if ahead:
+            assert descriptor and cut is not None and cut[1] & KIND_RESETS == KIND_CORE, (self.name, ordinal)
+            self.ahead.add(len(self.descs))
+            self.descs.append((ordinal, desc))
+
         if send:
             if cut is None:
                 self.emit(words, ordinal)
@@ -152,11 +169,7 @@ class Scenario:
                 if kind & KIND_RESETS == KIND_CORE:
                     self.emit(words[count:], ordinal)
 
-        if descriptor:
-            desc = sched.Descriptor(tag,
-                                    carrier if desc_carrier is None else desc_carrier,
-                                    length if desc_length is None else desc_length,
-                                    coarse[0], coarse[1])
+        if descriptor and (resend or not ahead):
             self.descs.append((ordinal, desc))
         return ordinal
 
@@ -219,9 +232,14 @@ def epoch_of(index, bounds):
     return epoch
 
 
+def handed_before_second_fall(edges):
+    return sum(1 for turn in range(KEPT_BURSTS)
+               if FIRST_HANDOVER_EDGE + HANDOVER_SPACING * turn <= edges + 1)
+
+
 def evaluate(scenario):
     words = [word for _, word in scenario.stream]
-    chan_points = [index for kind, index, _ in scenario.marks
+    chan_points = [index for kind, index, _, _ in scenario.marks
                    if kind & KIND_RESETS in (KIND_CHAN, KIND_BOTH)]
     writer = framing.parse_stream(words, chan_points)
 
@@ -235,39 +253,54 @@ def evaluate(scenario):
         assert accepted.carrier_config == carrier_config, (scenario.name, ordinal, accepted.carrier_config)
         record.header = accepted
 
+    # A descriptor sent again after a reset stands for its record from then on.
     extras = []
+    by_desc = {}
     for desc_index, (ordinal, desc) in enumerate(scenario.descs):
         if ordinal == NO_ORDINAL:
-            extra = Record(len(records) + len(extras), desc.tag, desc.carrier, desc.length)
-            extras.append(extra)
-            extra.descriptor = desc
-            extra.desc_index = desc_index
+            record = Record(len(records) + len(extras), desc.tag, desc.carrier, desc.length)
+            extras.append(record)
         else:
-            records[ordinal].descriptor = desc
-            records[ordinal].desc_index = desc_index
-    by_desc = {record.desc_index: record for record in records + extras
-               if record.desc_index is not None}
+            record = records[ordinal]
+        record.descriptor = desc
+        record.desc_index = desc_index
+        by_desc[desc_index] = record
 
     # Core resets split the run into epochs that pair independently. A burst
     # falls in the epoch of its last word, so one finished while core_rst_n is
-    # low, with the stream running, is kept and pairs after the reset.
-    core_marks = [(number + 1, index, desc_index)
-                  for number, (kind, index, desc_index) in enumerate(scenario.marks)
+    # low, with the stream running, is kept and pairs after the reset. A
+    # descriptor sent before that reset is lost with the queue.
+    core_marks = [(number + 1, index, desc_index, second_fall)
+                  for number, (kind, index, desc_index, second_fall) in enumerate(scenario.marks)
                   if kind & KIND_RESETS in (KIND_CORE, KIND_BOTH)]
-    stream_bounds = [index for _, index, _ in core_marks]
-    desc_bounds = [desc_index for _, _, desc_index in core_marks]
+    stream_bounds = [index for _, index, _, _ in core_marks]
+    desc_bounds = [desc_index for _, _, desc_index, _ in core_marks]
     completed = sorted(writer.completed, key=lambda accepted: accepted.last_index)
     for epoch in range(len(core_marks) + 1):
         epoch_bursts = [records[scenario.stream[accepted.header_index][0]]
                         for accepted in completed
                         if epoch_of(accepted.last_index, stream_bounds) == epoch]
-        epoch_descs = [by_desc[desc_index] for desc_index in range(len(scenario.descs))
-                       if epoch_of(desc_index, desc_bounds) == epoch]
+        desc_indexes = [desc_index for desc_index in range(len(scenario.descs))
+                        if epoch_of(desc_index, desc_bounds) == epoch]
+        epoch_descs = [by_desc[desc_index] for desc_index in desc_indexes]
         removable = core_marks[epoch][0] if epoch < len(core_marks) else 0
+
+        # core_rst_n falls again after the kept bursts of the previous mark
+        # have been handed over for a number of edges. Those handed over are
+        # the core's, so the second reset drops them without an estimate.
+        second_fall = core_marks[epoch - 1][3] if epoch > 0 else 0
+        if second_fall:
+            assert len(epoch_bursts) > KEPT_BURSTS, (scenario.name, epoch)
+            for record in epoch_bursts[:handed_before_second_fall(second_fall)]:
+                record.handed = True
+            epoch_bursts = [record for record in epoch_bursts if not record.handed]
+
         events, waiting_bursts, waiting_descs = sched.pair(
             [record.tag for record in epoch_bursts],
             [record.descriptor.tag for record in epoch_descs])
-        assert not waiting_bursts and not waiting_descs, (scenario.name, epoch, waiting_bursts, waiting_descs)
+        assert not waiting_bursts, (scenario.name, epoch, waiting_bursts)
+        for index in waiting_descs:
+            assert removable and desc_indexes[index] in scenario.ahead, (scenario.name, epoch, index)
         for action, burst_index, desc_index in events:
             if action == "pair":
                 record = epoch_bursts[burst_index]
@@ -278,7 +311,7 @@ def evaluate(scenario):
                 record.outcome = OUTCOME_BURST_DROPPED
             else:
                 record = epoch_descs[desc_index]
-                assert record.header is None, (scenario.name, record.ordinal)
+                assert record.header is None or record.handed, (scenario.name, record.ordinal)
                 record.outcome = OUTCOME_DESC_DROPPED
             record.removable = removable
 
@@ -357,8 +390,8 @@ def write_scenario(scenario, records, extras, folder):
 
     stream_lines = [(ordinal << 32) | word for ordinal, word in scenario.stream]
     desc_lines = [(ordinal << 48) | desc.word() for ordinal, desc in scenario.descs]
-    mark_lines = [(kind << 40) | (desc_index << 24) | index
-                  for kind, index, desc_index in scenario.marks]
+    mark_lines = [(second_fall << 48) | (kind << 40) | (desc_index << 24) | index
+                  for kind, index, desc_index, second_fall in scenario.marks]
     assert len(mark_lines) < 256 and len(symbols) < 1 << 24, scenario.name
     expected = sum(1 for record in all_records if record.outcome != OUTCOME_NONE)
     header = [FORMAT_VERSION, len(stream_lines), len(records), len(extras), len(desc_lines),
@@ -372,7 +405,7 @@ def write_scenario(scenario, records, extras, folder):
     write_hex(folder / "bursts.hex", burst_lines, 16)
     write_hex(folder / "est.hex", est_lines, 8)
     write_hex(folder / "sym.hex", symbols, 8)
-    write_hex(folder / "resets.hex", mark_lines, 12)
+    write_hex(folder / "resets.hex", mark_lines, 16)
     write_hex(folder / "faults.hex", fault_lines, 12)
     write_hex(folder / "llr.hex", known, 8)
     return header
@@ -630,6 +663,24 @@ def kept_out_of_order(scenario):
     scenario.rng = outer_rng
 
 
+# Kept bursts whose descriptor was taken before their reset. The first is
+# dropped when the next descriptor arrives, the second pairs with the copy
+# sent after the reset. Then five long resets keep four bursts each and fall
+# again n chan_clk edges after they rise, so that 0 to 4 of the bursts are
+# handed to the core before the second fall. A fifth burst, sent after the
+# last rise, drops the descriptors of those handed over.
+def kept_with_descriptor(scenario):
+    scenario.burst(115, 2, 64, cut=(2 + 64 - 4, KIND_CORE | MARK_PLACED), ahead=True)
+    scenario.burst(116, 2, 64)
+    scenario.burst(117, 2, 64, cut=(2 + 64 - 6, KIND_CORE | MARK_PLACED), ahead=True, resend=True)
+    tag = 118
+    for edges in (1, 2, 5, 8, 11):
+        scenario.mark(KIND_CORE | MARK_LONG, second_fall=edges)
+        for _ in range(KEPT_BURSTS + 1):
+            scenario.burst(tag, 2, 40)
+            tag += 1
+
+
 def reset_fill():
     scenario = Scenario("reset_fill", 707, ["reset_fill"])
     short = GlobalConfig(2, 4, 1)
@@ -650,6 +701,7 @@ def reset_fill():
     kept_out_of_order(scenario)
     for edge in range(1, 12):
         scenario.burst(103 + edge, 2, 64, cut=(2 + 64 - edge, KIND_CORE | MARK_PLACED))
+    kept_with_descriptor(scenario)
     scenario.rng = sweep_rng
 
     tag = 150

@@ -21,6 +21,10 @@ module tsync_tb;
   localparam int TRIGGER_TIMEOUT = 8000;
   localparam int ERROR_PRINT_MAX = 12;
   localparam int LONG_RESET_CYCLES = 600;
+  localparam int KEPT_BURSTS = 4;            // bursts kept through a long reset that falls again
+  localparam real RISE_OFFSET_NS = 2.0;      // core_rst_n edges placed clear of chan_clk
+  localparam real SECOND_FALL_OFFSET_NS = 3.0;
+  localparam int SECOND_LOW_EDGES = 9;       // 92.7 ns low, above the 83.3 ns minimum
 
   // Largest offset of the timing loop's settling point from the true timing
   // on a clean burst, in 2^-10 sample (datapath arithmetic note, section
@@ -131,7 +135,7 @@ module tsync_tb;
   logic [63:0] record_mem [0:RECORD_MAX-1];
   logic [31:0] est_mem [0:9*RECORD_MAX-1];
   logic [31:0] sym_mem [0:SYM_MAX-1];
-  logic [47:0] mark_mem [0:MARK_MAX-1];
+  logic [63:0] mark_mem [0:MARK_MAX-1];
   logic [47:0] fault_mem [0:FAULT_MAX-1];
   logic [31:0] known_mem [0:KNOWN_MAX-1];
 
@@ -169,8 +173,8 @@ module tsync_tb;
     for (int n = 0; n < 16; n++)
       header[n] = 32'hFFFF_FFFF;
     $readmemh({case_folder, "/header.hex"}, header);
-    if (header[0] !== 32'd2) begin
-      fail($sformatf("case header format %h, expected 2", header[0]));
+    if (header[0] !== 32'd3) begin
+      fail($sformatf("case header format %h, expected 3", header[0]));
       finish_run();
       return;
     end
@@ -496,12 +500,13 @@ module tsync_tb;
   assign #(HOLD_NS) desc_data = desc_data_reg;
 
   int   desc_released = -1;
+  int   desc_ahead = 0;             // descriptors below this go before the stream reaches their burst
 
   function automatic bit desc_in_reach(input int d);
     int ordinal;
     if (d >= desc_limit || d >= desc_count)
       return 1'b0;
-    if (desc_policy == 1)
+    if (desc_policy == 1 || d < desc_ahead)
       return 1'b1;
     ordinal = int'(desc_mem[d][63:48]);
     if (desc_mem[d][63:48] == 16'hFFFF)
@@ -581,6 +586,7 @@ module tsync_tb;
   // EXPECTATIONS
   int record_state [RECORD_MAX];
   bit record_alt_ok [RECORD_MAX];
+  bit record_exact [RECORD_MAX];     // matched by its form-0 estimate
   int record_passes_seen [RECORD_MAX];
   int first_pass_queue [RECORD_MAX];
   int first_pass_head = 0;
@@ -598,6 +604,7 @@ module tsync_tb;
       if (record_truth(r))
         truth_records++;
       record_alt_ok[r] = 1'b0;
+      record_exact[r] = 1'b0;
       record_passes_seen[r] = 0;
       record_state[r] = record_outcome(r) <= 2 ? STATE_PENDING : STATE_NONE;
       if (r < burst_count && record_outcome(r) == 0) begin
@@ -1001,6 +1008,7 @@ module tsync_tb;
     order_release(found);
     if (form_equal(found, 0)) begin
       estimates_matched++;
+      record_exact[found] = 1'b1;
     end else if (record_alt_ok[found] && form_word(found, 2, 0)[31] && form_equal(found, 2)) begin
       estimates_matched++;
       estimates_alternative++;
@@ -1119,6 +1127,10 @@ module tsync_tb;
 
   function automatic int mark_releases(input int m);
     return int'(mark_mem[m][47:45]);
+  endfunction
+
+  function automatic int mark_second_fall(input int m);
+    return int'(mark_mem[m][55:48]);
   endfunction
 
   function automatic int mark_desc(input int m);
@@ -1400,6 +1412,13 @@ module tsync_tb;
         if (order_resets != held_marks() || order_resets < 4 || order_firsts != 15 || order_out < 3)
           fail($sformatf("reset_fill kept bursts out of index order at %0d of %0d resets with held buffers, started in buffers %b",
                          order_out, order_resets, order_firsts[3:0]));
+        tally_kept_cases();
+        if (ahead_total == 0 || ahead_dropped == 0 || ahead_paired == 0 || ahead_dropped + ahead_paired != ahead_total)
+          fail($sformatf("reset_fill estimated %0d of %0d kept bursts whose descriptor was taken before the reset, %0d dropped and %0d paired with a copy",
+                         ahead_dropped + ahead_paired, ahead_total, ahead_dropped, ahead_paired));
+        if (second_total == 0 || second_reached != second_total || second_handed != 'b11111)
+          fail($sformatf("reset_fill reached %0d of %0d second core resets during the hand-over, handed counts %b of 0 to 4",
+                         second_reached, second_total, second_handed[4:0]));
       end
       "est_resync":
         if (estimates_cut == 0)
@@ -1672,6 +1691,136 @@ module tsync_tb;
     stream_watch_index = -1;
   endtask
 
+  // KEPT BURSTS AND A SECOND FALL
+  // A placed mark may find its burst's descriptor before the mark. It is sent
+  // and taken before the reset falls, and lost with the descriptor queue. A
+  // long mark that falls again keeps four bursts. The stream stops after them
+  // until core_rst_n has risen, fallen again n chan_clk edges after the rise
+  // and risen once more, so that the kept bursts pair only after the last rise.
+  bit ahead_taken [MARK_MAX];
+  bit second_fall_done [MARK_MAX];
+  int ahead_total = 0;
+  int ahead_dropped = 0;           // dropped with status 1, no copy sent after the reset
+  int ahead_paired = 0;            // paired with the copy sent after the reset
+  int second_total = 0;
+  int second_reached = 0;
+  int second_handed = 0;           // one bit for each count of kept bursts handed to the core
+
+  function automatic int ahead_desc(input int m);
+    logic [15:0] ordinal;
+    ordinal = stream_mem[mark_stream(m) - 1][47:32];
+    if (ordinal == 16'hFFFF)
+      return -1;
+    for (int d = 0; d < mark_desc(m) && d < desc_count; d++)
+      if (desc_mem[d][63:48] == ordinal)
+        return d;
+    return -1;
+  endfunction
+
+  function automatic bit resent_desc(input int m);
+    for (int d = mark_desc(m); d < desc_count; d++)
+      if (desc_mem[d][63:48] == stream_mem[mark_stream(m) - 1][47:32])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int kept_end(input int m);
+    int kept;
+    kept = 0;
+    for (int index = mark_stream(m); index < stream_count; index++)
+      if (burst_ending_at(index) >= 0) begin
+        kept++;
+        if (kept == KEPT_BURSTS)
+          return index + 1;
+      end
+    return stream_count;
+  endfunction
+
+  // stream words sent while a core reset alone is low
+  function automatic int reset_stream_end(input int m);
+    if (mark_second_fall(m) > 0)
+      return kept_end(m);
+    return m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
+  endfunction
+
+  // A descriptor still waiting at the fall leaves the case unreached.
+  task automatic check_ahead(input int m);
+    int ordinal;
+    string verdict;
+    ordinal = int'(stream_mem[mark_stream(m) - 1][47:32]);
+    ahead_taken[m] = desc_index > ahead_desc(m);
+    verdict = "taken before the fall";
+    if (!ahead_taken[m])
+      verdict = "not taken before the fall";
+    if (resent_desc(m))
+      verdict = {verdict, ", sent again after the reset"};
+    $display("core reset %0d: descriptor of the kept burst (tag %0d) %s", m + 1, record_tag(ordinal), verdict);
+  endtask
+
+  // Both rises come RISE_OFFSET_NS after a chan_clk edge and the second fall
+  // SECOND_FALL_OFFSET_NS after the n-th edge, so that no synchronizer samples
+  // core_rst_n as it changes.
+  task automatic fall_again(input int m);
+    real fall_time;
+    @(posedge chan_clk);
+    #(RISE_OFFSET_NS);
+    core_rst_n = 1'b1;
+    wait_chan_edges(mark_second_fall(m));
+    #(SECOND_FALL_OFFSET_NS);
+    core_rst_n = 1'b0;
+    fall_time = $realtime;
+    wait_chan_edges(SECOND_LOW_EDGES);
+    #(RISE_OFFSET_NS);
+    core_rst_n = 1'b1;
+    second_fall_done[m] = 1'b1;
+    $display("core reset %0d: second fall %.1f ns after chan_clk edge %0d from the rise, low for %.1f ns", m + 1,
+             SECOND_FALL_OFFSET_NS, mark_second_fall(m), $realtime - fall_time);
+  endtask
+
+  // Counts the kept-burst cases whose records all gave their form-0 estimate.
+  task automatic tally_kept_cases();
+    int record;
+    int kept;
+    int handed;
+    bit reached;
+    string verdict;
+    for (int m = 0; m < mark_count; m++) begin
+      if (mark_placed(m) && ahead_desc(m) >= 0) begin
+        record = int'(stream_mem[mark_stream(m) - 1][47:32]);
+        ahead_total++;
+        if (ahead_taken[m] && record_state[record] == STATE_MATCHED && record_exact[record]) begin
+          if (record_outcome(record) == 1 && !resent_desc(m))
+            ahead_dropped++;
+          if (record_outcome(record) == 0 && resent_desc(m))
+            ahead_paired++;
+        end
+      end
+      if (mark_second_fall(m) > 0) begin
+        second_total++;
+        kept = 0;
+        handed = 0;
+        reached = second_fall_done[m];
+        for (int index = mark_stream(m); index < kept_end(m); index++) begin
+          record = burst_ending_at(index);
+          if (record >= 0) begin
+            kept++;
+            handed += int'(record_outcome(record) != 0);
+            reached &= record_state[record] == STATE_MATCHED && record_exact[record];
+          end
+        end
+        if (reached && kept == KEPT_BURSTS) begin
+          second_reached++;
+          second_handed |= 1 << handed;
+        end
+        verdict = "not reached";
+        if (reached)
+          verdict = "every estimate as the model gives";
+        $display("core reset %0d: second fall after edge %0d, %0d of %0d kept bursts handed to the core, %0d kept again, %s",
+                 m + 1, mark_second_fall(m), handed, kept, kept - handed, verdict);
+      end
+    end
+  endtask
+
   task automatic apply_mark(input int m);
     int kind;
     int alt_record;
@@ -1702,6 +1851,7 @@ module tsync_tb;
     if (kind != 1 && !mark_held(m)) begin
       int waited;
       waited = 0;
+      desc_ahead = desc_limit;
       while (desc_index < desc_limit && waited < TRIGGER_TIMEOUT) begin
         @(posedge core_clk);
         waited++;
@@ -1732,6 +1882,8 @@ module tsync_tb;
     // A core reset alone leaves the writer's parser, so the stream runs on.
     stream_at_fall = stream_index;
     core_fall_time = $realtime;
+    if (mark_placed(m) && ahead_desc(m) >= 0)
+      check_ahead(m);
     if (kind != 1) begin
       desc_skip_to = mark_desc(m);
       desc_flush = 1'b1;
@@ -1740,7 +1892,7 @@ module tsync_tb;
         order_fall();
     end
     if (kind == 2)
-      stream_limit = m + 1 < mark_count ? mark_hold(m + 1) : stream_count;
+      stream_limit = reset_stream_end(m);
     if (kind != 2)
       chan_rst_n = 1'b0;
     #(4 * CHAN_PERIOD_NS);
@@ -1750,13 +1902,16 @@ module tsync_tb;
         #(LONG_RESET_CYCLES * core_period_ns - 4 * CHAN_PERIOD_NS);
         long_total++;
         long_whole += bursts_ending_in(stream_at_fall, stream_index);
-        long_expected += bursts_ending_in(mark_stream(m), m + 1 < mark_count ? mark_hold(m + 1) : stream_count);
+        long_expected += bursts_ending_in(mark_stream(m), reset_stream_end(m));
         $display("core reset %0d: %0d bursts filled whole while it was low", number,
                  bursts_ending_in(stream_at_fall, stream_index));
       end else begin
         #(4 * CHAN_PERIOD_NS);
       end
-      core_rst_n = 1'b1;
+      if (mark_second_fall(m) > 0)
+        fall_again(m);
+      else
+        core_rst_n = 1'b1;
       core_reset_number++;
       lose_removable(number);
       @(posedge core_clk);
@@ -1836,6 +1991,10 @@ module tsync_tb;
       if (order_resets > 0)
         $display("resets with held buffers %0d, kept bursts out of index order in %0d, started in buffers %b",
                  order_resets, order_out, order_firsts[3:0]);
+      if (ahead_total + second_total > 0)
+        $display("kept bursts with a descriptor taken before the reset %0d of %0d (%0d dropped, %0d paired with a copy); second falls %0d of %0d, handed counts %b",
+                 ahead_dropped + ahead_paired, ahead_total, ahead_dropped, ahead_paired, second_reached, second_total,
+                 second_handed[4:0]);
     end
     if (test_mode_start || desc_timed)
       $display("test mode checks %0d; descriptors timed against an LLR return %0d",
