@@ -275,7 +275,16 @@ Runs
        after the fall to the third after the rise. These bursts have a pass
        count of 1, and their descriptors are sent after the reset. Each must
        pair and give its status-0 estimate, and the run fails when a last
-       word was taken at another edge than its place. Then eight chan
+       word was taken at another edge than its place. Then two placed core
+       resets whose kept burst had its descriptor taken before the fall. The
+       first burst must give its status-1 estimate when the next descriptor
+       arrives, and the second pairs with a copy of its descriptor sent
+       after the reset. Then five long core resets, each keeping four
+       40-word bursts, that fall again 1, 2, 5, 8 and 11 chan_clk edges
+       after they rise, for 92.7 ns. The descriptors of the kept bursts and
+       a fifth burst follow the last rise. The bursts handed to the core
+       before the second fall give no estimate, their descriptors give
+       status 2, and the others pair. Then eight chan
        resets, eight core resets and eight of both, each 0 to 7 chan_clk
        edges after the last word of a burst. Then three segments of
        four bursts with est_ready held low, so that all four buffers are
@@ -348,6 +357,17 @@ estimated.
   buffer full, one estimate is let out, r times (bits 7:5 of the kind).
   core_rst_n then falls as at a placed mark, and the records that it removes
   are not awaited.
+- A long mark may fall a second time. The stream then stops after four
+  bursts, and core_rst_n rises 2 ns after a chan_clk edge, falls again 3 ns
+  after the n-th edge from there, is held low for nine edges (92.7 ns) and
+  rises 2 ns after the last of them. Every change is thus at least 2 ns from
+  a chan_clk edge. The stream and the descriptors resume after the last
+  rise.
+
+A placed mark may find its burst's descriptor before the mark. The bench
+then sends that descriptor as soon as the stream is held at the burst's
+packet, before any word of the burst, and prints whether the block took it
+before core_rst_n fell.
 
 In a held segment the bench follows the buffer of each burst from the ports.
 The interface leaves open which free buffer the writer takes, and the bench
@@ -382,8 +402,11 @@ handshake, a cut burst and a mid-pass reset for test=reset_chan, a fill
 handshake and a mid-pass reset for test=reset_core, a cut estimate for
 test=est_resync, a reset inside an LLR pass for test=llr_reset, and for
 test=reset_fill 24 fill handshakes, three resets with every buffer held,
-eleven placed last words, every burst of a long reset filled inside it and
-the kept sequences above).
+eleven placed last words, every burst of a long reset filled inside it, the
+kept sequences above, a kept burst whose descriptor was taken before the fall
+dropped with status 1 and another paired with the copy sent after it, and
+second falls with each count of 0 to 4 kept bursts handed to the core, every
+record of them with the model's estimate).
 
 After a core reset, descriptors before the mark that the block had not taken
 are skipped. Records that the mark removes lose their estimate unless it was
@@ -493,18 +516,20 @@ test. Otherwise the rule that excludes it is named.
        priming reads. Its self-test adds three stages and must fail.
    * - A burst kept through a core reset whose descriptor was accepted
        before the reset
-     - reachable, not tested
-     - Interface specification, section Resets: the descriptor is lost with
-       the queue, and the kept burst is dropped with status 1 when a later
-       descriptor arrives. No run sends a kept burst's descriptor before
-       its reset.
+     - reachable
+     - test=reset_fill, core resets 17 and 18. The descriptor is taken
+       before the placed reset falls and the burst's last word 4 or 6
+       chan_clk edges after it. Without a copy the burst gives its status-1
+       estimate when the next descriptor arrives, and with a copy sent
+       after the reset it is estimated normally.
    * - A second core reset while kept bursts are being handed over
-     - reachable, unit bench only
-     - tb_writer runs it at the writer's ports. No top-level run lets
-       core_rst_n fall again before every kept burst is handed over, so
-       the core's side of it is not run: no estimate for a burst handed
-       over before the second reset, and the bursts kept again pairing
-       after it.
+     - reachable
+     - tb_writer runs it at the writer's ports, and test=reset_fill (core
+       resets 19 to 23) at the top, with the second fall after edges 1, 2,
+       5, 8 and 11. Each of the last four falls just before a hand-over, so
+       that burst is handed over at the first edge after the fall. 0 to 4
+       bursts are handed to the core and give no estimate, and the rest
+       pair after the last rise.
    * - An LLR beat in the first cycle after a core reset
      - ruled out
      - Interface specification, section LLRs. The decoder holds no credit
@@ -714,15 +739,21 @@ netlists have not been repeated since the final-pass flag was added.
    * - test=reset_fill
      - pass, 11 of 11 last words placed, 4 bursts filled in the long
        reset, kept bursts out of index order after 3 of 4 held resets, 24
-       fill handshakes, 3 resets with every buffer held
-     - 63
+       fill handshakes, 3 resets with every buffer held, 2 kept bursts with
+       a descriptor taken before the reset, 5 second falls handing 0 to 4
+       bursts to the core
+     - 91
      - 50
-     - 5,544
-     - 3,612 and 1,932
+     - 6,271
+     - 4,340 and 1,931
 
 The twelve runs take 14 s in the sign-off's bench check, the build
 included. The figure of 2,940 cycles per burst meets the goal of 3,072
 with 132 cycles to spare.
+
+The test=reset_fill row was measured later, with the bench built as in
+Running. The run now simulates 253 us, up from 206 us before the kept-burst
+cases, and takes 0.3 s of wall time, up from 0.23 s.
 
 The coverage and mutant figures below were measured before the clean bursts
 and the core resets on a running stream were added, and have not been
@@ -782,6 +813,45 @@ The directed tests of the list above were seen to fail with
      - test=limits
      - record 0 (tag 60) pass 1 symbol 0: sym_data 4115f129, model
        c115f129, final-pass bit differs
+
+The kept-burst parts of test=reset_fill were seen to fail on the bad inputs
+below, each made by hand in a copy of the RTL, the case files or the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - First error
+   * - The writer hands every kept burst over at once (the fault of the
+       writer bench's self-test). The held segments fail first, and only
+       2 of the 5 second falls are reached.
+     - record 17 (tag 231): estimate ae720000 0000ff73 000037e0, model
+       8e720010 0000ff0d 00203644
+   * - The writer clears a kept burst's full flag one chan_clk edge after
+       the core has seen its fill toggle. The twelve runs of the bench
+       before the second falls were added all pass with it, and tb_writer
+       fails ("second hand-over 1 at edge 7, expected 6").
+     - record 62 (tag 124) pass 1 symbol 0: sym_data c112b107, model
+       c11080f6
+   * - The chan_clk copy of core_rst_n falls with the port, without its
+       two synchronizer stages. test=reset_core and the fill handshakes of
+       test=reset_fill fail too.
+     - record 62 (tag 124) pass 1 symbol 0: sym_data c112b107, model
+       c11080f6
+   * - est.hex gives the kept burst of tag 115, whose descriptor was taken
+       before the reset, status 0 in place of status 1.
+     - record 53 (tag 115): estimate 97320000 00000000 00000000, model
+       87320000 00000000 00000000
+   * - resets.hex puts the second fall of core reset 21 after edge 4 in
+       place of edge 5, so the burst handed over at edge 6 is kept again.
+     - record 68 (tag 130) pass 1 symbol 0: sym_data c107c046, model
+       c1134139
+   * - The model sends no copy of the descriptor of tag 117 and falls again
+       after edge 8 in place of 11. The reach check of the second falls
+       fails next, with handed counts 01111.
+     - reset_fill estimated 1 of 1 kept bursts whose descriptor was taken
+       before the reset, 1 dropped and 0 paired with a copy
 
 Misses
 ------
