@@ -856,22 +856,9 @@ below, each made by hand in a copy of the RTL, the case files or the model.
 Misses
 ------
 
-Two runs fail on the current RTL, and tb/pending holds no row for them.
-
-- test=reset_fill loses every burst whose last word is taken from the first
-  chan_clk edge after core_rst_n falls to the second edge after it rises,
-  and the three bursts filled inside the long reset. Their descriptors wait
-  for a burst that never comes, so no estimate appears before the next
-  reset. The first error is::
-
-      record 0 (tag 100), due after core reset 1, has no estimate after 8000 cycles
-
-  The burst placed at the third edge after the rise is estimated.
-- test=limits matches the model in every symbol and estimate, and fails on
-  the truth bound, because the timing loop settles late at FARROW_ORDER 2.
-  The first error is::
-
-      record 21 (tag 81): final timing 868 is 100 from the true timing 768, beyond the bound of 51
+Every run passes on the current RTL. test=reset_fill and test=limits
+failed on the RTL of release 3.1, on the faults that release 4.0 repairs,
+and run record repairs gives their first errors.
 
 The self-test of ``make check-latency`` added two stages behind the symbol
 queue, which at FARROW_ORDER 2 give exactly 13 cycles, so the check
