@@ -752,7 +752,8 @@ included. The figure of 2,940 cycles per burst meets the goal of 3,072
 with 132 cycles to spare.
 
 The test=reset_fill row was measured later, with the bench built as in
-Running. The run now simulates 253 us, up from 206 us before the kept-burst
+Running, and the sign-off's bench check in CI at commit 8426d00 gave the same
+counts. The run now simulates 253 us, up from 206 us before the kept-burst
 cases, and takes 0.3 s of wall time, up from 0.23 s.
 
 The coverage and mutant figures below were measured before the clean bursts
